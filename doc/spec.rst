@@ -139,7 +139,9 @@ before it reaches its column. A column is final when the last beat of that
 column in row 31 has reached its column register, whether or not a dose left
 for it. From
 that event the grid builder takes the column's density and residual (which
-clears them), computes ``x``, ``v`` and ``u`` with one shared multiply-add
+clears them) as their means over the cell, the sums shifted right by
+``log2(32 * W)`` with ``W = 1024 / C``, so that the take registers hold only the bits that ``x``
+uses. It then computes ``x``, ``v`` and ``u`` with one shared multiply-add
 pipeline, and runs one step of the forward pass. Columns 0 to ``C - 2``
 therefore finish during the last row. After column ``C - 1`` the backward
 pass runs one column a clock, and writes ``grid[c]`` into the inactive half

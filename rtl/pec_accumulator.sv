@@ -3,7 +3,8 @@ module pec_accumulator #(
   parameter int GRID_COLUMNS = 32,
   localparam int COLUMN_BITS = $clog2(GRID_COLUMNS),
   localparam int CELL_WIDTH = 1024 / GRID_COLUMNS,
-  localparam int DENSITY_BITS = $clog2(32 * CELL_WIDTH * 255 + 1)
+  localparam int DENSITY_BITS = $clog2(32 * CELL_WIDTH * 255 + 1),
+  localparam int MEAN_SHIFT = $clog2(32 * CELL_WIDTH)
 ) (
   input  logic [3:0] clk_group,
   input  logic rst_n,
@@ -21,8 +22,8 @@ module pec_accumulator #(
   output logic [COLUMN_BITS-1:0] column_final_index,
   input  logic take_valid,
   input  logic [COLUMN_BITS-1:0] take_column,
-  output logic [DENSITY_BITS-1:0] taken_density,
-  output logic [23:0] taken_residual
+  output logic [7:0] taken_density_mean,
+  output logic [23-MEAN_SHIFT:0] taken_residual_mean
 );
 
   // PARAMETER CHECK
@@ -105,7 +106,7 @@ module pec_accumulator #(
   end
 
   // TAKE
-  // group 2
+  // group 2; only the column means are kept, as the grid builder reads nothing else
   logic taken_clock;
 
   pec_clock_gate u_taken_gate (
@@ -117,11 +118,11 @@ module pec_accumulator #(
 
   always_ff @(posedge taken_clock or negedge rst_n) begin
     if (!rst_n) begin
-      taken_density <= '0;
-      taken_residual <= '0;
+      taken_density_mean <= '0;
+      taken_residual_mean <= '0;
     end else begin
-      taken_density <= density_state[take_column];
-      taken_residual <= residual_state[take_column];
+      taken_density_mean <= density_state[take_column][DENSITY_BITS-1:MEAN_SHIFT];
+      taken_residual_mean <= residual_state[take_column][23:MEAN_SHIFT];
     end
   end
 

@@ -39,7 +39,7 @@ module pec_axis_out #(
   // BUFFER
   // Entry e on group e mod 4. The credits keep the buffer from overflowing,
   // so a push never waits.
-  logic [POINTER_BITS:0] write_pointer;   // group 3
+  logic [POINTER_BITS:0] write_pointer;   // group 2
   logic [POINTER_BITS:0] read_pointer;
   logic [BEAT_BITS-1:0] entry [DEPTH];
   logic buffer_empty;
@@ -74,7 +74,7 @@ module pec_axis_out #(
   // it is given, so a single-cycle drop neither loses nor repeats a beat.
   logic advance;
   logic skid_load;
-  logic skid_valid;                   // group 3
+  logic skid_valid;                   // group 2
   logic output_valid;
   logic [BEAT_BITS-1:0] output_beat;
   logic [BEAT_BITS-1:0] head_beat;
@@ -85,7 +85,7 @@ module pec_axis_out #(
   assign skid_load = ~skid_valid | advance;
   assign pop = ~buffer_empty & skid_load;
 
-  always_ff @(posedge clk_group[3] or negedge rst_n) begin
+  always_ff @(posedge clk_group[2] or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer <= '0;

@@ -5,7 +5,6 @@ module pec_grid_builder #(
   localparam int COLUMN_BITS = $clog2(GRID_COLUMNS),
   localparam int CELL_WIDTH = 1024 / GRID_COLUMNS,
   localparam int WEIGHT_BITS = $clog2(CELL_WIDTH),
-  localparam int DENSITY_BITS = $clog2(32 * CELL_WIDTH * 255 + 1),
   localparam int MEAN_SHIFT = $clog2(32 * CELL_WIDTH)
 ) (
   input  logic [3:0] clk_group,
@@ -22,8 +21,8 @@ module pec_grid_builder #(
   input  logic [COLUMN_BITS-1:0] column_final_index,
   output logic take_valid,
   output logic [COLUMN_BITS-1:0] take_column,
-  input  logic [DENSITY_BITS-1:0] taken_density,
-  input  logic [23:0] taken_residual,
+  input  logic [7:0] taken_density_mean,
+  input  logic [23-MEAN_SHIFT:0] taken_residual_mean,
   output logic grid_open,
   input  logic select_valid,
   input  logic [7:0] select_beat,
@@ -153,8 +152,6 @@ module pec_grid_builder #(
   end
 
   // X AND PREVIOUS V
-  logic [7:0] density_mean;
-  logic [RESIDUAL_MEAN_BITS-1:0] residual_mean;
   logic [15:0] density_product;
   logic [RESIDUAL_PRODUCT_BITS-1:0] residual_product;
   logic [RESIDUAL_PRODUCT_BITS-4:0] x_sum;
@@ -165,10 +162,8 @@ module pec_grid_builder #(
   logic [11:0] v_previous;
   logic x_stage_clock;
 
-  assign density_mean = taken_density[DENSITY_BITS-1:MEAN_SHIFT];
-  assign residual_mean = taken_residual[23:MEAN_SHIFT];
-  assign density_product = density_mean * density_gain_work;
-  assign residual_product = residual_mean * residual_gain_work;
+  assign density_product = taken_density_mean * density_gain_work;
+  assign residual_product = taken_residual_mean * residual_gain_work;
   assign x_sum = (RESIDUAL_PRODUCT_BITS-3)'(density_product[15:4]) + residual_product[RESIDUAL_PRODUCT_BITS-1:4];
   assign x_next = (x_sum > 4095) ? 12'd4095 : x_sum[11:0];
 

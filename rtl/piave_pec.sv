@@ -3,7 +3,7 @@ module piave_pec #(
   parameter int GRID_COLUMNS = 16,
   localparam int COLUMN_BITS = $clog2(GRID_COLUMNS),
   localparam int CELL_WIDTH = 1024 / GRID_COLUMNS,
-  localparam int DENSITY_BITS = $clog2(32 * CELL_WIDTH * 255 + 1)
+  localparam int MEAN_SHIFT = $clog2(32 * CELL_WIDTH)
 ) (
   input  logic clk_pix,
   input  logic rst_n,
@@ -239,8 +239,8 @@ module piave_pec #(
   logic [COLUMN_BITS-1:0] column_final_index;
   logic take_valid;
   logic [COLUMN_BITS-1:0] take_column;
-  logic [DENSITY_BITS-1:0] taken_density;
-  logic [23:0] taken_residual;
+  logic [7:0] taken_density_mean;
+  logic [23-MEAN_SHIFT:0] taken_residual_mean;
   logic [63:0] residual_excess;
 
   pec_accumulator #(
@@ -262,8 +262,8 @@ module piave_pec #(
     .column_final_index (column_final_index),
     .take_valid         (take_valid),
     .take_column        (take_column),
-    .taken_density      (taken_density),
-    .taken_residual     (taken_residual)
+    .taken_density_mean  (taken_density_mean),
+    .taken_residual_mean (taken_residual_mean)
   );
 
   // GRID BUILDER
@@ -289,8 +289,8 @@ module piave_pec #(
     .column_final_index (column_final_index),
     .take_valid         (take_valid),
     .take_column        (take_column),
-    .taken_density      (taken_density),
-    .taken_residual     (taken_residual),
+    .taken_density_mean  (taken_density_mean),
+    .taken_residual_mean (taken_residual_mean),
     .grid_open          (grid_open),
     .select_valid       (select_valid),
     .select_beat        (select_beat),
