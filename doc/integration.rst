@@ -55,8 +55,23 @@ Supply
 ------
 
 Each rail (VDD, VSS) has six TopMetal1 pins, three on the north edge and
-three on the south edge, at one sixth, one half and five sixths of the block
-width. The chip's TopMetal2 grid must drop a via stack onto each of them.
+three on the south edge, each on the rail's TopMetal1 strap nearest one
+sixth, one half and five sixths of the core width. The pins are 3.2 um wide:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - pin centres, x (um)
+     - pin depth from the edge (um)
+   * - VDD
+     - 278.04, 779.64, 1281.24
+     - 5.58
+   * - VSS
+     - 303.12, 804.72, 1306.32
+     - 23.58
+
+The chip's TopMetal2 grid must drop a via stack onto each of them.
 The block uses nothing on TopMetal2, so the chip may route over it on that
 layer. The static drop inside the block is held to 1.6% of the supply at the
 workload power, which is 2% at 1.25 times that power. The chip's own share of

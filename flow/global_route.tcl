@@ -5,11 +5,14 @@
 # they need the horizontal tracks. Wires between channels can only pass the macros
 # through the east margin, where the rail via stacks under the edge bus already take
 # most vertical tracks. So the column and the margins keep more of Metal2 to Metal4,
-# and the logic west of the column gets the further cut.
+# and the logic west of the column gets the further cut. The channels' west
+# mouths ran short of horizontal tracks by one or two a gcell (48 to 69 gcells over
+# in runs r17 to r19, with Metal3 at 0.3 and Metal5 at 0.15), so the column keeps
+# all of Metal5 and most of Metal3; that gave no overflow on the tree of r19.
 set_global_routing_layer_adjustment Metal2 0.2
-set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal3 0.15
 set_global_routing_layer_adjustment Metal4 0.0
-set_global_routing_layer_adjustment Metal5 0.15
+set_global_routing_layer_adjustment Metal5 0.0
 
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
@@ -26,10 +29,11 @@ set_global_routing_region_adjustment $logic -layer Metal2 -adjustment 0.55
 set_global_routing_region_adjustment $logic -layer Metal3 -adjustment 0.3
 set_global_routing_region_adjustment $logic -layer Metal4 -adjustment 0.15
 
-# Hold was repaired with HOLD_SLACK_MARGIN on the built tree. Here only endpoints
-# below zero are repaired: chasing the margin again took 16 minutes of resizing
-# on 84 endpoints whose slack was already positive.
-set ::env(HOLD_SLACK_MARGIN) 0.0
+# No repair at global route: the estimates here missed the read-mux nets by 1 ns
+# (run r16b), and the ECO after detailed routing repairs on extracted parasitics.
+# With a few gcells still over capacity, the incremental reroute after that repair
+# also ran for more than 20 minutes.
+set ::env(SKIP_INCREMENTAL_REPAIR) 1
 
 # A gcell or two in the east margin can stay full after the congestion iterations.
 # The router is then left to settle them, and the report keeps the count.

@@ -83,10 +83,13 @@ foreach table $table_macros {
 
 # MACRO HALOS
 # A thin halo keeps cells off the macros' edges, where their pins and supply rings are.
+# The dose tables' N-well reaches their north edge, so there the halo is a row more:
+# with 2 um the next row's N-well came within 1.79 um of it (rule NW.b1 wants 1.8).
 foreach name [concat $stripe_macros $table_macros] {
   set inst [$block findInst $name]
   $inst setPlacementStatus FIRM
   set box [$inst getBBox]
+  set north_halo [expr {$name in $table_macros ? 2.0 + $row_height : 2.0}]
   keep_out [expr {[$box xMin] / double($micron) - 2.0}] [expr {[$box yMin] / double($micron) - 2.0}] \
-    [expr {[$box xMax] / double($micron) + 2.0}] [expr {[$box yMax] / double($micron) + 2.0}] 0
+    [expr {[$box xMax] / double($micron) + 2.0}] [expr {[$box yMax] / double($micron) + $north_halo}] 0
 }

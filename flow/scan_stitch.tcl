@@ -150,6 +150,7 @@ foreach bterm [$block getBTerms] {
 # tester times every scan pin against that one clock.
 set micron [$block getDbUnitsPerMicron]
 set boundary_master [[ord::get_db] findMaster sg13g2_dfrbpq_1]
+set port_buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
 set group_clock [output_net [dict get $gates 0]]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set bottom [[$block getCoreArea] yMin]
@@ -199,7 +200,15 @@ foreach group {0 1 2 3} {
       [$stage findITerm RESET_B] connect [[$flop findITerm RESET_B] getNet]
     }
     [$head findITerm D] connect [port_net $block $input_port]
-    [$tail findITerm Q] connect [port_net $block $output_port]
+
+    # PORT BUFFER
+    set port_buffer [odb::dbInst_create $block $port_buffer_master "scan_out_buffer$chain"]
+    $port_buffer setLocation [expr {[port_x $block $output_port] + [$boundary_master getWidth]}] $bottom
+    $port_buffer setPlacementStatus PLACED
+    set tail_net [odb::dbNet_create $block "scan_out_stage${chain}_q"]
+    [$tail findITerm Q] connect $tail_net
+    [$port_buffer findITerm A] connect $tail_net
+    [$port_buffer findITerm X] connect [port_net $block $output_port]
 
     # STITCH
     set previous [odb::dbNet_create $block "scan_chain${chain}_head"]
