@@ -14,8 +14,9 @@ FLOORPLAN_INPUTS = flow/config.mk flow/floorplan.tcl flow/scan_replace.tcl flow/
 PLACE_INPUTS = flow/global_place_done.tcl flow/scan_stitch.tcl flow/repair_place.tcl
 CTS_INPUTS = flow/clock_tree_done.tcl $(SDC_INPUTS)
 ROUTE_INPUTS = flow/route_layers.tcl flow/global_route.tcl
+ECO_INPUTS = flow/route_eco.tcl flow/extract.tcl flow/eco_report.tcl $(SDC_INPUTS)
 
-.PHONY: synth floorplan place cts route final check-scan-groups check-floorplan FORCE
+.PHONY: synth floorplan place cts route eco final check-scan-groups check-floorplan FORCE
 
 # SYNTHESIS
 $(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_STAMPS)/synth.sha256
@@ -56,10 +57,24 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/route.sha2
 
 route: $(FLOW_RESULTS)/5_route.odb
 
+# ECO ON THE ROUTED DATABASE
+# Repair on extracted parasitics and routing of the changed nets; its database
+# stands in for the fill step's.
+$(FLOW_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/eco.sha256
+	EXTRACT_DB=5_route.odb EXTRACT_SPEF=5_4_eco_before.spef \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_4_extract
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_5_eco
+	EXTRACT_DB=6_1_fill.odb EXTRACT_SPEF=5_6_eco_after.spef \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_6_extract
+	SPEF=$(FLOW_RESULTS)/5_6_eco_after.spef $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_report.tcl RUN_LOG_NAME_STEM=5_7_eco_report
+
+eco: $(FLOW_RESULTS)/6_1_fill.odb
+
 # FINAL DATABASE AND GDS
 # The final report opens the GUI to save pictures, which needs a display platform.
-$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb
-	QT_QPA_PLATFORM=offscreen $(ORFS) do-finish
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_1_fill.odb
+	$(ORFS) do-6_final.sdc
+	QT_QPA_PLATFORM=offscreen $(ORFS) do-6_report
 	$(ORFS) do-gds
 
 final: $(FLOW_RESULTS)/6_final.gds
@@ -86,3 +101,4 @@ $(eval $(call input_stamp,floorplan,$(FLOORPLAN_INPUTS)))
 $(eval $(call input_stamp,place,$(PLACE_INPUTS)))
 $(eval $(call input_stamp,cts,$(CTS_INPUTS)))
 $(eval $(call input_stamp,route,$(ROUTE_INPUTS)))
+$(eval $(call input_stamp,eco,$(ECO_INPUTS)))
