@@ -48,6 +48,14 @@ set_output_delay {*}$scan_clock -min 0.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$scan_clock -max 16.0 [get_ports scan_phase]
 set_output_delay {*}$scan_clock -min 0.0 [get_ports scan_phase]
 
+# SCAN FLOP DATA PINS
+# With scan_en at 1 every scan flop takes SCD and never samples D: its next state
+# with SCE at 1 is SCD (scripts/scan_select.tcl, from the cells' Liberty functions),
+# and every SCE follows scan_en through buffers alone (scripts/scan_chains.tcl).
+# Functional paths between groups, whose clocks are 10 ns apart here, are not shift paths.
+set scan_flops [get_cells -hierarchical -filter "ref_name =~ sg13g2_sdfrbpq*"]
+set_false_path -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]
+
 # FUNCTIONAL INPUTS
 # While shifting, scan_en selects every register's scan input and holds every
 # functional clock gate open, so no register takes these inputs: only their 16 ns
