@@ -108,9 +108,8 @@ Second round
      - failing case
      - severity
      - fix
-     - ``shift``, on the RTL and both netlists
-     - passes on the RTL; the bench on the netlists (gatesim) is not run yet
-
+     - test or run
+     - state
    * - DR-10
      - A BETA write right after a column's last pixel beat in the last row
        applies to some columns and not others, depending on source pauses.

@@ -1,11 +1,20 @@
 include = "signoff/piave_pec.limits.toml"
+name = "piave_pec-$variant"
 design = "design.json"
 patience = 4
 
+# The peak workload is the main variant; -D variant=shift -D power_mode=shift -D workload=test=shift
+# gives the shift workload. -D results=FOLDER judges a kept copy of a run.
+[vars]
+variant = "peak"
+power_mode = "func"
+workload = "test=peak"
+results = "build/flow/results/ihp-sg13g2/piave_pec/base"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/piave_pec/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/piave_pec/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/piave_pec/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -29,9 +38,14 @@ sdc = ["constraints/shift.sdc"]
 name = "capture"
 sdc = ["constraints/capture.sdc"]
 
+# Each rail is fed at its six TopMetal1 taps at the north and south die edges.
 [power]
-mode = "func"
-workload = "test=peak"
+mode = "$power_mode"
+workload = "$workload"
+sources.VDD = [["TopMetal1", 278.04, 2.79], ["TopMetal1", 779.64, 2.79], ["TopMetal1", 1281.24, 2.79],
+               ["TopMetal1", 278.04, 2481.93], ["TopMetal1", 779.64, 2481.93], ["TopMetal1", 1281.24, 2481.93]]
+sources.VSS = [["TopMetal1", 303.12, 2.79], ["TopMetal1", 804.72, 2.79], ["TopMetal1", 1306.32, 2.79],
+               ["TopMetal1", 303.12, 2481.93], ["TopMetal1", 804.72, 2481.93], ["TopMetal1", 1306.32, 2481.93]]
 
 [[crossing]]
 scheme = "reset"
