@@ -283,3 +283,53 @@ Not covered
   The model supports 32 and 64.
 - Pixel beats with ``tlast`` while the block waits for a frame start, and
   SYNC_ERROR across a BIST run, which the interface note leaves open.
+
+Own checks
+----------
+
+Besides sign-off, the project runs checks of its own on the netlists and the
+layout. Each fails when it cannot run, and each fails on a bad input of its
+own in ``tests/cases``; ``tests/bad_inputs.sh`` runs them all on those inputs
+and fails unless every one of them fails (``make test-bad-inputs-placed`` in
+CI, ``make test-bad-inputs-final`` after the GDS).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - judges
+     - bad input
+   * - ``scripts/floorplan_check.tcl``
+     - utilization, outline, channels, table gap, layers
+     - ``floorplan_bad.def``
+   * - ``scripts/scan_groups.tcl``
+     - flops per group within 1.5% at synthesis, groups per region placed
+     - ``scan_groups_unbalanced.v``
+   * - ``scripts/scan_chains.tcl``
+     - 16 chains, each on one group's clock, lengths within 2% and within one
+       flop in a group, every SCE from ``scan_en``
+     - ``scan_chains_mixed.v``
+   * - ``scripts/scan_select.tcl``
+     - with SCE at 1 each scan flop's next state is SCD (the proof behind the
+       shift mode's false path to D pins)
+     - ``scan_flop_takes_d.lib``
+   * - ``scripts/clock_report.tcl``
+     - skew per clock, mode and corner within 0.6 ns over registers and macro
+       clock pins
+     - ``clock_late_macro.tcl`` (four delay cells before one SRAM's clock)
+   * - ``scripts/ir_map.py``
+     - reads every line of sign-off's drop files into the maps
+     - ``ir_voltage_bad.csv``
+   * - ``tests/scan_flush``
+     - a pattern through every chain on the final netlist
+     - ``scan_flush_bypass.tcl`` (chain 9 one flop short)
+   * - ``tests/mbist_netlist``
+     - BIST flag and first failing address with a planted fault
+     - ``mbist_wrong_macro.txt``
+   * - ``tests/bist_guard``
+     - DR-7 on every macro in the RTL runs
+     - ``bist_guard_no_exit_guard.patch`` (run by hand)
+
+The clock report judges skew at nominal delays (derates at 1) and over each
+clock on its own; it shows, but does not fail, a macro clocked after its
+read registers. The IR map judges nothing: sign-off's ``ir`` check does.

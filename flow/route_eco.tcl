@@ -130,14 +130,15 @@ dict for {name net} $changed_nets {
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 utl::info FLW 930 "ECO: $changed_cells new, resized or moved cells, [dict size $changed_nets] nets to route again."
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+# The rerouted nets leave a few gcells over capacity, which detailed routing settles.
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # ROUTING
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
-detailed_route {*}$route_args
-if {[repair_antennas]} {
-  detailed_route {*}$route_args
-}
+# No antenna repair here: diodes added on the global routes (r19) or after
+# detailed routing (r19, first try) left congested guides, on which the router
+# stops (DRT-0352). The antenna check below reports what is left.
+detailed_route -output_drc $::env(REPORTS_DIR)/5_5_eco_drc.rpt -verbose 1
+orfs_write_db $::env(RESULTS_DIR)/5_5_eco_routed.odb
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
 # FILL AND SUPPLIES

@@ -4,9 +4,16 @@
 read_db $::env(DESIGN)
 set block [ord::get_db_block]
 
+# Through the buffers that port and hold repair put on the way
 proc next_stage {net pin} {
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq $pin} { return [$iterm getInst] }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+      return [next_stage [[$inst findITerm X] getNet] $pin]
+    }
   }
   error "[$net getName] reaches no $pin pin"
 }
