@@ -46,7 +46,7 @@ First round
      - Pair mux inside the channel (one 64-bit bus leaves a pair), channels
        of about 90 um.
      - global route of the placement, congestion map in runs/
-     - passes: 0 overflow at global route after the tree (run g16b); 88 in the first placement p16a
+     - passes: 0 overflow at global route after the tree (runs g16b and r19, the latter with Metal3 and Metal5 freed over the column); 88 in the first placement p16a
 
    * - DR-4
      - A configuration read issued while the output buffer is full finds no
@@ -68,7 +68,7 @@ First round
      - medium
      - Groups within 1.5% of each other, chains in a group within one flop.
      - ``make checks`` (groups after synthesis), ``scripts/scan_chains.tcl`` after stitching
-     - groups 0.74% apart at synthesis; chains 335 to 342 flops (2.09%) on run r16b, listed in signoff/pending
+     - passes: groups 0.66% apart at synthesis and placed, chains 338 to 341 flops (0.89%), within one flop in each group (run r19)
 
    * - DR-7
      - A macro access on the edge next to a change of A_BIST_EN at BIST
@@ -95,7 +95,7 @@ First round
      - A fixed order: reset low in test mode, then test mode low, then reset
        high after the minimum length, then configuration again.
      - ``shift``, on the RTL and both netlists
-     - open
+     - passes on the RTL and on both netlists (sign-off gatesim, run r19)
 
 Second round
 ------------
@@ -148,7 +148,7 @@ Second round
      - The tables are undefined after every reset and BIST run and must be
        written before the next pixel beat.
      - ``reset``, ``bist`` (tables reloaded); gate-level runs start from random memory contents
-     - passes on the RTL; gate level open
+     - passes on the RTL and on both netlists from random and all-ones memory (sign-off gatesim, run r19)
 
    * - DR-14
      - All scan inputs change together up to 16 ns after ``shift_clk0``,
@@ -159,7 +159,7 @@ Second round
        the scan inputs and outputs, so that all scan pins are timed against
        one clock, go in with the chains.
      - ``shift`` (``scan_phase``); shift-mode timing after stitching
-     - boundary flops in the stitch and all scan pins timed to shift_clk0; the scan flush passes on the final netlist; shift setup misses on functional paths (listed)
+     - passes: boundary flops and port buffers at every scan pin, all timed to shift_clk0; the scan flush passes on the final netlist; the functional D paths are false in shift by proof; one shift setup miss of 25 ps after the ECO (listed)
 
    * - DR-15
      - Grouping by slice puts a whole lane and a whole macro channel in one
@@ -168,4 +168,4 @@ Second round
      - Groups by column, by bit of the read registers and by lane stage, so
        every region holds all four groups.
      - ``make checks`` (groups after synthesis); group count per region after placement
-     - groups by column, bit and stage in the RTL; the per-region check (``make check-scan-regions``) finds group 3 at 38% in the south-west region of r16b (listed)
+     - passes: every region of 100 or more flops holds each group at 15% to 35% (``make check-scan-regions``, run r19)

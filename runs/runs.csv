@@ -7,3 +7,8 @@ p16b,9e1d4ea,placement,0.214,0.000,-0.427,,,,route.rst
 c16b,9e1d4ea,clock tree,0.005,0.000,0.049,,,,route.rst
 g16b,9e1d4ea,global route,-0.188,-0.420,0.000,0,,,route.rst
 r16b,9e1d4ea,GDS,-2.015,-13.2,-0.027,0,0,2058425,route.rst
+r17,"1912ba4 RTL, scan_out port buffers",global route,,,,48,,,route_r19.rst
+r18,"1912ba4 RTL, dose-table north halo",global route,,,,67,,,route_r19.rst
+c19,"1912ba4 RTL, SRAM clock gates up the tree",clock tree,0.001,0.000,0.046,,,,route_r19.rst
+r19,"1912ba4 RTL, flow of e0ae85c, before the ECO",detailed route,-4.417,-77.118,-0.376,0,0,,route_r19.rst
+r19,"1912ba4 RTL, flow of e0ae85c, after the ECO",GDS,-3.682,-28.651,-0.504,0,0,,route_r19.rst

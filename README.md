@@ -10,78 +10,91 @@ AXI4-Stream. Each of the four dose lanes reads its factor from its own
 256x16 SRAM table. All 12 macros have March SS memory BIST, and the block has
 16 scan chains shifted by four staggered clocks.
 
-![Routed layout](runs/route_c16_layout.png)
+![Routed layout](runs/route_r19_layout.png)
 
-The picture is the routed run r16b: the eight stripe-buffer macros in four
+The picture is the routed run r19: the eight stripe-buffer macros in four
 facing pairs on the east edge, the four dose tables beside their lanes on
 the west edge, the streams' pins on the west edge and the test pins on the
 south edge.
 
 ## Status
 
-The block is **not signed off**. It has been taken from the RTL to a routed
-GDS (run r16b, from commit 9e1d4ea), with no router DRC marker, no antenna
-violation and no global-route overflow, but it misses setup by 2.96 ns at
-the slow corner. The sign-off checks that were run on r16b are listed
-below; gatesim, equiv, rtl, crossings, power, ir, drc and lvs have not been
-run on it. Every failing item stands in signoff/pending with its figure and
-cause. The RTL is not frozen: the items in signoff/pending that come from
-the RTL (the unread register bits and the groups per region) are still to
-be fixed.
+The block is **not signed off**. The RTL is frozen at **1912ba4**: later
+RTL changes need a reason from a report, a review or a failing test, named
+in the commit.
+
+The figures below come from run r19 (RTL 1912ba4, flow e0ae85c), taken to
+GDS and through a whole `signoff run signoff/piave_pec.toml`, and from the
+shift workload's power and IR run of the same configuration. The verdict is
+SIGNOFF FAIL: 25 checks passed, and antenna, electrical, slack and clocks
+failed. That run read the pending list of r16b, which had no antenna row
+and a port-buffer row that no longer fails. With the list as committed,
+every failing item stands in signoff/pending with its figure and cause, and
+`--only antenna,electrical,slack,clocks` on the same layout reads OPEN for
+all four; the own checks' misses are rows of their own. The ECO stage
+after routing, new in this run, repaired setup to +0.21 ns on its estimates
+but its second routing left the layout worse than before it
+(runs/route_r19.rst).
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clock | clk_pix 8.695 ns, setup slack 0 | -2.956 ns func/mbist at the slow corner (sign-off); +0.214 ns at placement (OpenSTA) | r16b, p16b, 9e1d4ea |
-| hold | 0 at every corner | -0.026 ns worst, capture at the fast corner (sign-off) | r16b, 9e1d4ea |
-| skew | 0.6 ns per clock | 0.552 ns, latency 4.34 ns (sign-off) | r16b, 9e1d4ea |
-| port skew | registers on port paths near the mean | 0.143 ns (sign-off, passes) | r16b, 9e1d4ea |
-| stripe period | at most 8,228 cycles (8,192 + 20 + C) | 8,220 | bench workload, 4c049cd |
-| turnaround | at most 36 cycles (C + 20) | 29 | bench workload, 4c049cd |
-| size | about 30,000 cells (ceiling 60,000) | 32,138 cells at synthesis, 29,753 without ABC buffers | synthesis, 9e1d4ea |
-| utilization | 52% at the floorplan | 52.23% at the floorplan, 56.9% routed | p16b, r16b |
-| outline | near 1.6:1 | 1504.32 x 2404.08 um core (1.598) | p16b |
-| global-route overflow | none | 0 | g16b, 9e1d4ea |
-| router DRC, antennas | none | 0, 0 (sign-off routing and antenna pass) | r16b |
-| scan groups | within 1.5% | 0.74% at synthesis; 2.01% placed | 9e1d4ea, r16b |
-| scan chains | 16, lengths within 2% | 335 to 342 flops, 2.09% | r16b |
-| scan flush | every chain returns its pattern | 16 of 16 on the final netlist | r16b |
-| memory BIST | pass, and the right macro and address on a fault | passes; macro 5 at 300 and macro 10 at 77 flagged | r16b |
-| IR drop | 1.6% per rail at workload power | not run | |
-| coverage | 90% lines and branches | 99.6% lines, 99.7% branches | sign-off, 4c049cd |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | sign-off, 4c049cd |
-| constraints | sdc, constrained, exceptions clean in four modes | clean (early run and r16b) | 9e1d4ea |
+| clock | clk_pix 8.695 ns, setup slack 0 | -4.90 ns func/mbist at the slow corner, 41 endpoints; -0.025 ns shift | r19, e0ae85c |
+| hold | 0 at every corner | -0.55 ns (slow) to -0.38 ns (fast), 2 to 4 endpoints per mode | r19, e0ae85c |
+| skew | 0.6 ns per clock | 1.661 ns clk_pix at the slow corner (make clock-report) | r19, e0ae85c |
+| macro clocks | no later than their read registers | 11 of 12 earlier by 0.01 to 0.41 ns, one 0.012 ns later | r19, e0ae85c |
+| slew, capacitance | Liberty limits | 450 and 41 pins over at the slow corner | r19, e0ae85c |
+| antennas | none | 58 nets over the ratio | r19, e0ae85c |
+| DRC, LVS | clean | both pass (the kit's decks; the SRAMs are black boxes) | r19, e0ae85c |
+| IR drop, peak workload | 1.6% per rail | VDD 0.53%, VSS 0.79% | r19, e0ae85c |
+| IR drop, shift workload | 1.6% per rail | VDD 0.44%, VSS 0.76%, at 22.4 mW | r19, e0ae85c |
+| stripe period | at most 8,228 cycles (8,192 + 20 + C) | 8,220 | bench workload, 1912ba4 |
+| turnaround | at most 36 cycles (C + 20) | 29 | bench workload, 1912ba4 |
+| size | about 30,000 cells (ceiling 60,000) | 29,454 cells as sign-off counts them, 31,828 in the synthesized netlist | r19, 1912ba4 |
+| global-route overflow | none | 0 | r19, e0ae85c |
+| router DRC | none | 0 markers before and after the ECO | r19, e0ae85c |
+| scan groups | within 1.5% | 0.66% at synthesis and placed; every region within 15% to 35% | r19, 1912ba4 |
+| scan chains | 16, lengths within 2% | 338 to 341 flops, 0.89% | r19, e0ae85c |
+| scan flush | every chain returns its pattern | 16 of 16 on the final netlist | r19, e0ae85c |
+| memory BIST | pass, and the right macro and address on a fault | passes; macro 5 at 300 and macro 10 at 77 flagged | r19, e0ae85c |
+| gate-level bench | every run on both netlists | 18 of 18 (sign-off gatesim) | r19, e0ae85c |
+| equivalence, RTL match | proved | pass (sign-off equiv, rtl) | r19, e0ae85c |
+| coverage | 90% lines and branches | 99.6% lines, 99.7% branches | sign-off, 1912ba4 |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | sign-off, 1912ba4 |
+| constraints | sdc, constrained, exceptions clean in four modes | clean | r19, e0ae85c |
 
-Figures marked OpenSTA come from the flow's own timing runs; the others
-from `signoff run`, with runs/signoff.csv holding the recorded ones. The
-SRAM timing rests on the kit's Liberty views of the macros.
+All figures are sign-off's, recorded in runs/signoff.csv, except those
+marked make (the project's own checks). Worst paths are in
+runs/route_r19_paths.txt, the clock report in runs/route_r19_clock.txt, the
+drop maps in runs/ir_r19_*.png.
 
 ## What is closed and what is open
 
-Closed: the specification (doc/), the reference model and vectors, the RTL
-of every unit at full size, the bench with its nine runs, coverage and
-mutants, constraints for the four modes, the floorplan, pins, power grid
-and macro placement, placement with setup met, the scan chains and their
-flush, memory BIST on the final netlist, global routing with no overflow,
-detailed routing with no marker, and the DR-7 guard test.
+Closed: the RTL (frozen), the specification, model, bench, coverage and
+mutants; the scan groups, the 16 chains and their flush; the SRAM clocks
+ahead of their read registers but one; global and detailed routing with no
+overflow or marker; structure, crossings, equivalence, RTL match and
+gate-level runs; power and IR drop for both workloads; LVS; the shift
+mode's timing but one path, with its false path to the scan flops' D pins
+proved; port buffers on every switching port.
 
-Open: setup (-2.96 ns) and the slew and capacitance limits on the routed
-database, which need a repair stage after routing; the last hold misses;
-clock pin slew at the typical corner; the shift-mode functional paths; the
-scan_out port buffers; the scan group and chain balance after floorplan and
-the groups per region; gatesim, equivalence, crossings, power, IR, DRC and
-LVS, which have not been run; the RTL freeze; the hand-off views.
-doc/design_review.rst gives the state of each review finding.
+Open, each in signoff/pending: setup, hold, slew, capacitance, clock slew,
+antennas and skew, all from the ECO stage's second routing
+(runs/route_r19.rst says why and what the next ECO changes), and the lane 0
+table clocked 12 ps after its first read register. Not built:
+the hand-off views.
 
 ## Use
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: `signoff` function checks on the RTL, the DR-7 guard test, synthesis through placement, the own checks, and `signoff run --early` on the placed database |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow stages into build/flow, each restarted when the content of its inputs changes |
-| `make checks`, `make check-scan-regions` | the own floorplan and scan-group checks, and the groups per region of the placed design |
+| `make ci` | the test command: `signoff` function checks on the RTL, the DR-7 guard test, synthesis through placement, the own checks and their bad inputs, and `signoff run --early` on the placed database |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final` | the flow stages into build/flow, each restarted when the content of its inputs changes; `eco` repairs and routes again on extracted parasitics |
+| `make checks`, `make check-scan-regions`, `make check-scan-chains` | the own floorplan, scan-group, chain and shift-proof checks, the groups per region, and the chains of the final database |
+| `make clock-report`, `make ir-maps` | latency and skew per clock, mode and corner; drop maps from the sign-off runs |
 | `make test-bist-guard`, `make test-scan-flush`, `make test-mbist-netlist` | the DR-7 guard test on the RTL, and the scan flush and memory BIST simulations of the final netlist |
+| `make test-bad-inputs-placed`, `make test-bad-inputs-final` | every own check on its bad input in tests/cases, each of which must fail |
 | `make vectors` | regenerates tb/vectors from the reference model |
-| `make signoff` | the flow to GDS, the whole sign-off run and the own checks and simulations |
+| `make signoff` | the flow to GDS, the whole sign-off run, the shift workload's power and IR, and the own checks, reports and simulations |
 
 The project needs the installed `signoff` command, which is its sign-off,
 OpenROAD-flow-scripts at `$FLOW_HOME` with OpenROAD and Yosys (read_slang
