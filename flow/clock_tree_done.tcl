@@ -59,6 +59,11 @@ foreach macro [$block getInsts] {
   utl::info FLW 941 "[$macro getName]: clock gate [$gate getName] moved to [$target getName]."
 }
 
+# CHANNELS
+# Tree buffers that join two channels of the stripe-buffer column go to its west side.
+source [file join [file dirname [info script]] column_channels.tcl]
+pec_clear_channels "clock tree"
+
 # CONSTRAINTS ON THE BUILT TREE
 # Port budgets count from the registers' mean clock arrival once the tree exists,
 # so the constraints are read again. The flow has dropped SDC_FILE by this stage.
@@ -69,6 +74,7 @@ estimate_parasitics -placement
 # SETUP AND HOLD REPAIR
 # Hold is repaired at both corners, the SRAM inputs included, with HOLD_SLACK_MARGIN to spare.
 repair_timing_helper
+pec_clear_channels "timing repair"
 detailed_placement
 check_placement -verbose
 

@@ -35,6 +35,26 @@ set_global_routing_region_adjustment $logic -layer Metal4 -adjustment 0.15
 # also ran for more than 20 minutes.
 set ::env(SKIP_INCREMENTAL_REPAIR) 1
 
-# A gcell or two in the east margin can stay full after the congestion iterations.
-# The router is then left to settle them, and the report keeps the count.
+# A gcell or two at the channels' mouths and in the east margin can stay full
+# after the congestion iterations (10 to 40 gcells of one track each in runs x2
+# and x3). The router is then left to settle them, and the report keeps the
+# count. The stock script's later incremental routes, which pass no such option,
+# get it too, or the stage stops at the first of them with GRT-0116.
 set ::env(GLOBAL_ROUTE_ARGS) "$::env(GLOBAL_ROUTE_ARGS) -allow_congestion"
+if {[info commands pec_stock_global_route] eq ""} {
+  rename global_route pec_stock_global_route
+  proc global_route {args} {
+    if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
+      lappend args -allow_congestion
+    }
+    pec_stock_global_route {*}$args
+  }
+}
+
+# Antennas are repaired after detailed routing, on the real wires. With gcells
+# over capacity, a repair on the global routes drops them, and the stock script's
+# estimate of parasitics after it stops with EST-0005 (runs x3 and r20).
+set ::env(MAX_REPAIR_ANTENNAS_ITER_GRT) ""
+
+# After global routing: timing on its parasitics, reported before detailed routing.
+set ::env(POST_GLOBAL_ROUTE_TCL) [file join [file dirname [info script]] global_route_done.tcl]

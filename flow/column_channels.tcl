@@ -1,0 +1,249 @@
+# CHANNELS OF THE STRIPE-BUFFER COLUMN
+# The eight stripe-buffer macros stand in four pairs, each pair facing its pins
+# into a channel. Signal wires cannot cross a macro (it blocks Metal1 to Metal4,
+# and Metal5 runs across it), so a wire from one channel to another leaves by the
+# first channel's west mouth, runs up or down the column's west side and enters
+# the second channel from its west mouth. The placer and the repair estimates see
+# a straight line across the macro instead. A cell that the placer leaves in one
+# channel, but that connects to a second channel, then gets a routed wire of up to
+# two millimetres where its estimate had half a millimetre (run r19: the column
+# read mux, the write-data registers and their buffers).
+#
+# pec_clear_channels moves each such cell, with the gates of its cluster, to its
+# channel's west mouth, just west of the column, where the next legalization puts
+# it on a row, when that leaves fewer nets that enter two channels, or as many
+# and no more wire as the router must lay it (pec_net_length). Then a read-mux
+# gate between two channels moves, so that the mux's long wires run west of the
+# column where the estimates see them; a write-data gate under its macro's pin,
+# whose input reaches all four channels anyway, stays. So does every cluster
+# that touches a macro pin: a read register and its input gates sit under the
+# macro's output pins, whose delay leaves the least time. A cell whose pins lie in
+# one channel and west of the column stays too: its wire leaves by the mouth.
+#
+# Scan pins are not counted: the chains are stitched, and their shift paths
+# timed, apart from the function. Nets with more than pec_channel_net_limit pins
+# (reset, scan enable and clock before buffering) are not counted either; their
+# buffers are judged once repair and the tree have made them.
+
+set ::pec_channel_net_limit 40
+
+# Channels as {bottom top} in database units, with the column's west edge and the
+# macro instances that face each channel.
+proc pec_channels {} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_512x64_c2_bm_bist"} {
+      lappend macros [list $inst [[$inst getBBox] yMin] [[$inst getBBox] yMax] [[$inst getBBox] xMin]]
+    }
+  }
+  if {[llength $macros] != 8} { utl::error FLW 950 "Expected 8 stripe-buffer macros, found [llength $macros]." }
+  set macros [lsort -integer -index 1 $macros]
+  set ::pec_column_left [tcl::mathfunc::min {*}[lmap m $macros {lindex $m 3}]]
+  set ::pec_channel_list {}
+  set ::pec_channel_of_macro [dict create]
+  # A channel is a gap of more than 40 um between two macros; the gaps for the
+  # supply straps are narrower.
+  for {set i 0} {$i < 7} {incr i} {
+    lassign [lindex $macros $i] lower_inst lower_bottom lower_top
+    lassign [lindex $macros [expr {$i + 1}]] upper_inst upper_bottom upper_top
+    if {$upper_bottom - $lower_top > 40 * $micron} {
+      set index [llength $::pec_channel_list]
+      lappend ::pec_channel_list [list $lower_top $upper_bottom]
+      dict set ::pec_channel_of_macro [$lower_inst getName] $index
+      dict set ::pec_channel_of_macro [$upper_inst getName] $index
+    }
+  }
+  if {[llength $::pec_channel_list] != 4} {
+    utl::error FLW 951 "Expected 4 channels in the stripe-buffer column, found [llength $::pec_channel_list]."
+  }
+}
+
+# Channel index of a point, or -1 west of the column. The first 30 um of a
+# channel are its mouth, where the legalizer may put cells moved out of it; they
+# count as west of the column.
+set ::pec_mouth_depth 30.0
+
+proc pec_channel_at {x y} {
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  if {$x < $::pec_column_left + $::pec_mouth_depth * $micron} { return -1 }
+  set index 0
+  foreach channel $::pec_channel_list {
+    lassign $channel bottom top
+    if {$y >= $bottom && $y <= $top} { return $index }
+    incr index
+  }
+  return -1
+}
+
+proc pec_is_scan_pin {iterm} {
+  expr {[[$iterm getMTerm] getName] in {SCD SCE}}
+}
+
+# Location of a pin: {x y channel}, where channel is -1 west of the column. A
+# macro pin belongs to the channel that the macro faces.
+proc pec_pin_place {iterm {inst_x ""} {inst_y ""}} {
+  set inst [$iterm getInst]
+  if {[dict exists $::pec_channel_of_macro [$inst getName]]} {
+    lassign [$iterm getAvgXY] ok x y
+    return [list $x $y [dict get $::pec_channel_of_macro [$inst getName]]]
+  }
+  if {$inst_x eq ""} {
+    set box [$inst getBBox]
+    set inst_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set inst_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list $inst_x $inst_y [pec_channel_at $inst_x $inst_y]]
+}
+
+# Wire length of a net as the router must lay it, with the cells in the dict
+# moved taken at {x y}: inside the column each channel's pins are reached from
+# its west mouth, and the mouths are joined with the pins west of the column.
+# Returns {length channels}, where channels counts the channels that it enters.
+proc pec_net_length {net moved x y} {
+  set branches [dict create]
+  set points {}
+  set all {}
+  foreach iterm [$net getITerms] {
+    if {[pec_is_scan_pin $iterm]} continue
+    if {[dict exists $moved [$iterm getInst]]} {
+      set place [list $x $y [pec_channel_at $x $y]]
+    } else {
+      set place [pec_pin_place $iterm]
+    }
+    lassign $place px py channel
+    lappend all [list $px $py]
+    if {$channel < 0} {
+      lappend points [list $px $py]
+    } elseif {![dict exists $branches $channel] || [dict get $branches $channel] < $px} {
+      dict set branches $channel $px
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    lappend all [lindex $points end]
+  }
+  if {[dict size $branches] <= 1 && ![llength $points]} {
+    return [list [pec_hpwl $all] [dict size $branches]]
+  }
+  set length 0
+  dict for {channel east} $branches {
+    lassign [lindex $::pec_channel_list $channel] bottom top
+    set length [expr {$length + $east - $::pec_column_left}]
+    lappend points [list $::pec_column_left [expr {($bottom + $top) / 2}]]
+  }
+  list [expr {$length + [pec_hpwl $points]}] [dict size $branches]
+}
+
+proc pec_hpwl {points} {
+  if {[llength $points] < 2} { return 0 }
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
+}
+
+# Nets of a cell that count: signal nets up to the pin limit, scan pins left out.
+proc pec_counted_nets {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [pec_is_scan_pin $iterm]} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > $::pec_channel_net_limit} continue
+    lappend nets $net
+  }
+  return $nets
+}
+
+# The cells that move together with a cell in its channel: logic gates and
+# buffers joined to it by nets of up to three pins inside the same channel, as
+# the gates of one bit of a mux are. Growth stops at registers and macros.
+proc pec_cluster {seed home} {
+  set cluster [dict create $seed 1]
+  set queue [list $seed]
+  while {[llength $queue]} {
+    set queue [lassign $queue inst]
+    foreach net [pec_counted_nets $inst] {
+      if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 3} continue
+      foreach other [$net getITerms] {
+        set next [$other getInst]
+        if {[dict exists $cluster $next] || [pec_is_scan_pin $other]} continue
+        set master [$next getMaster]
+        if {[$master isBlock] || [$master isSequential] || [$next isFixed]} continue
+        if {[lindex [pec_pin_place $other] 2] != $home} continue
+        dict set cluster $next 1
+        lappend queue $next
+      }
+    }
+  }
+  return $cluster
+}
+
+# A cell in a channel that shares a net with another channel moves, with its
+# cluster, to the west side: the new place is west of the column's edge by two
+# microns, at the height of the cell, so that the moved cells spread over the
+# mouth's height. Two passes let neighbouring clusters follow one another.
+proc pec_clear_channels {stage} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  pec_channels
+  set moved_per_channel {0 0 0 0}
+  set ::pec_moved_cells {}
+  for {set pass 0} {$pass < 2} {incr pass} {
+    set moved 0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$inst isFixed] || ![$inst isPlaced]} continue
+      set box [$inst getBBox]
+      set home [pec_channel_at [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      if {$home < 0} continue
+      set crossing 0
+      foreach net [pec_counted_nets $inst] {
+        foreach other [$net getITerms] {
+          if {[$other getInst] eq $inst || [pec_is_scan_pin $other]} continue
+          set channel [lindex [pec_pin_place $other] 2]
+          if {$channel >= 0 && $channel != $home} { set crossing 1 }
+        }
+      }
+      if {!$crossing} continue
+      set cluster [pec_cluster $inst $home]
+      set nets [dict create]
+      set on_macro 0
+      foreach member [dict keys $cluster] {
+        foreach net [pec_counted_nets $member] {
+          dict set nets $net 1
+          foreach other [$net getITerms] {
+            if {[[[$other getInst] getMaster] isBlock]} { set on_macro 1 }
+          }
+        }
+      }
+      if {$on_macro} continue
+      set new_x [expr {$::pec_column_left - 2 * $micron}]
+      set new_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set wire_before 0
+      set wire_after 0
+      set crossing_before 0
+      set crossing_after 0
+      foreach net [dict keys $nets] {
+        lassign [pec_net_length $net {} 0 0] length channels
+        set wire_before [expr {$wire_before + $length}]
+        incr crossing_before [expr {$channels > 1}]
+        lassign [pec_net_length $net $cluster $new_x $new_y] length channels
+        set wire_after [expr {$wire_after + $length}]
+        incr crossing_after [expr {$channels > 1}]
+      }
+      if {$crossing_after > $crossing_before} continue
+      if {$crossing_after == $crossing_before && $wire_after > $wire_before} continue
+      foreach member [dict keys $cluster] {
+        set width [[$member getMaster] getWidth]
+        $member setLocation [expr {$new_x - $width}] [expr {$new_y - [[$member getMaster] getHeight] / 2}]
+        lappend ::pec_moved_cells [$member getName]
+        incr moved
+        lset moved_per_channel $home [expr {[lindex $moved_per_channel $home] + 1}]
+      }
+    }
+    if {!$moved} break
+  }
+  utl::info FLW 952 "$stage: cells that join two channels moved to the column's west side, per channel from north to south: [lreverse $moved_per_channel]."
+}
