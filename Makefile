@@ -55,7 +55,7 @@ test-bad-inputs-final: $(FINAL_NETLIST)
 # CLOCK REPORT
 # Latency and skew of every clock, one openroad session for each mode and corner.
 CLOCK_DESIGN ?= $(FLOW_RESULTS)/6_final.odb
-CLOCK_SPEF ?= $(FLOW_RESULTS)/5_6_eco_after.spef
+CLOCK_SPEF ?= $(FLOW_RESULTS)/5_6_routed.spef
 CLOCK_REPORT = build/clock_report
 
 clock-report: $(CLOCK_DESIGN)

@@ -58,17 +58,29 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/route.sha2
 route: $(FLOW_RESULTS)/5_route.odb
 
 # ECO ON THE ROUTED DATABASE
-# Repair on extracted parasitics, then detailed routing again; its database
-# stands in for the fill step's. One round only: each routes the whole block
-# again, and on run r20 the first detailed routing took 53 minutes at 8 threads.
+# With PEC_ECO=1: repair on extracted parasitics, then detailed routing again; its
+# database stands in for the fill step's. Each round routes the whole block
+# again. On run r20 its detailed routing had not converged after 27 iterations
+# and 70 minutes at 8 threads (about 600 violations), so the stage is off by
+# default and the routed database goes on as it is. Either way the final
+# database's wires are extracted into 5_6_routed.spef for the own clock report.
+PEC_ECO ?= 0
+ifeq ($(PEC_ECO),1)
 $(FLOW_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/eco.sha256
 	EXTRACT_DB=5_route.odb EXTRACT_SPEF=5_4_eco1.spef \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_4_extract
 	ECO_INPUT=5_route.odb ECO_SPEF=5_4_eco1.spef ECO_OUTPUT=6_1_fill.odb ECO_ROUND=1 \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_5_eco1
-	EXTRACT_DB=6_1_fill.odb EXTRACT_SPEF=5_6_eco_after.spef \
+	EXTRACT_DB=6_1_fill.odb EXTRACT_SPEF=5_6_routed.spef \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_6_extract
-	SPEF=$(FLOW_RESULTS)/5_6_eco_after.spef $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_report.tcl RUN_LOG_NAME_STEM=5_7_eco_report
+	SPEF=$(FLOW_RESULTS)/5_6_routed.spef $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_report.tcl RUN_LOG_NAME_STEM=5_7_eco_report
+else
+$(FLOW_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/5_route.odb
+	cp $(FLOW_RESULTS)/5_route.odb $@
+	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/6_1_fill.sdc
+	EXTRACT_DB=6_1_fill.odb EXTRACT_SPEF=5_6_routed.spef \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_6_extract
+endif
 
 eco: $(FLOW_RESULTS)/6_1_fill.odb
 

@@ -39,7 +39,7 @@ placed)
   expect_failure ir_map python3 scripts/ir_map.py --voltage "$work/ir_voltage_bad" --supply 1.08 --out "$work/ir_map"
   ;;
 final)
-  for file in $results/6_final.odb $results/6_final.v $results/5_6_eco_after.spef $table; do
+  for file in $results/6_final.odb $results/6_final.v $results/5_6_routed.spef $table; do
     [ -f "$file" ] || { echo "FAIL: no file $file"; exit 1; }
   done
   DESIGN=$results/6_final.odb NETLIST=$work/scan_flush_bypass.v \
@@ -47,7 +47,7 @@ final)
     || { echo "FAIL: cannot write the bypassed netlist"; exit 1; }
   expect_failure scan_flush tests/scan_flush/run.sh "$work/scan_flush_bypass.v" "$table" "$work/scan_flush"
   expect_failure mbist_netlist tests/mbist_netlist/run.sh "$results/6_final.v" "$work/mbist_netlist" $cases/mbist_wrong_macro.txt
-  expect_failure clock_report env DESIGN=$results/6_final.odb SPEF=$results/5_6_eco_after.spef MODE=func CORNER=slow \
+  expect_failure clock_report env DESIGN=$results/6_final.odb SPEF=$results/5_6_routed.spef MODE=func CORNER=slow \
     CLOCK_EDIT=$cases/clock_late_macro.tcl openroad -no_splash -exit scripts/clock_report.tcl
   ;;
 *)
