@@ -12,3 +12,8 @@ r18,"1912ba4 RTL, dose-table north halo",global route,,,,67,,,route_r19.rst
 c19,"1912ba4 RTL, SRAM clock gates up the tree",clock tree,0.001,0.000,0.046,,,,route_r19.rst
 r19,"1912ba4 RTL, flow of e0ae85c, before the ECO",detailed route,-4.417,-77.118,-0.376,0,0,,route_r19.rst
 r19,"1912ba4 RTL, flow of e0ae85c, after the ECO",GDS,-3.682,-28.651,-0.504,0,0,,route_r19.rst
+r20,"1912ba4 RTL, flow of 14805ed",placement,0.017,0.000,,,,,route_r20.rst
+r20,"1912ba4 RTL, flow of 14805ed",clock tree,0.033,0.000,0.038,,,,route_r20.rst
+r20,"1912ba4 RTL, flow of 14805ed",global route,-4.952,-216.719,-0.325,72,,,route_r20.rst
+r20,"1912ba4 RTL, flow of 14805ed",detailed route,-3.503,-82.933,-0.203,72,0,,route_r20.rst
+r20b,"r20 routed database, no ECO",GDS,-4.469,-157.3,-0.178,72,0,743450,route_r20.rst
