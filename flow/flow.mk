@@ -12,8 +12,8 @@ SDC_INPUTS = constraints/flow.sdc constraints/pixel_ports.tcl
 FLOORPLAN_INPUTS = flow/config.mk flow/floorplan.tcl flow/scan_replace.tcl flow/tracks.tcl flow/route_layers.tcl flow/pins.tcl \
 	flow/macros.tcl flow/pdn.tcl flow/supply_taps.tcl
 PLACE_INPUTS = flow/column_channels.tcl flow/global_place_done.tcl flow/scan_stitch.tcl flow/repair_place.tcl
-CTS_INPUTS = flow/column_channels.tcl flow/clock_tree_done.tcl $(SDC_INPUTS)
-ROUTE_INPUTS = flow/route_layers.tcl flow/global_route.tcl flow/global_route_done.tcl $(SDC_INPUTS)
+CTS_INPUTS = flow/clock_balance.tcl flow/column_channels.tcl flow/clock_tree_done.tcl $(SDC_INPUTS)
+ROUTE_INPUTS = flow/column_channels.tcl flow/route_layers.tcl flow/global_route.tcl flow/global_route_done.tcl $(SDC_INPUTS)
 ECO_INPUTS = flow/route_eco.tcl flow/extract.tcl flow/eco_report.tcl $(SDC_INPUTS)
 
 .PHONY: synth floorplan place cts route eco final check-scan-groups check-floorplan FORCE

@@ -29,11 +29,29 @@ set_global_routing_region_adjustment $logic -layer Metal2 -adjustment 0.55
 set_global_routing_region_adjustment $logic -layer Metal3 -adjustment 0.3
 set_global_routing_region_adjustment $logic -layer Metal4 -adjustment 0.15
 
-# No repair at global route: the estimates here missed the read-mux nets by 1 ns
-# (run r16b), and the ECO after detailed routing repairs on extracted parasitics.
-# With a few gcells still over capacity, the incremental reroute after that repair
-# also ran for more than 20 minutes.
-set ::env(SKIP_INCREMENTAL_REPAIR) 1
+# REPAIR AT GLOBAL ROUTE
+# The stock script repairs slew, capacitance, setup and hold on the global routes'
+# parasitics, which see the routed detours that the placement estimates miss. On
+# r20's global routes these read -4.95 ns setup and 399 slew or capacitance
+# violations (the output buffer's entry clock-gate enables, the lanes' excess
+# paths, macro inputs), all on long nets with small drivers; detailed routing
+# then left -3.50 ns, and an ECO after it had to route the block again, which did
+# not converge. Repair here changes the placement before detailed routing instead.
+# Until run r20 this repair was skipped, since on run r16b its estimates missed
+# the read-mux nets by 1 ns; those nets no longer cross the channels.
+set ::env(SKIP_INCREMENTAL_REPAIR) 0
+
+# Buffers that the repair puts between two channels of the stripe-buffer column
+# go to its west side before the stock script legalizes them, so that the
+# incremental route that follows lays their wires.
+source [file join [file dirname [info script]] column_channels.tcl]
+if {[info commands pec_stock_detailed_placement] eq ""} {
+  rename detailed_placement pec_stock_detailed_placement
+  proc detailed_placement {args} {
+    pec_clear_channels "repair at global route"
+    pec_stock_detailed_placement {*}$args
+  }
+}
 
 # A gcell or two at the channels' mouths and in the east margin can stay full
 # after the congestion iterations (10 to 40 gcells of one track each in runs x2
