@@ -106,6 +106,7 @@ signoff: $(FLOW_RESULTS)/6_final.gds
 	$(MAKE) test-scan-flush
 	$(MAKE) test-mbist-netlist
 	$(MAKE) test-bad-inputs-final
+	$(MAKE) views
 
 # Chains of the final database
 check-scan-chains: $(FLOW_RESULTS)/6_final.odb
@@ -126,6 +127,29 @@ ir-maps:
 	  --title "shift workload" $(IR_DIE) $(IR_TAPS)
 
 .PHONY: signoff check-scan-chains ir-maps
+
+# HAND-OFF VIEWS
+# For chip integration: GDS, abstract LEF, the final netlist, the routed wires' SPEF,
+# a timing model per corner and each mode's constraints, into build/views.
+VIEWS = build/views
+
+views: $(FLOW_RESULTS)/6_final.gds
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS)
+	for corner in slow typ fast; do \
+	  DESIGN=$(FLOW_RESULTS)/6_final.odb SPEF=$(FLOW_RESULTS)/5_6_routed.spef OUT=$(VIEWS) CORNER=$$corner MODE=func \
+	    openroad -no_splash -exit scripts/views.tcl || exit 1; \
+	done
+	for mode in mbist shift capture; do \
+	  DESIGN=$(FLOW_RESULTS)/6_final.odb SPEF=$(FLOW_RESULTS)/5_6_routed.spef OUT=$(VIEWS) CORNER=slow MODE=$$mode \
+	    openroad -no_splash -exit scripts/views.tcl || exit 1; \
+	done
+	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/piave_pec.gds
+	cp $(FLOW_RESULTS)/6_final.v $(VIEWS)/piave_pec.v
+	cp $(FLOW_RESULTS)/5_6_routed.spef $(VIEWS)/piave_pec.spef
+	ls -l $(VIEWS)
+
+.PHONY: views
 
 clean:
 	rm -rf build/flow build/signoff

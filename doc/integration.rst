@@ -8,12 +8,35 @@ the interface note, and the structure in the specification.
 Views
 -----
 
-The hand-off views are GDS, LEF, Liberty timing models for the slow,
-typical and fast corners (each written in a session with only its own
-corner loaded), the final netlist, SPEF for each corner and the SDC of each
-mode. They are written from the routed database, and none is committed. The
-make target that writes them is not built yet, since the block has not yet
-reached a routed database that passes sign-off.
+``make views`` writes the hand-off views from the final database into
+build/views; none is committed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``piave_pec.gds``
+     - the layout, as the flow writes it
+   * - ``piave_pec.lef``
+     - abstract: outline, pins and obstructions per layer (OpenROAD
+       ``write_abstract_lef``)
+   * - ``piave_pec_slow.lib``, ``piave_pec_typ.lib``, ``piave_pec_fast.lib``
+     - timing models of the functional mode (OpenSTA
+       ``write_timing_model``), each written in a session with only its own
+       corner loaded
+   * - ``piave_pec.v``
+     - the final netlist
+   * - ``piave_pec.spef``
+     - the routed wires' parasitics: one nominal extraction, which the
+       models of every corner use
+   * - ``piave_pec_func.sdc``, ``_mbist``, ``_shift``, ``_capture``
+     - each mode's constraints as the sign-off reads them, written back
+       with every value resolved (the port budgets as input and output
+       delays from a reference register's clock pin)
+
+The views come from the best routed database, which does not yet pass
+sign-off (see the README): the timing models carry its violations.
 
 Clocks and modes
 ----------------
