@@ -95,3 +95,9 @@ min = 0
 figure = "turnaround_slack_cycles"
 value = "20 + bench_grid_columns - bench_max_turnaround_cycles"
 min = 0
+
+# Outline, fixed at RTL freeze: the core at 52% starting utilization, 1.6:1, with its margin (die 1,583.52 x 2,484.72 um).
+[[goal]]
+figure = "die_area_um2"
+min = 3880000
+max = 3960000
