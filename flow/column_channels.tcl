@@ -246,4 +246,166 @@ proc pec_clear_channels {stage} {
     if {!$moved} break
   }
   utl::info FLW 952 "$stage: cells that join two channels moved to the column's west side, per channel from north to south: [lreverse $moved_per_channel]."
+  pec_split_channel_nets $stage
+}
+
+# ONE DRIVER PER CHANNEL
+# A net that feeds macro pins in two or more channels is routed through the
+# column's east margin, since that is the shortest way from one channel to the
+# next: on run r23, 41 such nets after repair at global route made the margin's
+# over-full gcells and the slew misses at the macro inputs (a buf_8 for A_DIN[32]
+# of u_sram6 and u_sram7 with a 2.3 mm wire). pec_split_channel_nets gives each
+# channel that such a net enters a buffer of its own, placed in the channel at
+# the middle of its loads: the net that remains joins the buffers from the
+# column's west side, where the estimates see its wires as the router lays
+# them, and each buffer drives only its channel. A buffer or inverter that drove
+# the net from inside a channel moves to the column's west side.
+set ::pec_split_cell sg13g2_buf_8
+set ::pec_split_count 0
+
+proc pec_split_channel_nets {stage} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  pec_channels
+  set split_nets 0
+  set buffers 0
+  set moved_drivers 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set driver NULL
+    set groups [dict create]
+    set on_macro [dict create]
+    set skip 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+        continue
+      }
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK"} { set skip 1 }
+      if {[pec_is_scan_pin $iterm]} continue
+      lassign [pec_pin_place $iterm] x y channel
+      if {$channel < 0} continue
+      dict lappend groups $channel [list $iterm $x]
+      if {[[[$iterm getInst] getMaster] isBlock]} { dict set on_macro $channel 1 }
+    }
+    if {$skip || $driver eq "NULL" || [dict size $on_macro] < 2} continue
+    incr split_nets
+    dict for {channel members} $groups {
+      lassign [lindex $::pec_channel_list $channel] bottom top
+      set xs [lmap member $members {lindex $member 1}]
+      set x [expr {max([tcl::mathfunc::max {*}$xs] / 2 + [tcl::mathfunc::min {*}$xs] / 2,
+                        $::pec_column_left + 40 * $micron)}]
+      set y [expr {($bottom + $top) / 2}]
+      set pins {}
+      foreach member $members {
+        set iterm [lindex $member 0]
+        lappend pins [sta::find_pin [$iterm getName]]
+      }
+      while {[$block findInst "channel_split_$::pec_split_count"] ne "NULL"} { incr ::pec_split_count }
+      insert_buffer -buffer_cell $::pec_split_cell -load_pins $pins \
+        -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+        -buffer_name "channel_split_$::pec_split_count" -net_name "channel_split_net_$::pec_split_count"
+      incr ::pec_split_count
+      incr buffers
+    }
+    # A buffer or inverter that drives the net from inside a channel goes west.
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {![$master isBlock] && ![$master isSequential] && [llength [$master getMTerms]] <= 4 && ![$inst isFixed]} {
+      set box [$inst getBBox]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {[pec_channel_at [expr {([$box xMin] + [$box xMax]) / 2}] $y] >= 0} {
+        $inst setLocation [expr {$::pec_column_left - 2 * $micron - [$master getWidth]}] [expr {$y - [$master getHeight] / 2}]
+        incr moved_drivers
+      }
+    }
+  }
+  utl::info FLW 966 "$stage: $split_nets nets that feed macros in several channels got $buffers channel buffers; $moved_drivers drivers moved out of the channels."
+}
+
+# CLOCK LEAVES PER CHANNEL
+# The tree builder clusters sinks by distance and does not see the macros: on
+# run r23, 58 clock nets joined registers in two channels, or a channel and the
+# column's west side away from its mouth, such as the stripe buffer's
+# write-group leaves (a leaf of g_write_group[3].high_clock with sinks in the
+# channels above and below u_sram1 and u_sram2). Routed, such a leaf runs round
+# the macro, and on run r21 18 of those clock pins saw 401 ps of slew at the
+# typical corner against 150. pec_split_clock_leaves gives each channel that a
+# clock net enters, away from its driver, a buffer of the driver's kind at the
+# middle of that channel's sinks; a channel's driver gives the sinks west of the
+# column a buffer of their own the same way. The latency balance that follows
+# evens out the added stage.
+set ::pec_clock_split_cell sg13g2_buf_8
+
+# Region of a point for the clock: a channel index where the point lies within
+# the column's height band of that channel, east of the column's west edge less
+# the mouth margin, else -1.
+proc pec_clock_region {x y} {
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  if {$x < $::pec_column_left - 20 * $micron} { return -1 }
+  set index 0
+  foreach channel $::pec_channel_list {
+    lassign $channel bottom top
+    if {$y >= $bottom - 10 * $micron && $y <= $top + 10 * $micron} { return $index }
+    incr index
+  }
+  return -1
+}
+
+proc pec_split_clock_leaves {stage} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  pec_channels
+  set split_nets 0
+  set buffers 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver NULL
+    set groups [dict create]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+        continue
+      }
+      # Macros and the tree's own buffers are not leaves' sinks.
+      set sink_master [[[$iterm getInst] getMaster] getName]
+      if {[[[$iterm getInst] getMaster] isBlock] || [regexp {^sg13g2_(buf|inv)_} $sink_master]} continue
+      set box [[$iterm getInst] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      dict lappend groups [pec_clock_region $x $y] [list $iterm $x $y]
+    }
+    if {$driver eq "NULL" || [dict size $groups] < 2} continue
+    set box [[$driver getInst] getBBox]
+    set home [pec_clock_region [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set master [[$driver getInst] getMaster]
+    set cell [expr {[regexp {^sg13g2_buf_} [$master getName]] ? [$master getName] : $::pec_clock_split_cell}]
+    set counted 0
+    dict for {region members} $groups {
+      if {$region == $home} continue
+      # West sinks near the mouth of the driver's channel stay on the driver.
+      if {$region < 0} {
+        lassign [lindex $::pec_channel_list $home] bottom top
+        set far 0
+        foreach member $members {
+          set y [lindex $member 2]
+          if {$y < $bottom - 60 * $micron || $y > $top + 60 * $micron} { set far 1 }
+        }
+        if {!$far} continue
+      }
+      set x [expr {([tcl::mathfunc::min {*}[lmap m $members {lindex $m 1}]] + [tcl::mathfunc::max {*}[lmap m $members {lindex $m 1}]]) / 2}]
+      set y [expr {([tcl::mathfunc::min {*}[lmap m $members {lindex $m 2}]] + [tcl::mathfunc::max {*}[lmap m $members {lindex $m 2}]]) / 2}]
+      set pins [lmap member $members {sta::find_pin [[lindex $member 0] getName]}]
+      while {[$block findInst "clock_split_$::pec_split_count"] ne "NULL"} { incr ::pec_split_count }
+      insert_buffer -buffer_cell $cell -load_pins $pins \
+        -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+        -buffer_name "clock_split_$::pec_split_count" -net_name "clock_split_net_$::pec_split_count"
+      [[lindex [lindex $members 0] 0] getNet] setSigType CLOCK
+      incr ::pec_split_count
+      incr buffers
+      set counted 1
+    }
+    incr split_nets $counted
+  }
+  utl::info FLW 967 "$stage: $split_nets clock nets that joined two channels, or a channel and the column's west side, got $buffers buffers."
 }

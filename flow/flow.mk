@@ -14,7 +14,7 @@ FLOORPLAN_INPUTS = flow/config.mk flow/floorplan.tcl flow/scan_replace.tcl flow/
 PLACE_INPUTS = flow/column_channels.tcl flow/global_place_done.tcl flow/scan_stitch.tcl flow/repair_place.tcl
 CTS_INPUTS = flow/clock_balance.tcl flow/column_channels.tcl flow/clock_tree_done.tcl $(SDC_INPUTS)
 ROUTE_INPUTS = flow/column_channels.tcl flow/route_layers.tcl flow/global_route.tcl flow/global_route_done.tcl $(SDC_INPUTS)
-ECO_INPUTS = flow/route_eco.tcl flow/extract.tcl flow/eco_report.tcl $(SDC_INPUTS)
+ECO_INPUTS = flow/route_eco.tcl flow/column_channels.tcl flow/extract.tcl flow/eco_report.tcl $(SDC_INPUTS)
 
 .PHONY: synth floorplan place cts route eco final check-scan-groups check-floorplan FORCE
 
@@ -58,22 +58,33 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/route.sha2
 route: $(FLOW_RESULTS)/5_route.odb
 
 # ECO ON THE ROUTED DATABASE
-# With PEC_ECO=1: repair on extracted parasitics, then detailed routing again; its
-# database stands in for the fill step's. Each round routes the whole block
-# again. On run r20 its detailed routing had not converged after 27 iterations
-# and 70 minutes at 8 threads (about 600 violations), so the stage is off by
-# default and the routed database goes on as it is. Either way the final
-# database's wires are extracted into 5_6_routed.spef for the own clock report.
-PEC_ECO ?= 0
+# Rounds of repair on parasitics extracted from the routed wires (flow/route_eco.tcl):
+# slew, capacitance, setup and hold at both corners, legalization of the changed
+# cells with the channel rule, and routing of the changed nets only. Each round
+# appends its figures to eco_rounds.txt in the reports folder; the last round's
+# database stands in for the fill step's, and its wires are extracted into
+# 5_6_routed.spef for the final report and the own clock report. PEC_ECO=0 takes
+# the routed database as it is.
+PEC_ECO ?= 1
+PEC_ECO_ROUNDS ?= 2
+export PEC_ECO_DRT_ITERATIONS ?= 20
 ifeq ($(PEC_ECO),1)
 $(FLOW_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/eco.sha256
-	EXTRACT_DB=5_route.odb EXTRACT_SPEF=5_4_eco1.spef \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_4_extract
-	ECO_INPUT=5_route.odb ECO_SPEF=5_4_eco1.spef ECO_OUTPUT=6_1_fill.odb ECO_ROUND=1 \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_5_eco1
+	rm -f $(FLOW_WORK)/reports/ihp-sg13g2/piave_pec/base/eco_rounds.txt
+	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_4_eco0.odb
+	for round in $$(seq 1 $(PEC_ECO_ROUNDS)); do \
+	  previous=$$((round - 1)); \
+	  EXTRACT_DB=5_4_eco$$previous.odb EXTRACT_SPEF=5_4_eco$$previous.spef \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_4_extract$$previous || exit 1; \
+	  ECO_INPUT=5_4_eco$$previous.odb ECO_SPEF=5_4_eco$$previous.spef ECO_OUTPUT=5_4_eco$$round.odb ECO_ROUND=$$round \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_5_eco$$round || exit 1; \
+	done
+	cp $(FLOW_RESULTS)/5_4_eco$(PEC_ECO_ROUNDS).odb $@
+	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/6_1_fill.sdc
 	EXTRACT_DB=6_1_fill.odb EXTRACT_SPEF=5_6_routed.spef \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_6_extract
 	SPEF=$(FLOW_RESULTS)/5_6_routed.spef $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_report.tcl RUN_LOG_NAME_STEM=5_7_eco_report
+	cat $(FLOW_WORK)/reports/ihp-sg13g2/piave_pec/base/eco_rounds.txt
 else
 $(FLOW_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/5_route.odb
 	cp $(FLOW_RESULTS)/5_route.odb $@

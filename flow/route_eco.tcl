@@ -1,14 +1,17 @@
 # Usage: make eco (runs inside the flow, after detailed routing), once a round:
 #   ECO_INPUT=NAME.odb ECO_SPEF=NAME.spef ECO_OUTPUT=NAME.odb ECO_ROUND=N
-# Repairs slew, capacitance, setup and hold on parasitics extracted from the routed
-# wires, then routes again. Long read-mux nets in the stripe buffer
-# detour around the macro column in detailed routing, which no estimate before it sees.
-# The result takes the place of the fill step's database, since the flow adds no
-# density fill.
+# One round of repair on the routed database: slew, capacitance, setup and hold on
+# parasitics extracted from the routed wires, at the slow and fast corners, with
+# the flow's constraints, which leave the test controls free and so time every
+# mode's paths. Only the cells that the repair adds, resizes or moves are placed
+# again, and only the nets on them are routed again; every other wire stays.
+# Each round appends its figures to eco_rounds.txt in the reports folder.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_INPUT) 5_route.sdc
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
+set round $::env(ECO_ROUND)
+set record [file join $::env(REPORTS_DIR) eco_rounds.txt]
 
 # PARASITICS
 # Extracted from the routed wires by flow/extract.tcl, in a session of its own.
@@ -26,10 +29,17 @@ set ::clock_tree_built 1
 read_sdc $::env(PEC_FLOW_SDC)
 set_propagated_clock [all_clocks]
 
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -digits 3
-report_check_types -max_slew -max_capacitance -violators
+# FIGURES OF A ROUND
+proc pec_eco_figures {} {
+  list [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]] \
+    [format %.3f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] \
+    [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]
+}
+set figures_before [pec_eco_figures]
+utl::info FLW 934 "ECO round $round, on the extracted wires: setup WNS, TNS, hold WNS (ns), slew and capacitance violations: $figures_before."
+report_checks -path_delay max -group_path_count 5 -format end -digits 3
+report_checks -path_delay min -group_path_count 5 -format end -digits 3
 
 # CELLS BEFORE THE ECO
 # A cell's master, place, orientation and pin nets; any difference after the
@@ -50,50 +60,22 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-# CLOCK LEAVES
-# The tree builder leaves a few leaf nets that run 400 um or more, around a macro, to
-# a handful of registers; their clock pins saw 300 ps of slew at the typical corner
-# (limit 150 ps, about 180 ps at the slow corner). Each leaf net with a register
-# clock pin over 160 ps at the slow corner gets a buffer beside the sink nearest
-# the middle of its sinks.
-set leaf_slew_limit 0.160
-set long_leaves {}
-foreach pin [get_pins -of_objects [all_registers] -filter "is_clock == 1"] {
-  if {[get_property $pin slew_max] <= $leaf_slew_limit} continue
-  set name [get_full_name [get_nets -of_objects $pin]]
-  if {$name ni $long_leaves} { lappend long_leaves $name }
-}
-foreach name $long_leaves index [lsearch -all $long_leaves *] {
-  set sinks [get_pins -of_objects [get_nets $name] -filter "direction == input"]
-  set points [lmap pin $sinks {
-    set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]
-  }]
-  set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
-  set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
-  # The buffer goes beside the sink nearest that middle: the middle itself can lie
-  # on a macro, from where legalization moved buffers up to 200 um (run r19).
-  set nearest [lindex [lsort -real -index 2 [lmap point $points {
-    list {*}$point [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
-  }]] 0]
-  lassign $nearest x y
-  insert_buffer -net [get_nets $name] -buffer_cell sg13g2_buf_8 -location [list $x $y] \
-    -buffer_name clock_leaf_$index -net_name clock_leaf_$index
-  utl::info FLW 932 [format "Clock net %s: buffer at (%.1f, %.1f) for %d sinks." $name $x $y [llength $points]]
-}
-
 # REPAIR
-# The slow corner's wires are about a tenth more resistive and capacitive than the
-# nominal extraction, hence the setup margin.
-# Wires over 600 um get repeaters: the stripe-buffer read mux spans the macro
-# column with single gates, whose nets detour in routing. At 400 um the repair
-# added three times the buffers for the same slack (run r19).
+# Wires over 600 um get repeaters, as at global route. The setup margin covers the
+# difference between the nominal extraction and sign-off's slow-corner wires; the
+# hold margin is the flow's.
 repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 600 -verbose
-repair_timing -setup -setup_margin 0.2 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 0.05 -verbose
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 # LEGALIZATION
-# Cells that the repair left alone stay where they are.
+# The channel rule of the stripe-buffer column first (flow/column_channels.tcl):
+# a new buffer that joins two channels goes to the column's west side, and a net
+# that the repair made to feed macros in two channels gets a buffer per channel.
+# Then cells that the repair left alone are locked, so that only new, resized and
+# moved cells find a place.
+source [file join [file dirname [info script]] column_channels.tcl]
+pec_clear_channels "ECO round $round"
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -110,8 +92,8 @@ foreach inst $locked {
 check_placement -verbose
 
 # CHANGED NETS
-# Every signal net on a new, resized, moved or reconnected cell is routed again
-# globally.
+# Every signal net on a new, resized, moved or reconnected cell loses its wires
+# and is routed again, globally and then in detail.
 set changed_nets [dict create]
 set changed_cells 0
 foreach inst [$block getInsts] {
@@ -123,47 +105,80 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL" && ![$net isSpecial]} { dict set changed_nets [$net getName] $net }
   }
 }
-# A round that changed nothing keeps the routed database as it is.
+# A removed buffer leaves its nets joined: those were on cells that the repair
+# changed too, or are found here as nets without wires.
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    dict set changed_nets [$net getName] $net
+  }
+}
 if {$changed_cells == 0} {
-  utl::info FLW 933 "ECO round $::env(ECO_ROUND): nothing to change; the input database stands."
+  utl::info FLW 933 "ECO round $round: nothing to change; the input database stands."
+  set channel [open $record a]
+  puts $channel [format "%-5s %8s %9s %8s %5s %5s %7s %6s %6s %6s" $round {*}$figures_before 0 0 0 0]
+  close $channel
   file copy -force $::env(RESULTS_DIR)/$::env(ECO_INPUT) $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
   file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/[file rootname $::env(ECO_OUTPUT)].sdc
   exit
 }
-
-# The router cannot read back its own off-grid access to port and macro pins
-# (DRT-1010) when it routes a few nets into a routed block, and the port and
-# macro nets that it then routes again come back with detours (run r19). So every
-# signal wire goes, and detailed routing starts again from the global routes:
-# the unchanged nets keep theirs, and only the changed nets are routed globally
-# again. It takes as long as the first detailed routing.
-set routed_again 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
+set removed 0
+dict for {name net} $changed_nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
-    incr routed_again
+    incr removed
   }
 }
-utl::info FLW 930 "ECO: $changed_cells new, resized or moved cells, [dict size $changed_nets] nets on them, $routed_again wires removed."
-# The rerouted nets leave a few gcells over capacity, which detailed routing settles.
-global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco$::env(ECO_ROUND).rpt
+utl::info FLW 930 "ECO round $round: $changed_cells new, resized or moved cells, [dict size $changed_nets] nets on them, $removed wires removed."
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco$round.rpt
 
-# ROUTING
-# No antenna repair here: diodes added on the global routes (r19) or after
-# detailed routing (r19, first try) left congested guides, on which the router
-# stops (DRT-0352). The antenna check below reports what is left.
-detailed_route -output_drc $::env(REPORTS_DIR)/eco$::env(ECO_ROUND)_drc.rpt -verbose 1
-check_antennas -report_file $::env(REPORTS_DIR)/eco$::env(ECO_ROUND)_antennas.log
+# DETAILED ROUTING
+# The router keeps the wires that stand and routes the changed nets; its first
+# passes cover the whole block again.
+proc pec_drc_count {file} {
+  if {![file exists $file]} { return 0 }
+  set channel [open $file]
+  set count [regexp -all -line {^violation type:} [read $channel]]
+  close $channel
+  return $count
+}
+set drc_report $::env(REPORTS_DIR)/eco${round}_drc.rpt
+detailed_route -output_drc $drc_report -verbose 1 \
+  -droute_end_iter $::env(PEC_ECO_DRT_ITERATIONS)
+set router_violations [pec_drc_count $drc_report]
+
+# ANTENNAS
+# Rerouted long nets can break the antenna rule again: diodes, then the router
+# once more, at most twice.
+set antenna_rounds 0
+set antennas [check_antennas -report_file $::env(REPORTS_DIR)/eco${round}_antennas.log]
+while {$antennas > 0 && $antenna_rounds < 2} {
+  incr antenna_rounds
+  repair_antennas
+  detailed_route -output_drc $drc_report -verbose 1 \
+    -droute_end_iter $::env(PEC_ECO_DRT_ITERATIONS)
+  set router_violations [pec_drc_count $drc_report]
+  set antennas [check_antennas -report_file $::env(REPORTS_DIR)/eco${round}_antennas.log]
+}
 
 # FILL AND SUPPLIES
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 if {![design_is_routed]} {
-  utl::error FLW 931 "The ECO left unrouted nets."
+  utl::error FLW 931 "ECO round $round left unrouted nets."
 }
+
+# RECORD
+# The figures on the round's input, and what the round changed and left.
+set channel [open $record a]
+if {[file size $record] == 0} {
+  puts $channel "# ECO rounds: figures on the extracted wires of each round's input (setup WNS and TNS, hold WNS in ns; slew and capacitance violations), cells changed, nets routed again, router violations and antenna violations left. Written by flow/route_eco.tcl."
+  puts $channel [format "%-5s %8s %9s %8s %5s %5s %7s %6s %6s %6s" round wns tns hold slew cap cells nets drc antenna]
+}
+puts $channel [format "%-5s %8s %9s %8s %5s %5s %7d %6d %6d %6d" $round {*}$figures_before $changed_cells [dict size $changed_nets] $router_violations $antennas]
+close $channel
+utl::info FLW 935 "ECO round $round: $router_violations router violations and $antennas antenna violations left."
 
 orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
 file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/[file rootname $::env(ECO_OUTPUT)].sdc
