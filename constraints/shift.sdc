@@ -56,6 +56,15 @@ set_output_delay {*}$scan_clock -min 0.0 [get_ports scan_phase]
 set scan_flops [get_cells -hierarchical -filter "ref_name =~ sg13g2_sdfrbpq*"]
 set_false_path -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]
 
+# FUNCTIONAL CLOCK GATE ENABLES
+# With scan_en at 1 every functional clock gate passes its clock and never samples
+# GATE: with SCE at 1 the cell's output equals CLK whatever GATE is, and every SCE
+# follows scan_en through buffers and inverter pairs alone (scripts/gate_enables.tcl,
+# from the cell's Liberty statetable and on the netlist; it fails unless this query
+# picks exactly the gates that it proves). Capture mode keeps these paths timed.
+set test_gates [get_cells -hierarchical -filter "ref_name =~ sg13g2_slgcp*"]
+set_false_path -to [get_pins -of_objects $test_gates -filter "lib_pin_name == GATE"]
+
 # FUNCTIONAL INPUTS
 # While shifting, scan_en selects every register's scan input and holds every
 # functional clock gate open, so no register takes these inputs: only their 16 ns
