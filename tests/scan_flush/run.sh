@@ -1,5 +1,7 @@
 #!/bin/sh
 # Usage: tests/scan_flush/run.sh NETLIST CHAIN_TABLE [WORK_FOLDER]
+# Zero-delay scan flush on the tester's pin timing; INPUT_NS and STROBE_NS override it
+# (see the bench). run_sdf.sh runs the same bench with the routed delays.
 set -u
 here=$(cd "$(dirname "$0")" && pwd)
 netlist=${1:-}
@@ -36,7 +38,7 @@ verilator --binary --timing -j 4 --x-initial unique --x-assign unique -Wno-fatal
 
 # RUN
 "$work/obj/Vscan_flush_tb" +chains="$work/chains.txt" +verilator+rand+reset+2 +verilator+seed+"${SEED:-1}" \
-  > "$work/run.log" 2>&1
+  ${INPUT_NS:+"+input_ns=$INPUT_NS"} ${STROBE_NS:+"+strobe_ns=$STROBE_NS"} > "$work/run.log" 2>&1
 cat "$work/run.log"
 grep -q '^PASS' "$work/run.log" || {
   grep -q '^FAIL' "$work/run.log" || echo "FAIL: the simulation printed no result"
