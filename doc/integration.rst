@@ -9,7 +9,8 @@ Views
 -----
 
 ``make views`` writes the hand-off views from the final database into
-build/views; none is committed:
+build/views, one openroad session for each view and corner, and then checks
+them. None is committed.
 
 .. list-table::
    :header-rows: 1
@@ -19,27 +20,264 @@ build/views; none is committed:
    * - ``piave_pec.gds``
      - the layout, as the flow writes it
    * - ``piave_pec.lef``
-     - abstract: outline, pins and obstructions per layer (OpenROAD
-       ``write_abstract_lef``)
+     - abstract, written from the database by scripts/views.tcl: outline,
+       signal pins, the six TopMetal1 taps of each rail as pins VDD
+       (``USE POWER``) and VSS (``USE GROUND``), and obstructions
    * - ``piave_pec_slow.lib``, ``piave_pec_typ.lib``, ``piave_pec_fast.lib``
-     - timing models of the functional mode (OpenSTA
+     - late timing models of the functional mode (OpenSTA
        ``write_timing_model``), each written in a session with only its own
        corner loaded
+   * - ``piave_pec_slow_early.lib``, ``_typ_early``, ``_fast_early``
+     - early timing models: the same arcs, with each clock to output arc
+       moved to the earliest path at its port
    * - ``piave_pec.v``
      - the final netlist
    * - ``piave_pec.spef``
      - the routed wires' parasitics: one nominal extraction, which the
        models of every corner use
    * - ``piave_pec_func.sdc``, ``_mbist``, ``_shift``, ``_capture``
-     - each mode's constraints as the sign-off reads them, written back
-       with every value resolved (the port budgets as input and output
-       delays from a reference register's clock pin)
+     - each mode's constraints as the sign-off reads them, written back at
+       the slow corner with every value resolved (the port budgets as input
+       and output delays from a reference register's clock pin)
 
-The views come from the best routed database, which does not yet pass
-sign-off (see the README): the timing models carry its violations.
+The abstract is read with the kit's technology LEF. Every layer from Metal1
+to TopMetal1 is obstructed over the whole outline, except a notch of one
+track pitch around each pin on its own layer. A signal pin can therefore be
+reached only along its layer from outside the edge (Metal3 on the west edge,
+Metal2 on the south edge), and the chip's TopMetal2 grid drops its via stacks
+onto the taps. TopMetal2 is free over the block. The stock
+``write_abstract_lef`` was not kept, because its obstructions follow the
+drawn shapes and leave 20% to 43% of Metal2 to Metal5 open inside the outline,
+and they cover every pin on its own layer. The abstract carries no antenna
+areas.
+
+The models are timed from the ``clk_pix`` pin and hold the block's clock
+latency. They are written from the functional constraints without the
+drivers and loads (in a run-time copy), since the chip supplies both.
+``write_timing_model`` would otherwise count the clock port's driving cell
+into every arc (0.20 ns of latency at the slow corner in run r21) and add the
+output load of the SDC once more along the load axis of each clock to output
+arc (0.09 ns on ``m_axis_tdata``). It also gives each clock to output arc
+its latest path only. A chip reads the pair for each corner:
+
+.. code-block:: tcl
+
+   read_liberty -corner fast -max piave_pec_fast.lib
+   read_liberty -corner fast -min piave_pec_fast_early.lib
+
+The models carry no on-chip variation. The chip's cell derates apply to the
+clock to output arcs as to any cell, but the setup and hold arcs are checks,
+so the chip must add the block's own 5% derates to them as margin (the last
+column of the table below).
+
+Checks
+~~~~~~
+
+After the views are written, the recipe runs three checks, and fails if any
+of them fails. Each is seen to fail on its bad input in tests/cases by
+``tests/bad_inputs.sh final``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - holds
+     - bad input
+   * - scripts/check_lef.tcl
+     - stream pins on the west edge in the order of the specification
+       (section Floorplan), the other signal pins on the south edge,
+       ``clk_pix`` and ``scan_clk`` near its middle, three taps per rail on each of the north and south edges
+       on TopMetal1 near one sixth, one half and five sixths of the width,
+       Metal1 to TopMetal1 obstructed over at least 99% of the outline, no
+       pin under an obstruction, TopMetal2 free. The block is then placed in
+       a generated top with a 100 um margin, its supply pins are joined to
+       VDD and VSS, and the router's pin access must find an access point
+       for every pin.
+     - a dose pin 20 um inside the west edge
+   * - scripts/compare_model.tcl
+     - the models' setup and hold at every stream input and their latest
+       and earliest clock to output at every stream output, timed in a top
+       that holds only the model, within 10 ps of the block's own timing at
+       that corner (same database, SPEF and functional constraints, with
+       every input 0 ns after the clock and every output due 0 ns after it,
+       no drivers and no derates)
+     - one setup arc 50 ps longer
+   * - ``make check-views-sdc``
+     - no path of this machine (``/var/``, ``/work/``, ``/opt/``,
+       ``/home/``, ``/tmp/``, ``/usr/``, ``/root/``) in the written
+       constraints
+     - a constraint file that sources a file under /opt
+
+The figures below are from the views of run r21. A newer database will
+replace them. The abstract measures 1,583.52 x 2,484.72 um with 90 signal
+pins on the west edge and 41 on the south edge, and the router found 524
+access points and no pin without one. At every corner each compared figure
+was within 2 ps of the block's. The early models move the clock to output
+arcs by up to 71, 43 and 25 ps at the slow, typical and fast corners. The
+worst port of each group:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - group
+     - figure
+     - model (ns)
+     - block (ns)
+     - block with 5% derates (ns)
+   * - slow
+     - ``s_axis_tdata``
+     - setup / hold
+     - -1.809 / 2.527
+     - -1.809 / 2.527
+     - -1.601 / 2.733
+   * - slow
+     - ``s_axis_tuser``, ``tlast``, ``tvalid``
+     - setup / hold
+     - -0.888 / 2.029
+     - -0.888 / 2.029
+     - -0.635 / 2.252
+   * - slow
+     - ``m_axis_tready``
+     - setup / hold
+     - -0.039 / 2.628
+     - -0.039 / 2.628
+     - 0.168 / 2.826
+   * - slow
+     - ``m_axis_tdata``
+     - clock to output, latest / earliest
+     - 4.690 / 3.792
+     - 4.690 / 3.792
+     - 4.912 / 3.600
+   * - slow
+     - ``m_axis_tuser``, ``tlast``, ``tvalid``
+     - clock to output, latest / earliest
+     - 5.096 / 3.853
+     - 5.098 / 3.853
+     - 5.339 / 3.658
+   * - slow
+     - ``s_axis_tready``
+     - clock to output, latest / earliest
+     - 6.158 / 5.534
+     - 6.159 / 5.533
+     - 6.454 / 5.254
+   * - typ
+     - ``s_axis_tdata``
+     - setup / hold
+     - -1.125 / 1.685
+     - -1.125 / 1.685
+     - -0.991 / 1.819
+   * - typ
+     - ``m_axis_tdata``
+     - clock to output, latest / earliest
+     - 3.201 / 2.461
+     - 3.201 / 2.461
+     - 3.348 / 2.336
+   * - fast
+     - ``s_axis_tdata``
+     - setup / hold
+     - -0.741 / 1.218
+     - -0.741 / 1.218
+     - -0.648 / 1.312
+   * - fast
+     - ``s_axis_tuser``, ``tlast``, ``tvalid``
+     - setup / hold
+     - -0.360 / 1.020
+     - -0.360 / 1.020
+     - -0.248 / 1.119
+   * - fast
+     - ``m_axis_tready``
+     - setup / hold
+     - 0.002 / 1.244
+     - 0.002 / 1.244
+     - 0.096 / 1.333
+   * - fast
+     - ``m_axis_tdata``
+     - clock to output, latest / earliest
+     - 2.341 / 1.691
+     - 2.341 / 1.691
+     - 2.445 / 1.604
+   * - fast
+     - ``m_axis_tuser``, ``tlast``, ``tvalid``
+     - clock to output, latest / earliest
+     - 2.372 / 1.726
+     - 2.373 / 1.727
+     - 2.479 / 1.638
+   * - fast
+     - ``s_axis_tready``
+     - clock to output, latest / earliest
+     - 2.890 / 2.453
+     - 2.890 / 2.453
+     - 3.022 / 2.328
+
+The setup and hold figures include the 0.261 ns and 0.050 ns clock
+uncertainty of the functional constraints, on both sides. The test pins,
+``mbist_*`` and ``rst_n`` are in the models but not compared. The views come
+from the best routed database, which does not yet pass sign-off (see the
+README): the timing models carry its violations.
+
+Pins
+----
+
+The die measures 1,583.52 x 2,484.72 um. Both streams stand on the long west
+edge and every other signal pin on the south edge. West pins are Metal3
+rectangles of 0.80 x 0.30 um and south pins Metal2 rectangles of 0.30 x
+0.80 um, each on the die edge. The positions below were read from the final
+database of run r21, pin by pin.
+
+The west edge holds 90 pins, north to south, in the neighbours' order: the
+pixel input, then the doses pixel by pixel, then the sideband.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group, north to south
+     - centre y (um)
+     - pitch (um)
+   * - ``s_axis_tdata[0]`` to ``s_axis_tdata[31]``
+     - 2311.68 to 1683.78
+     - about 20.3
+   * - ``m_axis_tdata[0]`` to ``m_axis_tdata[47]`` (dose 0 in bits 11:0
+       first, dose 3 last)
+     - 1517.88 to 389.76
+     - about 24.0
+   * - ``s_axis_tuser[0]``, ``s_axis_tuser[1]``, ``s_axis_tlast``,
+       ``s_axis_tvalid``, ``s_axis_tready``, ``m_axis_tuser[0]``,
+       ``m_axis_tuser[1]``, ``m_axis_tlast``, ``m_axis_tvalid``,
+       ``m_axis_tready``
+     - 298.62 to 168.84
+     - about 14.4
+
+The south edge holds 41 pins at a pitch of about 20 um. The two clocks stand
+on either side of the core's middle (x = 791.76 um), below the clock mux at
+the centre of the die, and the other pins run outward from them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - side of the middle
+     - pins, from the middle outward
+     - centre x (um)
+   * - west
+     - ``clk_pix``, ``test_mode``, ``rst_n``, ``mbist_en``, ``mbist_done``,
+       ``mbist_fail``, ``scan_in[0]`` to ``scan_in[7]``, ``scan_out[0]`` to
+       ``scan_out[7]``
+     - 781.92 down to 361.92
+   * - east
+     - ``scan_clk``, ``scan_en``, ``scan_phase``, ``scan_in[8]`` to
+       ``scan_in[15]``, ``scan_out[8]`` to ``scan_out[15]``
+     - 801.60 up to 1161.60
 
 Clocks and modes
 ----------------
+
+``clk_pix`` comes from the chip's beam clock, 460 Mpixel/s divided by four.
+``scan_clk`` comes from the tester. The block selects between them with a
+plain mux cell on ``test_mode``, so ``clk_pix`` and ``scan_clk`` must never
+run together, and ``test_mode`` may change only while both are stopped. In
+shift the block divides ``scan_clk`` by four itself into ``shift_clk0`` to
+``shift_clk3``, which rise on successive ``scan_clk`` periods, and shows the
+phase of the division on ``scan_phase``.
 
 .. list-table::
    :header-rows: 1
@@ -48,61 +286,373 @@ Clocks and modes
      - clock at the pins
      - static pins
    * - func
-     - ``clk_pix`` 115 MHz
+     - ``clk_pix`` 115 MHz (8.695 ns)
      - ``test_mode`` 0, ``scan_en`` 0, ``mbist_en`` 0
    * - mbist
      - ``clk_pix`` 115 MHz
      - ``test_mode`` 0, ``scan_en`` 0, ``mbist_en`` 1 until ``mbist_done``
    * - shift
-     - ``scan_clk`` 100 MHz
-     - ``test_mode`` 1, ``scan_en`` 1
+     - ``scan_clk`` 100 MHz (10 ns)
+     - ``test_mode`` 1, ``scan_en`` 1, ``mbist_en`` 0
    * - capture
-     - ``scan_clk`` 25 MHz
-     - ``test_mode`` 1, ``scan_en`` 0
+     - ``scan_clk`` 25 MHz (40 ns)
+     - ``test_mode`` 1, ``scan_en`` 0, ``mbist_en`` 0
 
-``clk_pix`` and ``scan_clk`` must never run together. The block divides
-``scan_clk`` itself in shift, and shows the phase of the division on
-``scan_phase``.
+Every mode's constraints hold ``test_mode``, ``scan_en`` and ``mbist_en`` by
+case analysis, so no mode times a change of them. ``scan_en`` is therefore
+changed between shift and capture with ``scan_clk`` stopped. ``mbist_en`` is
+sampled by one register on ``clk_pix`` and not by a synchronizer, so the chip
+drives it from a ``clk_pix`` register (the flow's own constraints close that
+path with the 4.0 ns budget).
 
 Port timing
 -----------
 
 Input and output delays are counted from the mean clock arrival at the
-block's registers. The pixel stream takes 3.2 ns outside the block on each
-side and the dose stream 4.0 ns, since the blanker interface is across the
-die. ``m_axis_tready`` goes straight to the load enable of the output
-register, with about 4.4 ns left inside the block after its 4.0 ns budget.
-All scan pins take 16 ns outside the block.
+block's registers, and the written constraints of each mode (see Views) give
+them resolved against a reference register's clock pin. Minimum delays are 0
+on every pin. The table gives the outside delay (maximum) and its clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - func, mbist
+     - shift
+     - capture
+   * - ``s_axis_tdata``, ``s_axis_tuser``, ``s_axis_tlast``,
+       ``s_axis_tvalid`` (in)
+     - 3.2 ns, ``clk_pix``
+     - 16 ns, ``scan_clk``, false path
+     - 16 ns, ``scan_clk``
+   * - ``s_axis_tready`` (out)
+     - 3.2 ns, ``clk_pix``
+     - 16 ns, ``scan_clk``
+     - 16 ns, ``scan_clk``
+   * - ``m_axis_tready`` (in)
+     - 4.0 ns, ``clk_pix``
+     - 16 ns, ``scan_clk``, false path
+     - 16 ns, ``scan_clk``
+   * - ``m_axis_tdata``, ``m_axis_tuser``, ``m_axis_tlast`` (out)
+     - 4.0 ns, ``clk_pix``
+     - 16 ns, ``scan_clk``, false path
+     - 16 ns, ``scan_clk``
+   * - ``m_axis_tvalid`` (out)
+     - 4.0 ns, ``clk_pix``
+     - 16 ns, ``scan_clk``
+     - 16 ns, ``scan_clk``
+   * - ``mbist_done``, ``mbist_fail`` (out)
+     - 4.0 ns, ``clk_pix``
+     - 16 ns, ``scan_clk``
+     - 16 ns, ``scan_clk``
+   * - ``scan_in`` (in)
+     - 4.0 ns, ``clk_pix``
+     - 16 ns, ``shift_clk0``
+     - 16 ns, ``scan_clk``
+   * - ``scan_out``, ``scan_phase`` (out)
+     - 4.0 ns, ``clk_pix``
+     - 16 ns, ``shift_clk0``
+     - 16 ns, ``scan_clk``
+   * - ``rst_n`` (in)
+     - 4.6 ns from the pin to every register, no hold check
+     - 24 ns, no hold check
+     - 24 ns, no hold check
+
+Setup uncertainty is 0.261 ns on ``clk_pix``, 0.3 ns on ``scan_clk`` in
+shift, and 1.2 ns on ``scan_clk`` in capture and on the shift clocks. Hold
+uncertainty is 0.050 ns on every clock. Every mode derates cells and nets by
+5% early and late, drives every input with sg13g2_buf_4, and loads every
+output with 10 fF and the ``m_axis_*`` outputs with 20 fF.
+``m_axis_tready`` goes straight to the load enable of the output register,
+with about 4.4 ns left inside the block after its 4.0 ns budget.
+
+The functional, BIST and capture modes have no exception apart from the
+reset. The shift mode has four, each with its reason in the constraints:
+
+- No path to the D pin of a scan flop (sg13g2_sdfrbpq) is timed. With
+  ``scan_en`` at 1 such a flop takes its scan input and never samples D.
+  scripts/scan_select.tcl proves this from the cells' Liberty functions, and
+  scripts/scan_chains.tcl proves that every scan enable follows ``scan_en``
+  through buffers alone.
+- No path to the GATE pin of a functional clock gate (sg13g2_slgcp) is timed.
+  With the gate's test enable at 1 its output equals its clock whatever GATE
+  is. scripts/gate_enables.tcl proves this from the cell's Liberty and on the
+  netlist, and fails unless the constraint's query picks exactly the gates
+  that it proves. Capture keeps these paths timed.
+- No path from the functional inputs is timed, and none to ``m_axis_tdata``,
+  ``m_axis_tuser`` and ``m_axis_tlast``, since no register takes these
+  inputs and the tester strobes none of these outputs while shifting. Their
+  16 ns budgets stay.
 
 Supply
 ------
 
 Each rail (VDD, VSS) has six TopMetal1 pins, three on the north edge and
 three on the south edge, each on the rail's TopMetal1 strap nearest one
-sixth, one half and five sixths of the core width. The pins are 3.2 um wide:
+sixth, one half and five sixths of the core width. The pins are 3.2 um wide
+and reach into the die from its edge:
 
 .. list-table::
    :header-rows: 1
 
    * - rail
      - pin centres, x (um)
-     - pin depth from the edge (um)
+     - depth, south edge (um)
+     - depth, north edge (um)
    * - VDD
      - 278.04, 779.64, 1281.24
      - 5.58
+     - 6.84
    * - VSS
      - 303.12, 804.72, 1306.32
      - 23.58
+     - 24.84
 
-The chip's TopMetal2 grid must drop a via stack onto each of them.
-The block uses nothing on TopMetal2, so the chip may route over it on that
-layer. The static drop inside the block is held to 1.6% of the supply at the
-workload power, which is 2% at 1.25 times that power. The chip's own share of
-the drop, from its pads to these pins, comes on top of that.
+The chip's TopMetal2 grid must drop a via stack onto each of the twelve
+pins. The block uses nothing on TopMetal2, so the chip may route over it on
+that layer. The drop analysis feeds each rail at these six pins only, so all
+six must be connected.
+
+The block takes 2% of the supply as static drop at 1.25 times the power of
+each workload, which is 1.6% per rail at the workload power, at the slow
+corner. The chip's own share, from its pads to these pins, comes on top of
+that. Run r21 measured:
+
+.. list-table::
+   :header-rows: 1
+
+   * - workload
+     - power (mW)
+     - VDD drop
+     - VSS drop
+   * - functional peak (full coverage, every lane clamping)
+     - 29.8
+     - 0.52%
+     - 0.61%
+   * - shift, at the scan simulation's activity
+     - 22.5
+     - 0.39%
+     - 0.54%
+
+The drop maps of run r21 are runs/ir_r21_peak_VDD.png, ir_r21_peak_VSS.png,
+ir_r21_shift_VDD.png and ir_r21_shift_VSS.png.
 
 Reset and test
 --------------
 
-The reset is asynchronous low, at least four ``clk_pix`` periods long. To
-leave test mode, the order in the interface note must be kept, because the
-scanned state of the memory control is cleared only by that reset.
+``rst_n`` is asynchronous and active low. It clears every register at once,
+and its release passes a two-flop synchronizer on ``clk_pix``, so the block
+leaves reset at the second ``clk_pix`` edge after ``rst_n`` rises. The pulse
+must be at least four ``clk_pix`` periods long with ``clk_pix`` running.
+``m_axis_tvalid`` falls with ``rst_n``, and ``s_axis_tready`` rises at most
+four edges after the release. Every beat in flight is lost. ``mbist_en`` must
+be low when the reset ends, or a BIST run starts.
+
+In test mode the synchronizer is bypassed and ``rst_n`` drives every
+register's reset directly, within the 24 ns that the test constraints allow.
+Its release is not timed against ``scan_clk``, so the tester changes
+``rst_n`` at least 24 ns before the next ``scan_clk`` edge, or with
+``scan_clk`` stopped.
+
+We enter test mode in this order:
+
+1. Take ``rst_n`` low and stop ``clk_pix``.
+2. Take ``test_mode`` high, then start ``scan_clk``.
+3. Release ``rst_n`` as above.
+
+We leave test mode in this order:
+
+1. Take ``rst_n`` low with ``test_mode`` still high.
+2. Stop ``scan_clk``, take ``test_mode`` low with ``rst_n`` still low, and
+   start ``clk_pix``.
+3. Take ``rst_n`` high after at least four ``clk_pix`` periods.
+4. Write the configuration and the dose tables again.
+
+The order matters because the registers hold scanned values after shift,
+among them the macro enables, addresses and the BIST enable. With
+``test_mode`` still high the reset clears them while the macros are not
+clocked. If ``test_mode`` fell first, the first ``clk_pix`` edge could write a
+table entry at a random address or change A_BIST_EN beside a macro access.
+Holding ``rst_n`` low across the change of ``test_mode`` keeps the core reset
+asserted while its source moves from the pin to the synchronizer.
+
+Scan shift
+----------
+
+The block has 16 chains. Chains ``4k`` to ``4k+3`` shift on ``shift_clk(k)``,
+but every ``scan_in`` and ``scan_out`` pin passes a boundary flop on
+``shift_clk0``. The tester therefore drives and strobes every scan pin
+against ``shift_clk0`` alone:
+
+- Every ``scan_in`` changes at one time, between 0 and 16 ns after each
+  ``shift_clk0`` edge.
+- Every ``scan_out`` and ``scan_phase`` is strobed at one time, between 24
+  and 40 ns after each ``shift_clk0`` edge.
+
+These times are counted from ``shift_clk0`` at the registers. Its mean
+latency from the ``scan_clk`` pin was 4.075 ns at the slow corner, 2.634 ns
+at the typical corner and 1.807 ns at the fast corner (``make clock-report``
+on run r21).
+
+The ring that divides ``scan_clk`` starts at group 0 after reset, so the
+first ``scan_clk`` edge in shift is a ``shift_clk0`` edge, and so is every
+fourth edge after it. The ring holds its place in capture, so a shift of a
+whole number of shift cycles (four ``scan_clk`` periods each) starts the next
+shift with ``shift_clk0`` again. ``scan_phase`` is low in reset and toggles on
+every ``shift_clk0`` edge. The tester finds ``shift_clk0`` from it by
+strobing ``scan_phase`` late in each ``scan_clk`` period after reset: the
+period in which it changes begins with a ``shift_clk0`` edge. This search
+assumes that ``scan_phase`` settles within one ``scan_clk`` period of its
+edge, which the constraints do not time (they give it the 16 ns budget of the
+40 ns shift cycle). At every common strobe ``scan_phase`` must show the
+opposite value from the last one.
+
+A bit driven on ``scan_in`` in shift cycle ``c`` appears on ``scan_out`` in
+cycle ``c + L``. ``L`` is the chain's length plus two for chains of group 0
+and plus one for groups 1 to 3, whose input boundary flop hands over to the
+chain within the same cycle (Piave-PEC specification, section Scan). The chain
+lengths change with every stitch, so the tester takes them from the chain
+table written with the final database. Those of run r21 are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops
+     - ``L`` (shift cycles)
+   * - 0, 1, 2, 3
+     - ``shift_clk0``
+     - 340, 341, 341, 341
+     - 342, 343, 343, 343
+   * - 4, 5, 6, 7
+     - ``shift_clk1``
+     - 339, 339, 340, 340
+     - 340, 340, 341, 341
+   * - 8, 9, 10, 11
+     - ``shift_clk2``
+     - 339, 339, 338, 338
+     - 340, 340, 339, 339
+   * - 12, 13, 14, 15
+     - ``shift_clk3``
+     - 339, 339, 339, 338
+     - 340, 340, 340, 339
+
+All 16 chains shift at once, so a flush takes the longest ``L``, 343 shift
+cycles (13.72 us) at run r21. In capture all registers see every
+``scan_clk`` pulse, and every pin is timed against ``scan_clk`` with the
+16 ns budget. While ``test_mode`` and ``scan_en`` are high,
+``s_axis_tready``, ``m_axis_tvalid``, ``mbist_done`` and ``mbist_fail`` are
+held low. The memories are not clocked in either test mode.
+
+Memory BIST
+-----------
+
+The BIST runs the March SS memory test (22 operations a word) on all 12
+macros at once, at ``clk_pix``:
+
+1. Raise ``mbist_en``. The input stream can still transfer at the first three
+   ``clk_pix`` edges with ``mbist_en`` high, and ``s_axis_tready`` is low from
+   the fourth. Every beat taken is carried out and drains to the blanker
+   before the test starts.
+2. Hold ``mbist_en`` high until ``mbist_done`` rises. A run takes 11,264
+   operations on the stripe-buffer macros plus a few cycles. The netlist
+   simulation of run r19 saw ``mbist_done`` 11,274 cycles after ``mbist_en``
+   with the pipeline empty, which is 98 us at 115 MHz.
+3. Read ``mbist_fail`` while ``mbist_done`` is high. It is 1 when any macro
+   failed.
+4. Take ``mbist_en`` low. ``mbist_done`` falls and the block returns to the
+   functional mode, waiting for a frame start with no valid stripe.
+5. Read the results with configuration reads on the input stream. Each
+   response arrives on the dose stream with ``m_axis_tuser = 01``, the
+   address in ``m_axis_tdata[27:16]`` and the data in ``m_axis_tdata[15:0]``.
+6. Write the dose tables again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - register
+     - content
+   * - 0x809
+     - BIST_FAIL
+     - bit ``m`` set when macro ``m`` failed
+   * - 0x810 + ``m``
+     - BIST_ADDRESS
+     - first failing word address of macro ``m``, 9 bits (8 bits for the
+       tables)
+
+Macros 0 to 7 are the stripe-buffer memories (rows ``4k`` to ``4k+3`` of a
+stripe in macro ``k``) and macros 8 to 11 the dose tables of lanes 0 to 3.
+The results stay readable until the next run or reset. A reset during a run
+ends it with both pins low and the results at 0. A stripe that was entering
+or leaving when ``mbist_en`` rose is lost, so the blanker resynchronizes on
+``m_axis_tuser[1]``. There is no repair.
+
+Dose tables
+-----------
+
+Each lane's table holds 256 factors of 16 bits, written in band by
+configuration beats (``s_axis_tuser[0] = 1``) with bit 31 at 1, address
+``0x000`` to ``0x3FF`` in bits 27:16 (lane in bits 9:8, entry in bits 7:0)
+and the factor in bits 15:0. A write takes one input beat and produces no
+output, so the four tables load in 1,024 beats.
+
+The tables are undefined after every reset, every BIST run and every exit
+from test mode, and must be written before the next pixel beat. During
+traffic a table or DOSE_SHIFT write applies to every dose beat that leaves
+after it in the output order, and to none before. Because the doses leaving
+belong to the previous stripe, the tables and DOSE_SHIFT for a new frame are
+written only after the old frame has been pushed out by a stripe of zero
+coverage. The grid weights (ALPHA, BETA, DENSITY_GAIN, RESIDUAL_GAIN) are
+copied at each stripe's first beat and may be written at any time before the
+first beat of the stripe that should use them.
+
+Open items
+----------
+
+The views come from run r21, which is not signed off. These items stay open
+on it, each listed in the pending list of the sign-off configuration or in
+the README. A newer run replaces the figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item (limit)
+     - figure
+     - run
+   * - setup slack, func and mbist, slow corner (0)
+     - -4.47 ns, 177 endpoints
+     - r21
+   * - setup slack, shift, slow corner (0)
+     - -2.37 ns, 3 endpoints, to functional clock-gate enables
+     - r21
+   * - hold slack, func and mbist (0)
+     - -0.18 ns (fast) to -0.13 ns (slow), 7 to 90 endpoints
+     - r21
+   * - hold slack, shift (0)
+     - -0.11 ns
+     - r21
+   * - slew, slow corner (Liberty limits)
+     - 521 pins over, worst 7.1 ns against 2.51 ns
+     - r21
+   * - capacitance, slow corner (Liberty limits)
+     - 34 pins over, worst 682 fF against 300 fF
+     - r21
+   * - clock slew, typical corner (150 ps)
+     - 401 ps on 18 clock pins
+     - r21
+   * - clock skew (0.6 ns)
+     - ``clk_pix`` 0.735 ns slow, ``shift_clk1`` 0.731 ns, ``shift_clk2``
+       0.631 ns
+     - r21
+   * - macro clock no later than its read registers
+     - 7 of 12 macros later, by up to 0.211 ns
+     - r21
+   * - global-route overflow (none)
+     - 72 gcells by one or two tracks, settled by detailed routing
+     - r21
+
+The shift setup figure was timed before the shift constraints gained the
+false path to the functional clock gates' enables, which excepts those
+paths. We have not timed r21 with these constraints.
