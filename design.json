@@ -56,7 +56,8 @@
       "+test=frames",
       "+test=reset",
       "+test=bist",
-      "+test=shift"
+      "+test=shift",
+      "+test=concurrency"
     ]
   },
   "spec": "doc/spec.rst",

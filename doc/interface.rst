@@ -146,7 +146,8 @@ disagrees with the count, sets STATUS.SYNC_ERROR and is otherwise ignored.
 
 After reset and after memory BIST the block waits for a frame start. Pixel
 beats that arrive while it waits are accepted and dropped, and produce no
-output. Configuration beats are always carried out.
+output. They are not compared with the count, so their ``s_axis_tlast``
+never sets SYNC_ERROR. Configuration beats are always carried out.
 
 A frame has any number of whole stripes and has no end marker. Each stripe
 is held in the stripe buffer until the next stripe of the stream enters, and
@@ -286,11 +287,17 @@ table entry, the outcome is the one given by that order:
   beats belong to the previous stripe, which is the one leaving.
 - A read returns the value written by the last write before it in the
   stream, for every register and table entry.
+- A beat is either a write or a read, so a write and a read of one register
+  never arrive in one beat. Beats in neighbouring cycles follow the same
+  order as any others: a read in the beat after a write returns the new
+  value, and a read in the beat before it the old one.
 - ALPHA, BETA, DENSITY_GAIN and RESIDUAL_GAIN are copied for a stripe when
   its beat 0 enters. The grid of that stripe is built from these copies
   only, whatever is written while the stripe enters or its grid is built.
 - Reads of STATUS, BIST_FAIL and BIST_ADDRESS return the state after every
-  earlier beat of the stream.
+  earlier beat of the stream. A STATUS write clears the SYNC_ERROR of
+  earlier beats only, so a sync fault in the beat right after the write
+  sets it again.
 
 Because the doses leaving belong to the previous stripe, tables and the dose
 shift for a new frame must be written only after the old frame has been
@@ -346,9 +353,16 @@ Throughput and latency
 With the rasterizer sending and the blanker ready in every cycle, a stripe
 takes at most ``8192 + 20 + C`` cycles from its beat 0 to the next stripe's
 beat 0, and the gap from the last dose beat of a stripe to the first of the
-next is at most ``20 + C`` cycles (36 at 16 columns). Between stripes the
-block holds ``s_axis_tready`` low while the grid is built. Input beats that
-do not produce an output beat never wait for the output stream.
+next is at most ``20 + C`` cycles (36 at 16 columns). Between stripes,
+beat 0 of the next stripe waits in the four-beat input buffer until the
+grid is built. The buffer still takes beat 0 and up to three beats after it,
+and ``s_axis_tready`` is then low until the grid is ready. Configuration
+beats sent before beat 0 are carried out while the grid is built.
+
+A beat that owes no output beat (a configuration write, or a pixel beat of
+a stripe with no valid predecessor) needs no place in the output buffer.
+Input beats are taken in order, though, so such a beat waits for the
+blanker when it is behind a beat that owes one.
 
 The block holds ``s_axis_tready`` low only between stripes, during reset,
 during memory BIST, and when the beats in flight would fill the output
@@ -369,28 +383,48 @@ valid stripe, and the block waits for a frame start. The dose tables are
 undefined after every reset and every BIST run, and must be written before
 the next pixel beat. ``s_axis_tready`` rises at most four clock edges after
 the reset is released, and a beat can be sent in the first cycle that it is
-high. A beat on the output stream when reset asserts is lost.
+high.
+
+Every beat that was taken before ``rst_n`` falls and has not been
+transferred on the output stream is lost, including a read response that is
+held on the port. ``m_axis_tvalid`` falls with ``rst_n``, without waiting for
+a clock edge, so no transfer completes at an edge where ``rst_n`` is low. A
+read of a register taken after the reset returns its reset value.
 
 Memory BIST
 -----------
 
-``mbist_en`` rising starts a run. The block holds ``s_axis_tready`` low,
-lets every beat already taken reach the output buffer (which keeps draining
-to the blanker), and then tests all 12 macros at once with March SS
+``mbist_en`` rising starts a run. It is sampled by one register, so the
+input stream can still transfer a beat at the first three rising edges of
+``clk_pix`` at which ``mbist_en`` is high, and ``s_axis_tready`` is low from
+the fourth. The block carries out every beat taken, those three included,
+lets each reach the output buffer (which keeps draining to the blanker), and
+then tests all 12 macros at once with March SS
 (``{up/down w0; up(r0,r0,w0,r0,w1); up(r1,r1,w1,r1,w0);
 down(r0,r0,w0,r0,w1); down(r1,r1,w1,r1,w0); up/down r0}``, 22 operations a
 word, with all-zero and all-one words). A run takes 11,264 operations on the
-stripe-buffer macros plus a few cycles of entry and exit.
+stripe-buffer macros plus a few cycles of entry and exit. The test starts
+only when every beat taken is in the output buffer, so with the output
+buffer full it waits for the blanker.
 
 When it ends, ``mbist_done`` rises, ``mbist_fail`` shows whether any macro
 failed, and BIST_FAIL and BIST_ADDRESS hold the flag and the first failing
 address of each macro. ``mbist_done`` stays high until ``mbist_en`` falls;
 the block then returns to the functional mode, waits for a frame start with
-no valid stripe, and needs its dose tables written again. The BIST results
-stay readable until the next run or reset. ``mbist_en`` must stay high until
-``mbist_done`` rises. Note that a stripe that was entering or leaving when
-``mbist_en`` rose is lost, so the blanker sees a stripe without
-``m_axis_tlast`` and must resynchronize on ``m_axis_tuser[1]``.
+no valid stripe, and needs its dose tables written again. ALPHA, BETA,
+DENSITY_GAIN, RESIDUAL_GAIN, DOSE_SHIFT and SYNC_ERROR keep their values
+across a run. The BIST results stay readable until the next run or reset.
+``mbist_en`` must stay high until ``mbist_done`` rises. Note that a stripe
+that was entering or leaving when ``mbist_en`` rose is lost, so the blanker
+sees a stripe without ``m_axis_tlast`` and must resynchronize on
+``m_axis_tuser[1]``. A beat that the rasterizer holds on the input port
+during the run is taken when the block returns to the functional mode, and
+is dropped unless it is a frame start or a configuration beat.
+
+A reset during a run ends it. ``mbist_done`` and ``mbist_fail`` stay low,
+BIST_FAIL and BIST_ADDRESS read 0, and the contents of all 12 macros are
+undefined. ``mbist_en`` must be low when the reset ends, or a new run
+starts.
 
 Test modes
 ----------
@@ -406,9 +440,103 @@ against ``shift_clk0``. In capture (``scan_en`` low) all registers see every
 ``s_axis_tready``, ``m_axis_tvalid``, ``mbist_done`` and ``mbist_fail`` are
 held low. The memories are not clocked in either test mode.
 
+``test_mode`` must not change while either clock runs. To enter test mode,
+take ``rst_n`` low, stop ``clk_pix``, then raise ``test_mode`` and start
+``scan_clk``. Every beat in the block is lost, as at a reset. In capture the
+streams work as in the functional mode, clocked by ``scan_clk``. When
+``scan_en`` rises, a beat held on the output port is withdrawn without a
+transfer, which AXI4-Stream does not allow in the functional mode. After
+shift the registers hold no functional state, so the block must be reset
+before the streams are used again.
+
 To leave test mode:
 
 1. Take ``rst_n`` low with ``test_mode`` still high.
 2. Take ``test_mode`` low with ``rst_n`` still low, and start ``clk_pix``.
 3. Take ``rst_n`` high after at least the minimum reset pulse.
 4. Write the configuration and dose tables again.
+
+Concurrent requests
+-------------------
+
+The table lists the places that we found in the architecture where two
+requests can meet on one register, table entry, port or resource, with the
+outcome from the sections above. Every case has one outcome, and none leaves
+the order free. The one meeting that is not allowed at all is a change of
+``test_mode`` while a clock runs. The last column names the bench run
+(``+test=``) and, for ``concurrency``, the check in it that fails when the
+outcome breaks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 45 30
+
+   * - requests
+     - outcome
+     - bench
+   * - write and read of one register
+     - never in one beat; in neighbouring beats the read after the write
+       returns the new value and the read before it the old one, for the
+       grid weights, DOSE_SHIFT and table entries
+     - ``concurrency``: write and read of one register in neighbouring
+       beats (grid weights), table write next to a lane read of the same
+       entry, DOSE_SHIFT write next to a dose; ``config``
+   * - table write while a lane reads the same entry
+     - the dose beat before the write uses the old factor and the one after
+       it the new factor, also in neighbouring cycles; other lanes and
+       entries are not touched
+     - ``concurrency``: table write next to a lane read of the same entry;
+       ``config``
+   * - DOSE_SHIFT write next to a dose beat
+     - as for a table write
+     - ``concurrency``: DOSE_SHIFT write next to a dose; ``config``
+   * - grid weight write while a stripe enters or its grid is built
+     - applies from the next stripe whose beat 0 comes after the write
+     - ``config``
+   * - STATUS write next to a sync fault
+     - the write clears the faults before it only
+     - ``concurrency``: STATUS write next to a sync fault; ``frames``
+   * - pixel beat while waiting for a frame start
+     - dropped, not counted, and never sets SYNC_ERROR
+     - ``concurrency``: pixel beats while waiting for a frame start;
+       ``frames``
+   * - configuration beat between two pixel beats, in mid-word or at a
+       stripe boundary
+     - carried out at its place; the stored pixels and the doses are
+       unchanged apart from the effect of the access
+     - ``concurrency`` (every check in the second stripe); ``config``
+   * - blanker stalls at a stripe boundary
+     - the last dose beat, the responses to reads sent between the stripes
+       and the first dose beat of the next stripe leave in input order,
+       each held unchanged while ``m_axis_tready`` is low; beat 0 of the
+       next stripe then waits for the grid and for the output buffer
+     - ``concurrency``: back-pressure at a stripe boundary;
+       ``backpressure``
+   * - ``mbist_en`` rising during a transfer
+     - beats can still be taken at the first three edges with ``mbist_en``
+       high; every beat taken is carried out and leaves before
+       ``mbist_done`` rises with the blanker ready; a beat held on the port
+       is taken after the run
+     - ``concurrency``: BIST entry during a transfer; ``bist``
+   * - memory BIST and the registers
+     - weights, DOSE_SHIFT and SYNC_ERROR kept; stripe state cleared; dose
+       tables undefined
+     - ``concurrency``: after memory BIST; ``bist``
+   * - reset during a configuration read
+     - the read and every other beat not yet transferred are lost;
+       ``m_axis_tvalid`` falls with ``rst_n``; a read after the reset
+       returns the reset value
+     - ``concurrency``: reset during configuration reads; ``reset``
+   * - reset during memory BIST
+     - the run ends, ``mbist_done`` stays low, the results read 0
+     - ``concurrency``: reset during memory BIST
+   * - ``mbist_en`` high when a reset ends
+     - a new run starts
+     - not checked
+   * - test mode entry during a transfer
+     - only with ``rst_n`` low and ``clk_pix`` stopped, so the transfer is
+       lost as at a reset; outcome not defined otherwise
+     - ``shift`` (the stated order)
+   * - ``scan_en`` rising with a beat on the output port
+     - the beat is withdrawn; the block needs a reset
+     - ``shift`` (quiet outputs in shift)

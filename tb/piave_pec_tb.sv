@@ -611,6 +611,514 @@ module piave_pec_tb;
     $finish;
   endtask
 
+  // CONCURRENCY RUN
+  // Requests that meet on one register, table entry, port or resource. ALPHA
+  // stays 0, so every grid value is 0 and lane n always reads entry 0 of its
+  // table; the bench then knows every dose from the stream order alone.
+  localparam logic [11:0] ADDRESS_ALPHA = 12'h800;
+  localparam logic [11:0] ADDRESS_BETA = 12'h801;
+  localparam logic [11:0] ADDRESS_DENSITY_GAIN = 12'h802;
+  localparam logic [11:0] ADDRESS_RESIDUAL_GAIN = 12'h803;
+  localparam logic [11:0] ADDRESS_DOSE_SHIFT = 12'h804;
+  localparam logic [11:0] ADDRESS_STATUS = 12'h808;
+  localparam logic [11:0] ADDRESS_BIST_FAIL = 12'h809;
+  localparam logic [11:0] ADDRESS_BIST_ADDRESS = 12'h810;
+  localparam int BIST_ENTRY_EDGES = 3;
+  localparam int BOUNDARY_STALL = 40;
+  localparam int FRAME_STRIPE = 1;
+
+  string check_name = "setup";
+  logic [50:0] owed [$];
+  string owed_check [$];              // the check that took each owed beat
+
+  // shadow of the block's state, in stream order
+  logic [15:0] shadow_table [4][256];
+  bit shadow_known [4][256];
+  logic [7:0] shadow_weight [4];
+  logic [3:0] shadow_shift = '0;
+  bit shadow_waiting = 1'b1;
+  bit shadow_valid = 1'b0;
+  bit shadow_sync_error = 1'b0;
+  bit shadow_entering_first = 1'b0;
+  bit shadow_buffered_first = 1'b0;
+  int shadow_position = 0;
+  logic [31:0] shadow_buffer [STRIPE_BEATS];
+
+  // blanker
+  int hold_cycles = 0;
+  bit stall_on_last = 1'b0;
+  bit drop_after_last = 1'b0;
+
+  task automatic check_fail(string message);
+    fail($sformatf("%s: %s", check_name, message));
+  endtask
+
+  function automatic logic [31:0] config_beat(bit write, logic [11:0] address, logic [15:0] data);
+    return {write, 3'b000, address, data};
+  endfunction
+
+  function automatic logic [31:0] pixel_data(int stripe, int beat);
+    logic [31:0] value;
+    value = 32'(stripe * STRIPE_BEATS + beat) * 32'h9E37_79B1;
+    return value ^ (value >> 15);
+  endfunction
+
+  // SHADOW
+  task automatic shadow_forget_tables();
+    for (int lane = 0; lane < 4; lane++)
+      for (int entry = 0; entry < 256; entry++) shadow_known[lane][entry] = 1'b0;
+  endtask
+
+  task automatic shadow_reset();
+    shadow_forget_tables();
+    for (int index = 0; index < 4; index++) shadow_weight[index] = '0;
+    shadow_shift = '0;
+    shadow_waiting = 1'b1;
+    shadow_valid = 1'b0;
+    shadow_sync_error = 1'b0;
+    shadow_position = 0;
+    owed.delete();
+    owed_check.delete();
+  endtask
+
+  // BIST keeps the registers and SYNC_ERROR
+  task automatic shadow_bist();
+    shadow_forget_tables();
+    shadow_waiting = 1'b1;
+    shadow_valid = 1'b0;
+    shadow_position = 0;
+  endtask
+
+  task automatic shadow_read(logic [11:0] address, output logic [15:0] data);
+    data = '0;
+    if (address[11:10] == 2'b00) begin
+      if (!shadow_known[address[9:8]][address[7:0]])
+        check_fail($sformatf("bench error: table address 0x%03h read before it was written", address));
+      data = shadow_table[address[9:8]][address[7:0]];
+    end else if (address == ADDRESS_ALPHA || address == ADDRESS_BETA || address == ADDRESS_DENSITY_GAIN
+                 || address == ADDRESS_RESIDUAL_GAIN) begin
+      data = 16'(shadow_weight[address[1:0]]);
+    end else if (address == ADDRESS_DOSE_SHIFT) begin
+      data = 16'(shadow_shift);
+    end else if (address == ADDRESS_STATUS) begin
+      data = 16'({shadow_sync_error, shadow_waiting, shadow_valid});
+    end
+  endtask
+
+  task automatic shadow_write(logic [11:0] address, logic [15:0] data);
+    if (address[11:10] == 2'b00) begin
+      shadow_table[address[9:8]][address[7:0]] = data;
+      shadow_known[address[9:8]][address[7:0]] = 1'b1;
+    end else if (address == ADDRESS_ALPHA || address == ADDRESS_BETA || address == ADDRESS_DENSITY_GAIN
+                 || address == ADDRESS_RESIDUAL_GAIN) begin
+      shadow_weight[address[1:0]] = data[7:0];
+    end else if (address == ADDRESS_DOSE_SHIFT) begin
+      shadow_shift = data[3:0];
+    end else if (address == ADDRESS_STATUS) begin
+      shadow_sync_error = 1'b0;
+    end
+  endtask
+
+  function automatic logic [47:0] shadow_doses(logic [31:0] pixels);
+    logic [47:0] doses;
+    logic [23:0] full;
+    for (int lane = 0; lane < 4; lane++) begin
+      full = (24'(shadow_table[lane][0]) * 24'(pixels[8*lane +: 8])) >> shadow_shift;
+      doses[12*lane +: 12] = (full > 24'd4095) ? 12'd4095 : full[11:0];
+    end
+    return doses;
+  endfunction
+
+  // An accepted input beat, applied in stream order
+  task automatic shadow_accept(logic [31:0] data, logic [1:0] user, logic last);
+    int position;
+    bit frame_start;
+    logic [15:0] read_data;
+    logic [31:0] leaving;
+    if (user[0]) begin
+      if (data[31]) begin
+        shadow_write(data[27:16], data[15:0]);
+      end else begin
+        shadow_read(data[27:16], read_data);
+        owed.push_back({1'b0, 2'b01, 20'h00000, data[27:16], read_data});
+        owed_check.push_back(check_name);
+      end
+      return;
+    end
+    frame_start = user[1];
+    if (shadow_waiting && !frame_start) return;
+    position = shadow_waiting ? 0 : shadow_position;
+    if ((frame_start && position != 0) || (last != (position == STRIPE_BEATS - 1))) shadow_sync_error = 1'b1;
+    leaving = shadow_buffer[position];
+    if (shadow_valid) begin
+      for (int lane = 0; lane < 4; lane++)
+        if (!shadow_known[lane][0]) check_fail("bench error: a dose is owed before its table entry was written");
+      owed.push_back({position == STRIPE_BEATS - 1, position == 0 && shadow_buffered_first, 1'b0,
+                      shadow_doses(leaving)});
+      owed_check.push_back(check_name);
+    end
+    shadow_buffer[position] = data;
+    if (position == 0) shadow_entering_first = frame_start;
+    if (position == STRIPE_BEATS - 1) begin
+      shadow_valid = 1'b1;
+      shadow_buffered_first = shadow_entering_first;
+    end
+    shadow_waiting = 1'b0;
+    shadow_position = (position + 1) % STRIPE_BEATS;
+  endtask
+
+  // CYCLE
+  // At a falling edge, the blanker's ready for the next rising edge. For the
+  // stripe boundary check it stalls on the last dose beat of a stripe, then
+  // drops ready for one cycle on the first dose beat after it.
+  task automatic concurrency_cycle();
+    next_cycle();
+    m_axis_tready = 1'b1;
+    if (hold_cycles > 0) begin
+      m_axis_tready = 1'b0;
+      hold_cycles = hold_cycles - 1;
+    end else if (stall_on_last && m_axis_tvalid && m_axis_tlast) begin
+      m_axis_tready = 1'b0;
+      hold_cycles = BOUNDARY_STALL - 1;
+      stall_on_last = 1'b0;
+      drop_after_last = 1'b1;
+    end else if (drop_after_last && m_axis_tvalid && !m_axis_tuser[0] && !m_axis_tlast) begin
+      m_axis_tready = 1'b0;
+      drop_after_last = 1'b0;
+    end
+  endtask
+
+  // Books the transfers of the next rising edge
+  task automatic concurrency_book(output bit taken);
+    logic [50:0] got;
+    logic [50:0] want;
+    string want_check;
+    taken = 1'b0;
+    got = {m_axis_tlast, m_axis_tuser, m_axis_tdata};
+    if (held_valid) begin
+      if (!m_axis_tvalid) check_fail("m_axis_tvalid fell before its beat was taken");
+      if (got !== held_beat) check_fail("an output beat changed while m_axis_tready was low");
+    end
+    held_valid = m_axis_tvalid && !m_axis_tready;
+    held_beat = got;
+    if (m_axis_tvalid && m_axis_tready) begin
+      if (owed.size() == 0) check_fail($sformatf("output beat without a matching input beat: %s", describe(got)));
+      want = owed.pop_front();
+      want_check = owed_check.pop_front();
+      if (got !== want) begin
+        $display("piave_pec_tb:   expected %s", describe(want));
+        $display("piave_pec_tb:   got      %s", describe(got));
+        check_name = want_check;
+        check_fail($sformatf("output beat %0d is not the one owed in stream order", output_index));
+      end
+      output_index = output_index + 1;
+      progress = 0;
+    end
+    if (s_axis_tvalid && s_axis_tready) begin
+      shadow_accept(s_axis_tdata, s_axis_tuser, s_axis_tlast);
+      accepted_beats = accepted_beats + 1;
+      progress = 0;
+      taken = 1'b1;
+    end
+  endtask
+
+  // SOURCE
+  // Presents one beat from the next edge on and holds it until it is taken
+  task automatic send(logic [31:0] data, logic [1:0] user, logic last);
+    bit taken;
+    forever begin
+      concurrency_cycle();
+      s_axis_tvalid = 1'b1;
+      s_axis_tdata = data;
+      s_axis_tuser = user;
+      s_axis_tlast = last;
+      concurrency_book(taken);
+      if (taken) break;
+    end
+  endtask
+
+  task automatic send_write(logic [11:0] address, logic [15:0] data);
+    send(config_beat(1'b1, address, data), 2'b01, 1'b0);
+  endtask
+
+  task automatic send_read(logic [11:0] address);
+    send(config_beat(1'b0, address, 16'h0000), 2'b01, 1'b0);
+  endtask
+
+  task automatic send_pixel(int stripe, int beat);
+    send(pixel_data(stripe, beat), {stripe == FRAME_STRIPE && beat == 0, 1'b0}, beat == STRIPE_BEATS - 1);
+  endtask
+
+  task automatic send_pixels(int stripe, int first, int count);
+    for (int beat = first; beat < first + count; beat++) send_pixel(stripe, beat);
+  endtask
+
+  task automatic idle_cycles(int count);
+    bit taken;
+    for (int index = 0; index < count; index++) begin
+      concurrency_cycle();
+      s_axis_tvalid = 1'b0;
+      concurrency_book(taken);
+    end
+  endtask
+
+  task automatic drain_owed();
+    int start;
+    start = cycle;
+    while (owed.size() > 0 || m_axis_tvalid) begin
+      idle_cycles(1);
+      if (cycle - start > PROGRESS_LIMIT) check_fail("owed output beats did not leave");
+    end
+  endtask
+
+  // Reset at the next falling edge, for hold edges; the source may keep its beat
+  task automatic concurrency_reset(int hold, bit keep_source);
+    next_cycle();
+    rst_n = 1'b0;
+    shadow_reset();
+    held_valid = 1'b0;
+    m_axis_tready = 1'b1;
+    if (!keep_source) s_axis_tvalid = 1'b0;
+    #(clk_half_ns / 2.0);
+    check_reset_quiet("a quarter period after rst_n fell");
+    for (int count = 0; count < hold; count++) begin
+      next_cycle();
+      check_reset_quiet("while rst_n is low");
+    end
+    rst_n = 1'b1;
+  endtask
+
+  // CHECKS
+  // Write and read of one grid weight in neighbouring beats; DOSE_SHIFT and
+  // the tables are checked next to dose beats in the second stripe
+  task automatic check_register_order();
+    check_name = "write and read of one register in neighbouring beats";
+    send_write(ADDRESS_BETA, 16'h00A5);
+    send_read(ADDRESS_BETA);
+    send_read(ADDRESS_BETA);
+    send_write(ADDRESS_BETA, 16'h003C);
+    send_read(ADDRESS_BETA);
+    send_write(ADDRESS_DENSITY_GAIN, 16'h0081);
+    send_read(ADDRESS_DENSITY_GAIN);
+    send_read(ADDRESS_STATUS);
+    drain_owed();
+
+    check_name = "setup";
+    send_write(ADDRESS_DOSE_SHIFT, 16'h0003);
+    for (int lane = 0; lane < 4; lane++) send_write(12'(lane << 8), 16'(140 + 23 * lane));
+  endtask
+
+  // Dropped pixel beats are not checked against the stripe count
+  task automatic check_waiting_beats();
+    check_name = "pixel beats while waiting for a frame start";
+    send(pixel_data(0, STRIPE_BEATS - 1), 2'b00, 1'b1);
+    send(pixel_data(0, 17), 2'b00, 1'b1);
+    send(pixel_data(0, 18), 2'b00, 1'b0);
+    send_read(ADDRESS_STATUS);
+    drain_owed();
+  endtask
+
+  // Table writes next to the lane reads and the configuration reads of the same entry
+  task automatic check_table_order(int stripe, int first);
+    int beat;
+    check_name = "table write next to a lane read of the same entry";
+    beat = first;
+    for (int lane = 0; lane < 4; lane++) begin
+      send_pixel(stripe, beat);
+      send_write(12'(lane << 8), 16'(300 + 91 * lane));
+      send_read(12'(lane << 8));
+      send_pixel(stripe, beat + 1);
+      send_read(12'(lane << 8));
+      send_write(12'(lane << 8), 16'(60 + 13 * lane));
+      send_pixel(stripe, beat + 2);
+      send_write(12'(lane << 8 | 1), 16'(2000 + lane));
+      send_read(12'(lane << 8 | 1));
+      send_pixel(stripe, beat + 3);
+      send_write(12'((lane ^ 1) << 8), 16'(500 + 7 * lane));
+      send_pixel(stripe, beat + 4);
+      send_read(12'(lane << 8));
+      send_pixel(stripe, beat + 5);
+      beat = beat + 6;
+    end
+  endtask
+
+  // DOSE_SHIFT writes next to dose beats and to reads of it
+  task automatic check_shift_order(int stripe, int first);
+    check_name = "DOSE_SHIFT write next to a dose";
+    send_pixel(stripe, first);
+    send_write(ADDRESS_DOSE_SHIFT, 16'h0001);
+    send_read(ADDRESS_DOSE_SHIFT);
+    send_pixel(stripe, first + 1);
+    send_read(ADDRESS_DOSE_SHIFT);
+    send_write(ADDRESS_DOSE_SHIFT, 16'h0005);
+    send_pixel(stripe, first + 2);
+    send_write(ADDRESS_DOSE_SHIFT, 16'h0002);
+    send_pixel(stripe, first + 3);
+    send_read(ADDRESS_DOSE_SHIFT);
+    send_pixel(stripe, first + 4);
+  endtask
+
+  // A STATUS write in the beat after and in the beat before a sync fault
+  task automatic check_status_order(int stripe, int first);
+    check_name = "STATUS write next to a sync fault";
+    send(pixel_data(stripe, first), 2'b00, 1'b1);
+    send_write(ADDRESS_STATUS, 16'h0000);
+    send_read(ADDRESS_STATUS);
+    send_pixel(stripe, first + 1);
+    send_write(ADDRESS_STATUS, 16'h0000);
+    send(pixel_data(stripe, first + 2), 2'b00, 1'b1);
+    send_read(ADDRESS_STATUS);
+    send_pixel(stripe, first + 3);
+  endtask
+
+  // Output stalled on the last dose beat of a stripe, reads between the stripes
+  task automatic check_stripe_boundary(int stripe);
+    check_name = "back-pressure at a stripe boundary";
+    stall_on_last = 1'b1;
+    send_pixels(stripe, shadow_position, STRIPE_BEATS - shadow_position);
+    send_read(ADDRESS_STATUS);
+    send_read(ADDRESS_BETA);
+    send_pixels(stripe + 1, 0, 64);
+    drain_owed();
+    if (stall_on_last || drop_after_last) check_fail("the last dose beat or the one after it was not seen");
+  endtask
+
+  // mbist_en rises while the source presents a beat in every cycle
+  task automatic check_bist_entry(int stripe);
+    int beat;
+    int start;
+    int taken_after;
+    int done_cycle;
+    bit taken;
+    check_name = "BIST entry during a transfer";
+    beat = shadow_position;
+    start = -1;
+    taken_after = 0;
+    done_cycle = -1;
+    forever begin
+      concurrency_cycle();
+      s_axis_tvalid = 1'b1;
+      s_axis_tdata = pixel_data(stripe, beat);
+      s_axis_tuser = 2'b00;
+      s_axis_tlast = 1'b0;
+      if (start < 0 && s_axis_tready) begin
+        mbist_en = 1'b1;
+        start = cycle;
+      end
+      if (start >= 0) progress = 0;
+      if (start >= 0 && cycle - start >= BIST_ENTRY_EDGES && mbist_en && s_axis_tready)
+        check_fail($sformatf("s_axis_tready high %0d cycles after mbist_en rose", cycle - start));
+      if (mbist_fail && !mbist_done) check_fail("mbist_fail high before mbist_done");
+      if (done_cycle < 0 && mbist_done) begin
+        done_cycle = cycle;
+        if (owed.size() != 0 || held_valid)
+          check_fail($sformatf("%0d beats taken before the run had not left when mbist_done rose", owed.size()));
+        if (mbist_fail) check_fail("mbist_fail high with fault-free macros");
+        shadow_bist();
+      end
+      if (done_cycle >= 0 && cycle - done_cycle == 10) mbist_en = 1'b0;
+      if (start >= 0 && cycle - start > BIST_OPERATIONS + BIST_SLACK) check_fail("mbist_done did not rise");
+      concurrency_book(taken);
+      if (taken && done_cycle >= 0) break;
+      if (taken && start >= 0) taken_after = taken_after + 1;
+      if (taken) beat = beat + 1;
+    end
+    if (mbist_en) check_fail("a beat was taken before mbist_en fell");
+    if (taken_after > BIST_ENTRY_EDGES) check_fail($sformatf("%0d beats taken after mbist_en rose", taken_after));
+    $display("piave_pec_tb: BIST entry took %0d more beats; the held beat was taken %0d cycles after mbist_done",
+             taken_after, cycle - done_cycle);
+  endtask
+
+  // Reset while a run tests the macros
+  task automatic check_bist_reset();
+    int start;
+    check_name = "reset during memory BIST";
+    mbist_en = 1'b1;
+    start = cycle;
+    while (cycle - start < 300) begin
+      idle_cycles(1);
+      progress = 0;
+      if (mbist_done) check_fail("mbist_done high 300 cycles into a run");
+    end
+    mbist_en = 1'b0;
+    concurrency_reset(4, 1'b0);
+    for (int count = 0; count < 40; count++) begin
+      idle_cycles(1);
+      if (mbist_done || mbist_fail) check_fail("mbist_done or mbist_fail high after a reset ended the run");
+    end
+    send_read(ADDRESS_STATUS);
+    send_read(ADDRESS_BIST_FAIL);
+    send_read(ADDRESS_BIST_ADDRESS);
+    drain_owed();
+  endtask
+
+  // Reset with read responses on the port, in the output buffer and in flight
+  task automatic check_read_reset();
+    bit taken;
+    check_name = "reset during configuration reads";
+    send_write(ADDRESS_RESIDUAL_GAIN, 16'h0033);
+    hold_cycles = 1000;
+    for (int count = 0; count < 10; count++) send_read(ADDRESS_RESIDUAL_GAIN);
+    for (int count = 0; count < 40 && !m_axis_tvalid; count++) idle_cycles(1);
+    for (int count = 0; count < 3; count++) send_read(ADDRESS_RESIDUAL_GAIN);
+    if (!m_axis_tvalid || owed.size() != 13) check_fail("the read responses were not held when the reset came");
+    concurrency_reset(4, 1'b1);
+    hold_cycles = 0;
+    forever begin
+      concurrency_cycle();
+      concurrency_book(taken);
+      if (taken) break;
+    end
+    send_read(ADDRESS_RESIDUAL_GAIN);
+    drain_owed();
+  endtask
+
+  task automatic run_concurrency();
+    shadow_reset();
+    check_register_order();
+    check_waiting_beats();
+
+    // first stripe of a frame, no doses owed
+    check_name = "first stripe";
+    send_pixel(FRAME_STRIPE, 0);
+    send_read(ADDRESS_STATUS);
+    send_pixels(FRAME_STRIPE, 1, STRIPE_BEATS - 1);
+    send_read(ADDRESS_STATUS);
+
+    // second stripe, whose beats carry the first one's doses
+    check_name = "second stripe";
+    send_pixels(FRAME_STRIPE + 1, 0, 100);
+    check_table_order(FRAME_STRIPE + 1, 100);
+    send_pixels(FRAME_STRIPE + 1, 124, 200 - 124);
+    check_shift_order(FRAME_STRIPE + 1, 200);
+    send_pixels(FRAME_STRIPE + 1, 205, 300 - 205);
+    check_status_order(FRAME_STRIPE + 1, 300);
+    check_stripe_boundary(FRAME_STRIPE + 1);
+
+    // memory BIST with SYNC_ERROR set, then a reset during a run
+    check_bist_entry(FRAME_STRIPE + 2);
+    check_name = "after memory BIST";
+    send_read(ADDRESS_STATUS);
+    send_read(ADDRESS_BIST_FAIL);
+    send_read(ADDRESS_BETA);
+    send_read(ADDRESS_DOSE_SHIFT);
+    send_write(ADDRESS_STATUS, 16'h0000);
+    send_read(ADDRESS_STATUS);
+    check_bist_reset();
+    check_read_reset();
+
+    check_name = "end";
+    drain_owed();
+    for (int count = 0; count < 64; count++) begin
+      idle_cycles(1);
+      if (m_axis_tvalid) check_fail("extra output beat after the last owed one");
+    end
+    $display("piave_pec_tb: %0d input beats, %0d output beats checked in %0d cycles", accepted_beats, output_index,
+             cycle);
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
   // MAIN
   initial begin
     real period_ns;
@@ -629,8 +1137,10 @@ module piave_pec_tb;
     $readmemh({directory, "/rows.hex"}, rows);
     $readmemh({directory, "/stripes.hex"}, stripes);
     $readmemh({directory, "/tables.hex"}, tables);
-    $readmemh({directory, "/", test_name, "_in.hex"}, records);
-    $readmemh({directory, "/", test_name, "_out.hex"}, expected);
+    if (test_name != "concurrency") begin
+      $readmemh({directory, "/", test_name, "_in.hex"}, records);
+      $readmemh({directory, "/", test_name, "_out.hex"}, expected);
+    end
     $display("piave_pec_tb: test %s, seed %0d, clk_pix period %0.3f ns", test_name, seed, period_ns);
 
     // Reset from an unknown start. The clock first runs with rst_n high, so
@@ -641,6 +1151,7 @@ module piave_pec_tb;
     rst_n = 1'b0;
     hold_reset(6, 1'b0);
     release_reset(1'b0);
+    if (test_name == "concurrency") run_concurrency();
 
     forever begin
       next_cycle();
