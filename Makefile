@@ -18,10 +18,14 @@ checks: $(FLOW_RESULTS)/3_place.odb
 	DESIGN=$(FLOW_RESULTS)/3_place.odb openroad -no_splash -exit scripts/floorplan_check.tcl
 	DESIGN=$(FLOW_RESULTS)/3_place.odb openroad -no_splash -exit scripts/scan_chains.tcl
 	DESIGN=$(FLOW_RESULTS)/3_place.odb openroad -no_splash -exit scripts/scan_select.tcl
+	DESIGN=$(FLOW_RESULTS)/3_place.odb openroad -no_splash -exit scripts/gate_enables.tcl
 
-# Groups per region of the placed design
+# Groups per region of the placed design, and of the final one
 check-scan-regions: $(FLOW_RESULTS)/3_place.odb
 	NETLIST=$(FLOW_RESULTS)/3_place.odb openroad -no_splash -exit scripts/scan_groups.tcl
+
+check-scan-regions-final: $(FLOW_RESULTS)/6_final.odb
+	NETLIST=$(FLOW_RESULTS)/6_final.odb openroad -no_splash -exit scripts/scan_groups.tcl
 
 # BIST ENABLE GUARD ON THE RTL
 test-bist-guard:
@@ -38,9 +42,45 @@ $(FINAL_NETLIST): $(FLOW_RESULTS)/6_final.gds
 test-scan-flush: $(FINAL_NETLIST)
 	tests/scan_flush/run.sh $(FINAL_NETLIST) $(SCAN_CHAIN_TABLE) build/scan_flush
 
+# The same flush with the routed delays of one corner (CORNER=slow or fast), in Icarus
+CORNER ?= slow
+test-scan-flush-sdf: $(FINAL_NETLIST)
+	tests/scan_flush/run_sdf.sh $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/5_6_routed.spef $(FINAL_NETLIST) \
+	  $(SCAN_CHAIN_TABLE) $(CORNER) build/scan_flush_sdf/$(CORNER)
+
 # One work folder per netlist, since the test reuses its build when the netlist is older
 test-mbist-netlist: $(MBIST_NETLIST)
 	tests/mbist_netlist/run.sh $(MBIST_NETLIST) build/mbist_netlist/$(basename $(notdir $(MBIST_NETLIST)))
+
+# INTERFACE CASES
+# The bench's concurrency run on the RTL, then on each case in tests/cases that
+# breaks one of its outcomes, which must fail at that check.
+test-interface-cases:
+	tests/interface_cases.sh build/interface_cases
+
+.PHONY: test-interface-cases
+
+# FOUR-STATE SIMULATION AFTER RESET
+# Icarus Verilog from the Debian package. The RTL run is followed by one on a
+# copy with a register left without reset, which must fail with an unknown output.
+XPROP_NETLIST ?= $(FINAL_NETLIST)
+XPROP_CASE = tests/cases/xprop_skid_count_no_reset.patch
+XPROP_WORK ?= build/xprop
+
+test-xprop-rtl:
+	tests/xprop/run.sh rtl $(XPROP_WORK)/rtl
+	mkdir -p $(XPROP_WORK)
+	if tests/xprop/run.sh rtl $(XPROP_WORK)/rtl_no_reset $(XPROP_CASE) > $(XPROP_WORK)/rtl_no_reset.log 2>&1; then \
+	  echo "MISSED: the RTL run passed on $(XPROP_CASE), see $(XPROP_WORK)/rtl_no_reset.log"; exit 1; \
+	fi
+	grep '^xprop: .* unknown (' $(XPROP_WORK)/rtl_no_reset.log \
+	  || { echo "MISSED: the RTL run on $(XPROP_CASE) failed without an unknown output, see $(XPROP_WORK)/rtl_no_reset.log"; exit 1; }
+	@echo "caught: $(XPROP_CASE)"
+
+test-xprop-netlist: $(XPROP_NETLIST)
+	tests/xprop/run.sh netlist $(XPROP_NETLIST) $(XPROP_WORK)/netlist/$(basename $(notdir $(XPROP_NETLIST)))
+
+.PHONY: test-xprop-rtl test-xprop-netlist
 
 # OWN CHECKS ON THEIR BAD INPUTS
 # Each check must fail on its case in tests/cases.
@@ -50,7 +90,7 @@ test-bad-inputs-placed: $(FLOW_RESULTS)/3_place.odb
 test-bad-inputs-final: $(FINAL_NETLIST)
 	tests/bad_inputs.sh final $(FLOW_RESULTS) build/bad_inputs/final $(SCAN_CHAIN_TABLE)
 
-.PHONY: check-scan-regions test-bist-guard test-scan-flush test-mbist-netlist test-bad-inputs-placed test-bad-inputs-final
+.PHONY: check-scan-regions check-scan-regions-final test-bist-guard test-scan-flush test-scan-flush-sdf test-mbist-netlist test-bad-inputs-placed test-bad-inputs-final
 
 # CLOCK REPORT
 # Latency and skew of every clock, one openroad session for each mode and corner.
@@ -81,10 +121,14 @@ early: $(FLOW_RESULTS)/3_place.odb
 	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_place.odb
 
 # CONTINUOUS INTEGRATION
+# The outline goal is measured by the placement check, so the goals are judged
+# on the placed database, with the bench figures of the same run.
 ci:
-	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants,goals
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants
 	$(MAKE) place
+	signoff run $(CONFIG) --only placement,bench,goals -D layout=3_place.odb --out build/signoff/ci-goals
 	$(MAKE) test-bist-guard
+	$(MAKE) test-xprop-rtl
 	$(MAKE) checks
 	$(MAKE) test-bad-inputs-placed
 	$(MAKE) early
@@ -94,23 +138,31 @@ ci:
 # with the shift workload, then the project's own checks and reports.
 SHIFT_VARIANT = -D variant=shift -D power_mode=shift -D workload=test=shift
 
-signoff: $(FLOW_RESULTS)/6_final.gds
-	signoff run $(CONFIG)
-	signoff run $(CONFIG) $(SHIFT_VARIANT) --only power,ir
-	$(MAKE) ir-maps
-	$(MAKE) checks
-	$(MAKE) check-scan-regions
-	$(MAKE) check-scan-chains
-	$(MAKE) clock-report
-	$(MAKE) test-bist-guard
-	$(MAKE) test-scan-flush
-	$(MAKE) test-mbist-netlist
-	$(MAKE) test-bad-inputs-final
-	$(MAKE) views
+# Every step runs even when an earlier one fails, so that one run gives every
+# result; the target fails at the end if any step failed, and names them.
+SIGNOFF_STEPS = ir-maps checks check-scan-regions check-scan-regions-final check-scan-chains clock-report test-bist-guard \
+	test-scan-flush test-scan-flush-sdf-slow test-scan-flush-sdf-fast test-mbist-netlist test-xprop-rtl \
+	test-xprop-netlist test-interface-cases test-bad-inputs-final views
 
-# Chains of the final database
+signoff: $(FLOW_RESULTS)/6_final.gds
+	failed=""; \
+	signoff run $(CONFIG) || failed="$$failed signoff"; \
+	signoff run $(CONFIG) $(SHIFT_VARIANT) --only power,ir || failed="$$failed signoff-shift"; \
+	for step in $(SIGNOFF_STEPS); do \
+	  $(MAKE) $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAILED:$$failed"; exit 1; fi; \
+	echo "every step passed"
+
+test-scan-flush-sdf-slow test-scan-flush-sdf-fast: test-scan-flush-sdf-%:
+	$(MAKE) test-scan-flush-sdf CORNER=$*
+
+.PHONY: test-scan-flush-sdf-slow test-scan-flush-sdf-fast
+
+# Chains and clock gate test pins of the final database
 check-scan-chains: $(FLOW_RESULTS)/6_final.odb
 	DESIGN=$(FLOW_RESULTS)/6_final.odb openroad -no_splash -exit scripts/scan_chains.tcl
+	DESIGN=$(FLOW_RESULTS)/6_final.odb openroad -no_splash -exit scripts/gate_enables.tcl
 
 # IR DROP MAPS
 # From the sign-off runs' drop files, one picture per rail and workload.
@@ -130,26 +182,48 @@ ir-maps:
 
 # HAND-OFF VIEWS
 # For chip integration: GDS, abstract LEF, the final netlist, the routed wires' SPEF,
-# a timing model per corner and each mode's constraints, into build/views.
+# a late and an early timing model per corner and each mode's constraints, into
+# build/views. The abstract and the models are then checked against the database.
 VIEWS = build/views
+VIEWS_DESIGN ?= $(FLOW_RESULTS)/6_final.odb
+VIEWS_SPEF ?= $(FLOW_RESULTS)/5_6_routed.spef
+VIEWS_CHECK = build/views_check
+VIEWS_SDC ?= $(VIEWS)/piave_pec_*.sdc
+# Paths of this machine, which no written constraint file may hold
+MACHINE_PATHS = (/var/|/work/|/opt/|/home/|/tmp/|/usr/|/root/)
 
 views: $(FLOW_RESULTS)/6_final.gds
-	rm -rf $(VIEWS)
+	rm -rf $(VIEWS) $(VIEWS)_work $(VIEWS_CHECK)
 	mkdir -p $(VIEWS)
-	for corner in slow typ fast; do \
-	  DESIGN=$(FLOW_RESULTS)/6_final.odb SPEF=$(FLOW_RESULTS)/5_6_routed.spef OUT=$(VIEWS) CORNER=$$corner MODE=func \
+	DESIGN=$(VIEWS_DESIGN) OUT=$(VIEWS) VIEW=lef openroad -no_splash -exit scripts/views.tcl
+	for mode in func mbist shift capture; do \
+	  DESIGN=$(VIEWS_DESIGN) SPEF=$(VIEWS_SPEF) OUT=$(VIEWS) VIEW=sdc MODE=$$mode CORNER=slow \
 	    openroad -no_splash -exit scripts/views.tcl || exit 1; \
 	done
-	for mode in mbist shift capture; do \
-	  DESIGN=$(FLOW_RESULTS)/6_final.odb SPEF=$(FLOW_RESULTS)/5_6_routed.spef OUT=$(VIEWS) CORNER=slow MODE=$$mode \
+	for corner in slow typ fast; do \
+	  DESIGN=$(VIEWS_DESIGN) SPEF=$(VIEWS_SPEF) OUT=$(VIEWS) VIEW=model MODE=func CORNER=$$corner \
 	    openroad -no_splash -exit scripts/views.tcl || exit 1; \
 	done
 	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/piave_pec.gds
 	cp $(FLOW_RESULTS)/6_final.v $(VIEWS)/piave_pec.v
-	cp $(FLOW_RESULTS)/5_6_routed.spef $(VIEWS)/piave_pec.spef
+	cp $(VIEWS_SPEF) $(VIEWS)/piave_pec.spef
+	$(MAKE) check-views-sdc
+	LEF=$(VIEWS)/piave_pec.lef WORK=$(VIEWS_CHECK)/lef openroad -no_splash -exit scripts/check_lef.tcl
+	for corner in slow typ fast; do \
+	  SIDE=block DESIGN=$(VIEWS_DESIGN) SPEF=$(VIEWS_SPEF) CORNER=$$corner WORK=$(VIEWS_CHECK)/model_$$corner \
+	    openroad -no_splash -exit scripts/compare_model.tcl || exit 1; \
+	  SIDE=model LIBERTY=$(VIEWS)/piave_pec_$$corner.lib LIBERTY_EARLY=$(VIEWS)/piave_pec_$${corner}_early.lib \
+	    CORNER=$$corner WORK=$(VIEWS_CHECK)/model_$$corner sta -no_init -no_splash -exit scripts/compare_model.tcl || exit 1; \
+	done
 	ls -l $(VIEWS)
 
-.PHONY: views
+# The written constraints must read on another machine
+check-views-sdc:
+	@ls $(VIEWS_SDC) > /dev/null || exit 1
+	@if grep -nE '$(MACHINE_PATHS)' $(VIEWS_SDC); then echo "FAIL: a path of this machine in the constraints above"; exit 1; fi
+	@echo "PASS: no path of this machine in $(VIEWS_SDC)"
+
+.PHONY: views check-views-sdc
 
 clean:
 	rm -rf build/flow build/signoff

@@ -46,7 +46,7 @@ First round
      - Pair mux inside the channel (one 64-bit bus leaves a pair), channels
        of about 90 um.
      - global route of the placement, congestion map in runs/
-     - passes: 0 overflow at global route after the tree (runs g16b and r19, the latter with Metal3 and Metal5 freed over the column); 88 in the first placement p16a
+     - fails: 72 gcells over capacity at global route on r21, 51 on r23 and 39 on r25 (channel buffers), at the mouths of the two middle channels and in the column's east margin (runs/route_r27.rst); it passed on g16b and r19 (0 overflow after the tree)
 
    * - DR-4
      - A configuration read issued while the output buffer is full finds no
@@ -159,7 +159,7 @@ Second round
        the scan inputs and outputs, so that all scan pins are timed against
        one clock, go in with the chains.
      - ``shift`` (``scan_phase``); shift-mode timing after stitching
-     - passes: boundary flops and port buffers at every scan pin, all timed to shift_clk0; the scan flush passes on the final netlist; the functional D paths are false in shift by proof; one shift setup miss of 25 ps after the ECO (listed)
+     - passes in part: boundary flops and port buffers at every scan pin, all timed to shift_clk0; the functional D paths and the functional clock gates' enables are false in shift by proof, and shift setup is +3.849 ns at the slow corner on r21; the flush with the tester's common pin timing, finding shift_clk0 from ``scan_phase``, passes on r21 at zero delay and with the routed delays of the slow corner, and fails at the fast corner, where five chains lose a bit on read-to-pair scan links that miss hold (listed)
 
    * - DR-15
      - Grouping by slice puts a whole lane and a whole macro channel in one
@@ -168,4 +168,4 @@ Second round
      - Groups by column, by bit of the read registers and by lane stage, so
        every region holds all four groups.
      - ``make checks`` (groups after synthesis); group count per region after placement
-     - passes: every region of 100 or more flops holds each group at 15% to 35% (``make check-scan-regions``, run r19)
+     - passes: every region of 100 or more flops holds each group at 15% to 35% (``make check-scan-regions`` on r25's placement and ``make check-scan-regions-final`` on r21's final database); the specification derives the bound from the shift workload's local current

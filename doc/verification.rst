@@ -171,6 +171,17 @@ Verilator 5.046, one thread.
      - DR-9
      - 11,153
      - 0.2
+   * - ``+test=concurrency``
+     - the meeting points of the interface note's section on concurrent
+       requests: a weight read next to its write, a table or DOSE_SHIFT
+       write next to the lane that reads it, a STATUS write next to a sync
+       fault, beats dropped while waiting for a frame start, a blanker stall
+       at a stripe boundary, BIST entry during a transfer, registers across
+       BIST, reset during BIST and during configuration reads; ALPHA at 0,
+       each dose worked out from the input order
+     - DR-1, DR-7, DR-8
+     - 28,451
+     - 1.2
 
 All nine runs together simulate 264,000 cycles in 4.6 to 6.2 seconds on
 the RTL, as sign-off measured them under varying machine load. They reach
@@ -281,8 +292,8 @@ Not covered
   Capture is checked for its reset and for one register read only.
 - GRID_COLUMNS other than 16, since the bench may not override parameters.
   The model supports 32 and 64.
-- Pixel beats with ``tlast`` while the block waits for a frame start, and
-  SYNC_ERROR across a BIST run, which the interface note leaves open.
+- ``mbist_en`` still high when a reset ends, and which beats the input
+  buffer takes at a stripe boundary before the grid is ready.
 
 Own checks
 ----------
@@ -313,6 +324,12 @@ CI, ``make test-bad-inputs-final`` after the GDS).
      - with SCE at 1 each scan flop's next state is SCD (the proof behind the
        shift mode's false path to D pins)
      - ``scan_flop_takes_d.lib``
+   * - ``scripts/gate_enables.tcl``
+     - with SCE at 1 each functional clock gate's output is its clock, and
+       every SCE is driven from ``scan_en`` through buffers (the proof behind
+       the shift mode's false path to the gates' enables)
+     - ``gate_ignores_test.lib``, ``gate_enable_logic.tcl`` (an AND gate on
+       one entry gate's SCE)
    * - ``scripts/clock_report.tcl``
      - skew per clock, mode and corner within 0.6 ns over registers and macro
        clock pins
@@ -329,6 +346,42 @@ CI, ``make test-bad-inputs-final`` after the GDS).
    * - ``tests/bist_guard``
      - DR-7 on every macro in the RTL runs
      - ``bist_guard_no_exit_guard.patch`` (run by hand)
+   * - ``tests/interface_cases.sh``
+     - each check of the bench's concurrency run fails on an RTL copy that
+       breaks its outcome (``make test-interface-cases``, about 20 minutes)
+     - ``interface_*.patch``, 11 cases
+   * - ``tests/xprop``
+     - no control output unknown after reset in func, capture and shift,
+       four-state (Icarus), on the RTL and on the final netlist
+     - ``xprop_skid_count_no_reset.patch``, ``xprop_reset_open.py``
+   * - ``scripts/check_lef.tcl``
+     - the abstract's pins by edge, obstructions, supply taps, and a
+       placement in a generated top
+     - ``views_lef_pin_off_edge.tcl``
+   * - ``scripts/compare_model.tcl``
+     - each corner's timing model against the block's own timing at the
+       ports, within 10 ps
+     - ``views_model_arc.tcl``
+
+The shift mode's false path to the enables (GATE) of the functional clock
+gates rests on ``scripts/gate_enables.tcl``, as the false path to the D pins
+rests on ``scripts/scan_select.tcl`` and ``scripts/scan_chains.tcl``. The
+script reads the gate cell's statetable and output function from the Liberty
+file, finds the states that the latch can hold once its clock has been low
+with SCE at 1, and checks in each of them that GCLK equals CLK for both values
+of GATE. It then follows each gate's SCE back through cells that the Liberty
+file describes as buffers or inverters. It fails if an SCE does not reach the
+``scan_en`` port that way with an even number of inverters, and if the
+exception's query (cells ``sg13g2_slgcp*``, pin GATE) does not pick exactly
+the gates that it proves. It runs on the placed database in ``make checks``
+and on the final one in ``make check-scan-chains``. On run r21's final
+database it proves 247 gates, each driven through 8 to 23 buffers and no
+inverter. The 16 gates without a test pin (the four group gates and the twelve
+SRAM clock gates) stay timed. Like the mode's static timing, the proof does
+not cover the cycle in which ``scan_en`` changes. Capture mode keeps the
+enable paths timed. With the exception, sign-off's shift setup on run r21 went
+from -2.37 ns (3 endpoints, all entry gate enables) to +3.85 ns at the slow
+corner, now limited by a ring register to a group gate's enable.
 
 The clock report judges skew at nominal delays (derates at 1) and over each
 clock on its own; it shows, but does not fail, a macro clocked after its

@@ -50,7 +50,7 @@ proc um {value} {
 # UTILIZATION
 # Cells that the flow adds after the floorplan (port, repair and tree buffers,
 # ties, fill) are left out, so a placed design shows its starting utilization.
-set added {(^|/)(input|output|fanout|rebuffer|split|wire|max_length|load_slew|place|hold|clkbuf|clkload|delay|gate_clone|ANTENNA|FILLER|TAP|PHY)[0-9_]}
+set added {(^|/)(input|output|fanout|rebuffer|split|channel_split|clock_split|wire|max_length|load_slew|place|hold|clkbuf|clkload|delay|gate_clone|ANTENNA|FILLER|TAP|PHY)[0-9_]}
 set cell_area 0.0
 set macro_area 0.0
 set added_area 0.0

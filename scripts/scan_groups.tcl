@@ -67,6 +67,8 @@ dict for {group gate} $gates {
       set pin [[$iterm getMTerm] getName]
       if {[$master isBlock]} {
         incr macros
+      } elseif {[$master getName] eq "sg13g2_antennanp"} {
+        continue
       } elseif {[is_clock_gate $master]} {
         if {$pin ne "CLK"} { error "group $group clock reaches [$inst getName]/$pin" }
         incr clock_gates
@@ -82,7 +84,10 @@ dict for {group gate} $gates {
           incr flops
         }
       } elseif {[regexp {^sg13g2_(buf|inv|clkbuf|clkinv)_} [$master getName]]} {
-        lappend queue [output_net $inst]
+        # The tree builder's dummy loads (clkload) have no output net.
+        set out [output_net $inst]
+        if {$out eq "NULL" && [string match "clkload*" [$inst getName]]} continue
+        lappend queue $out
       } else {
         error "group $group clock reaches the logic input [$inst getName]/$pin ([$master getName])"
       }

@@ -10,10 +10,11 @@ variant = "peak"
 power_mode = "func"
 workload = "test=peak"
 results = "build/flow/results/ihp-sg13g2/piave_pec/base"
+layout = "6_final.odb"
 
 [files]
 synth = "$results/1_2_yosys.v"
-odb = "$results/6_final.odb"
+odb = "$results/$layout"
 gds = "$results/6_final.gds"
 
 [[macro]]

@@ -33,6 +33,13 @@ placed)
   expect_failure scan_chains env DESIGN=$cases/scan_chains_mixed.v openroad -no_splash -exit scripts/scan_chains.tcl
   expect_failure scan_select env DESIGN=$results/3_place.odb LIBERTY=$cases/scan_flop_takes_d.lib \
     openroad -no_splash -exit scripts/scan_select.tcl
+  kit_liberty=${FLOW_HOME:?}/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+  expect_failure gate_enables_cell env DESIGN=$results/3_place.odb LIBERTY="$cases/gate_ignores_test.lib $kit_liberty" \
+    openroad -no_splash -exit scripts/gate_enables.tcl
+  DESIGN=$results/3_place.odb OUT=$work/gate_enable_logic.odb \
+    openroad -no_splash -exit $cases/gate_enable_logic.tcl > "$work/gate_enable_logic_database.log" 2>&1 \
+    || { echo "FAIL: cannot write the database with logic on a test pin"; exit 1; }
+  expect_failure gate_enables_drive env DESIGN=$work/gate_enable_logic.odb openroad -no_splash -exit scripts/gate_enables.tcl
   mkdir -p "$work/ir_voltage_bad"
   cp $cases/ir_voltage_bad.csv "$work/ir_voltage_bad/VDD.voltage.csv"
   cp $cases/ir_voltage_bad.csv "$work/ir_voltage_bad/VSS.voltage.csv"
@@ -46,9 +53,33 @@ final)
     openroad -no_splash -exit $cases/scan_flush_bypass.tcl > "$work/scan_flush_bypass_netlist.log" 2>&1 \
     || { echo "FAIL: cannot write the bypassed netlist"; exit 1; }
   expect_failure scan_flush tests/scan_flush/run.sh "$work/scan_flush_bypass.v" "$table" "$work/scan_flush"
+  DESIGN=$results/6_final.odb NETLIST=$work/scan_flush_phase_clock.v \
+    openroad -no_splash -exit $cases/scan_flush_phase_clock.tcl > "$work/scan_flush_phase_clock_netlist.log" 2>&1 \
+    || { echo "FAIL: cannot write the netlist with scan_phase on shift_clk2"; exit 1; }
+  expect_failure scan_flush_phase tests/scan_flush/run.sh "$work/scan_flush_phase_clock.v" "$table" "$work/scan_flush_phase"
   expect_failure mbist_netlist tests/mbist_netlist/run.sh "$results/6_final.v" "$work/mbist_netlist" $cases/mbist_wrong_macro.txt
+  python3 $cases/xprop_reset_open.py "$results/6_final.v" "$work/xprop_reset_open.v" > "$work/xprop_reset_open_netlist.log" 2>&1 \
+    || { echo "FAIL: cannot write the netlist with an open reset"; exit 1; }
+  expect_failure xprop_netlist tests/xprop/run.sh netlist "$work/xprop_reset_open.v" "$work/xprop_netlist"
+  DESIGN=$results/6_final.odb OUT=$work/gate_enable_logic.odb \
+    openroad -no_splash -exit $cases/gate_enable_logic.tcl > "$work/gate_enable_logic_database.log" 2>&1 \
+    || { echo "FAIL: cannot write the database with logic on a test pin"; exit 1; }
+  expect_failure gate_enables_drive env DESIGN=$work/gate_enable_logic.odb openroad -no_splash -exit scripts/gate_enables.tcl
   expect_failure clock_report env DESIGN=$results/6_final.odb SPEF=$results/5_6_routed.spef MODE=func CORNER=slow \
     CLOCK_EDIT=$cases/clock_late_macro.tcl openroad -no_splash -exit scripts/clock_report.tcl
+  DESIGN=$results/6_final.odb OUT=$work/views VIEW=lef openroad -no_splash -exit scripts/views.tcl > "$work/views_lef.log" 2>&1 \
+    && LEF=$work/views/piave_pec.lef OUT=$work/views_lef_pin_off_edge.lef tclsh $cases/views_lef_pin_off_edge.tcl >> "$work/views_lef.log" 2>&1 \
+    || { echo "FAIL: cannot write the abstract with a pin off its edge"; exit 1; }
+  expect_failure views_lef env LEF=$work/views_lef_pin_off_edge.lef WORK=$work/views_lef openroad -no_splash -exit scripts/check_lef.tcl
+  DESIGN=$results/6_final.odb SPEF=$results/5_6_routed.spef OUT=$work/views VIEW=model MODE=func CORNER=slow \
+    openroad -no_splash -exit scripts/views.tcl > "$work/views_model.log" 2>&1 \
+    && SIDE=block DESIGN=$results/6_final.odb SPEF=$results/5_6_routed.spef CORNER=slow WORK=$work/views_model \
+    openroad -no_splash -exit scripts/compare_model.tcl >> "$work/views_model.log" 2>&1 \
+    && LIBERTY=$work/views/piave_pec_slow.lib OUT=$work/views_model_arc.lib tclsh $cases/views_model_arc.tcl >> "$work/views_model.log" 2>&1 \
+    || { echo "FAIL: cannot write the timing model with one arc changed"; exit 1; }
+  expect_failure views_model env SIDE=model LIBERTY=$work/views_model_arc.lib LIBERTY_EARLY=$work/views/piave_pec_slow_early.lib \
+    CORNER=slow WORK=$work/views_model sta -no_init -no_splash -exit scripts/compare_model.tcl
+  expect_failure views_sdc make -s check-views-sdc VIEWS_SDC=$cases/views_sdc_machine_path.sdc
   ;;
 *)
   echo "FAIL: stage must be placed or final"
