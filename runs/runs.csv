@@ -17,3 +17,14 @@ r20,"1912ba4 RTL, flow of 14805ed",clock tree,0.033,0.000,0.038,,,,route_r20.rst
 r20,"1912ba4 RTL, flow of 14805ed",global route,-4.952,-216.719,-0.325,72,,,route_r20.rst
 r20,"1912ba4 RTL, flow of 14805ed",detailed route,-3.503,-82.933,-0.203,72,0,,route_r20.rst
 r20b,"r20 routed database, no ECO",GDS,-4.469,-157.3,-0.178,72,0,743450,route_r20.rst
+r21,"1912ba4 RTL, flow of 02fdb42",global route,-4.952,,-0.325,72,,,route_r24.rst
+r21,"1912ba4 RTL, flow of 02fdb42, no ECO",GDS,-4.469,,-0.178,72,0,743447,route_r24.rst
+r22,"r21 tree, repair at global route",global route,-0.072,,-0.026,43,,,route_r24.rst
+r23,"1912ba4 RTL, flow of 7da7769",clock tree,0.047,0.000,0.020,,,,route_r24.rst
+r23,"1912ba4 RTL, flow of 7da7769",global route,-0.093,-0.210,0.016,51,,,route_r24.rst
+r24,"r23 with buffers moved to their loads' channel",global route,-0.200,,-0.023,65,,,route_r24.rst
+r25,"1912ba4 RTL, flow of ea91393",placement,0.017,0.000,,,,,route_r27.rst
+r25,"1912ba4 RTL, flow of ea91393",clock tree,0.030,0.000,-0.157,,,,route_r27.rst
+r25,"1912ba4 RTL, flow of ea91393",global route,-0.404,-0.493,-0.231,39,,,route_r27.rst
+r26,"1912ba4 RTL, flow of bdfc0ae with the buffers 20 um into the channel",clock tree,-0.106,-0.276,0.037,,,,route_r27.rst
+r27,"1912ba4 RTL, flow of bdfc0ae",clock tree,-0.115,-0.166,-0.162,,,,route_r27.rst
