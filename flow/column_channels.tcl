@@ -250,17 +250,20 @@ proc pec_clear_channels {stage} {
 }
 
 # ONE DRIVER PER CHANNEL
-# A net that feeds macro pins in two or more channels is routed through the
-# column's east margin, since that is the shortest way from one channel to the
-# next: on run r23, 41 such nets after repair at global route made the margin's
-# over-full gcells and the slew misses at the macro inputs (a buf_8 for A_DIN[32]
-# of u_sram6 and u_sram7 with a 2.3 mm wire). pec_split_channel_nets gives each
-# channel that such a net enters a buffer of its own, placed in the channel at
-# the middle of its loads: the net that remains joins the buffers from the
-# column's west side, where the estimates see its wires as the router lays
-# them, and each buffer drives only its channel. A buffer or inverter that drove
-# the net from inside a channel moves to the column's west side.
-set ::pec_split_cell sg13g2_buf_8
+# A net that reaches two or more channels is routed through the column's east
+# margin, since that is the shortest way from one channel to the next: on run
+# r23, 41 nets into macros in two channels after repair at global route made the
+# margin's over-full gcells and the slew misses at the macro inputs (a buf_8 for
+# A_DIN[32] of u_sram6 and u_sram7 with a 2.3 mm wire). pec_split_channel_nets
+# gives each channel that such a net enters, other than its driver's, a buffer
+# of its own 150 um into the channel, so that the net that remains joins the
+# buffers from the column's west side, where the estimates see its wires as the
+# router lays them, and each buffer drives only its channel. On run r25 the
+# buffers stood at the middle of their loads, deep in the channels, and the
+# router still joined two of them through the margin; on run r26 they stood at
+# the mouths, which then overflowed. A buffer or inverter that
+# drove the net from inside a channel moves to the column's west side first.
+set ::pec_split_cell sg13g2_buf_4
 set ::pec_split_count 0
 
 proc pec_split_channel_nets {stage} {
@@ -274,7 +277,6 @@ proc pec_split_channel_nets {stage} {
     if {[$net getSigType] ne "SIGNAL"} continue
     set driver NULL
     set groups [dict create]
-    set on_macro [dict create]
     set skip 0
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -282,25 +284,36 @@ proc pec_split_channel_nets {stage} {
         continue
       }
       if {[[$iterm getMTerm] getSigType] eq "CLOCK"} { set skip 1 }
-      if {[pec_is_scan_pin $iterm]} continue
-      lassign [pec_pin_place $iterm] x y channel
+      # Channel buffers count as standing at their mouth, wherever legalization put them.
+      if {[pec_is_scan_pin $iterm] || [string match channel_split_* [[$iterm getInst] getName]]} continue
+      set channel [lindex [pec_pin_place $iterm] 2]
       if {$channel < 0} continue
-      dict lappend groups $channel [list $iterm $x]
-      if {[[[$iterm getInst] getMaster] isBlock]} { dict set on_macro $channel 1 }
+      dict lappend groups $channel $iterm
     }
-    if {$skip || $driver eq "NULL" || [dict size $on_macro] < 2} continue
+    if {$skip || $driver eq "NULL" || [llength [$net getBTerms]]} continue
+    if {[string match channel_split_* [[$driver getInst] getName]]} continue
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    set home [lindex [pec_pin_place $driver] 2]
+    set others [lsearch -all -inline -not -exact [dict keys $groups] $home]
+    if {![llength $others] || ([llength [dict keys $groups]] < 2 && $home < 0)} continue
     incr split_nets
-    dict for {channel members} $groups {
+    # A buffer or inverter that drives the net from inside a channel goes west,
+    # and its own channel's loads then get a buffer too.
+    if {$home >= 0 && ![$master isBlock] && ![$master isSequential] && [llength [$master getMTerms]] <= 4
+        && ![$inst isFixed]} {
+      set box [$inst getBBox]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      $inst setLocation [expr {$::pec_column_left - 2 * $micron - [$master getWidth]}] [expr {$y - [$master getHeight] / 2}]
+      incr moved_drivers
+      set home -1
+      set others [dict keys $groups]
+    }
+    foreach channel $others {
       lassign [lindex $::pec_channel_list $channel] bottom top
-      set xs [lmap member $members {lindex $member 1}]
-      set x [expr {max([tcl::mathfunc::max {*}$xs] / 2 + [tcl::mathfunc::min {*}$xs] / 2,
-                        $::pec_column_left + 40 * $micron)}]
+      set x [expr {$::pec_column_left + ($::pec_mouth_depth + 120.0) * $micron}]
       set y [expr {($bottom + $top) / 2}]
-      set pins {}
-      foreach member $members {
-        set iterm [lindex $member 0]
-        lappend pins [sta::find_pin [$iterm getName]]
-      }
+      set pins [lmap iterm [dict get $groups $channel] {sta::find_pin [$iterm getName]}]
       while {[$block findInst "channel_split_$::pec_split_count"] ne "NULL"} { incr ::pec_split_count }
       insert_buffer -buffer_cell $::pec_split_cell -load_pins $pins \
         -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
@@ -308,19 +321,8 @@ proc pec_split_channel_nets {stage} {
       incr ::pec_split_count
       incr buffers
     }
-    # A buffer or inverter that drives the net from inside a channel goes west.
-    set inst [$driver getInst]
-    set master [$inst getMaster]
-    if {![$master isBlock] && ![$master isSequential] && [llength [$master getMTerms]] <= 4 && ![$inst isFixed]} {
-      set box [$inst getBBox]
-      set y [expr {([$box yMin] + [$box yMax]) / 2}]
-      if {[pec_channel_at [expr {([$box xMin] + [$box xMax]) / 2}] $y] >= 0} {
-        $inst setLocation [expr {$::pec_column_left - 2 * $micron - [$master getWidth]}] [expr {$y - [$master getHeight] / 2}]
-        incr moved_drivers
-      }
-    }
   }
-  utl::info FLW 966 "$stage: $split_nets nets that feed macros in several channels got $buffers channel buffers; $moved_drivers drivers moved out of the channels."
+  utl::info FLW 966 "$stage: $split_nets nets that reach several channels got $buffers channel buffers; $moved_drivers drivers moved out of the channels."
 }
 
 # CLOCK LEAVES PER CHANNEL
