@@ -624,9 +624,6 @@ the README. A newer run replaces the figures.
    * - setup slack, func and mbist, slow corner (0)
      - -4.47 ns, 177 endpoints
      - r21
-   * - setup slack, shift, slow corner (0)
-     - -2.37 ns, 3 endpoints, to functional clock-gate enables
-     - r21
    * - hold slack, func and mbist (0)
      - -0.18 ns (fast) to -0.13 ns (slow), 7 to 90 endpoints
      - r21
@@ -652,7 +649,10 @@ the README. A newer run replaces the figures.
    * - global-route overflow (none)
      - 72 gcells by one or two tracks, settled by detailed routing
      - r21
+   * - scan flush with the fast corner's routed delays
+     - 5 of 16 chains one bit short, on read-to-pair scan links that miss hold
+     - r21
 
-The shift setup figure was timed before the shift constraints gained the
-false path to the functional clock gates' enables, which excepts those
-paths. We have not timed r21 with these constraints.
+Shift setup passes on r21 (+3.849 ns at the slow corner) since the shift
+constraints gained the proved false path to the functional clock gates'
+enables.
