@@ -52,10 +52,12 @@ for {set pair 0} {$pair < 4} {incr pair} {
   place_macro -macro_name [lindex $stripe_macros [expr {2 * $pair + 1}]] \
     -location [list $column_left $pair_bottom] -orientation MX -exact
 
-  # The channel's west mouth carries about 190 nets out of the column: keep the
-  # global placer from filling it, while buffers may still be legalized there.
-  set channel_bottom [expr {$pair_bottom + $stripe_height}]
-  keep_out $column_left $channel_bottom [expr {$column_left + 30.0}] [expr {$channel_bottom + $channel}] 1
+  # The channel's west mouth carries about 190 nets out of the column, and it
+  # takes no keep-out: the cells that serve the channel's west end belong
+  # there, and a cell kept out of the mouth adds a wire across it. Global
+  # routing left 39 gcells over capacity with a soft blockage over the first
+  # 30 um (run r28), far more with a hard one over 24 um (r29), and 26 with
+  # none (r32); runs/route_r28.rst.
 
   # Nothing can reach a cell trapped between two macros back to back.
   if {$pair < 3} {

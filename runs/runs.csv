@@ -28,3 +28,14 @@ r25,"1912ba4 RTL, flow of ea91393",clock tree,0.030,0.000,-0.157,,,,route_r27.rs
 r25,"1912ba4 RTL, flow of ea91393",global route,-0.404,-0.493,-0.231,39,,,route_r27.rst
 r26,"1912ba4 RTL, flow of bdfc0ae with the buffers 20 um into the channel",clock tree,-0.106,-0.276,0.037,,,,route_r27.rst
 r27,"1912ba4 RTL, flow of bdfc0ae",clock tree,-0.115,-0.166,-0.162,,,,route_r27.rst
+r28,"1912ba4 RTL, flow of 44b3cb3",clock tree,0.030,0.000,-0.157,,,,route_r28.rst
+r28,"1912ba4 RTL, flow of 44b3cb3",global route,-0.404,-0.493,-0.231,39,,,route_r28.rst
+r28,"1912ba4 RTL, flow of 44b3cb3, stopped at the 43rd iteration",detailed route,,,,39,4,,route_r28.rst
+r29,"r28 with no cells in the first 24 um of each channel",clock tree,0.021,0.000,0.043,,,,route_r28.rst
+r29,"r28 with no cells in the first 24 um of each channel, gcells over at the 20th congestion iteration, stopped",global route,,,,265,,,route_r28.rst
+r30,"r29 with channels of 26 rows",clock tree,-0.168,-0.747,-0.008,,,,route_r28.rst
+r30,"r29 with channels of 26 rows, gcells over at the 20th congestion iteration, stopped",global route,,,,943,,,route_r28.rst
+r31,"r28 with channels of 26 rows",clock tree,0.020,0.000,-0.142,,,,route_r28.rst
+r31,"r28 with channels of 26 rows, gcells over at the 25th congestion iteration, stopped",global route,,,,85,,,route_r28.rst
+r32,"r28 with no keep-out at the channel mouths",clock tree,0.033,0.000,0.045,,,,route_r28.rst
+r32,"r28 with no keep-out at the channel mouths",global route,-0.099,-0.347,-0.178,26,,,route_r28.rst

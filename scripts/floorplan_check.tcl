@@ -196,7 +196,8 @@ foreach inst $tables {
 }
 
 # KEEP-OUTS
-# A hard blockage in each supply gap of the column, a soft one at each channel mouth.
+# A hard blockage in each supply gap of the column, and none at a channel mouth,
+# where the cells that serve the channel's west end belong (flow/macros.tcl).
 set hard {}
 set soft {}
 foreach blockage [$block getBlockages] {
@@ -215,8 +216,8 @@ for {set index 0} {$index + 1 < [llength $column]} {incr index} {
   set y [expr {([$upper yMin] + [$lower yMax]) / 2}]
   if {$index % 2} {
     if {![covered $hard $x $y]} { fail "no hard blockage in the supply gap under [[lindex $column $index] getName]" }
-  } elseif {![covered $soft $x $y]} {
-    fail "no soft blockage at the channel mouth under [[lindex $column $index] getName]"
+  } elseif {[covered $soft $x $y] || [covered $hard $x $y]} {
+    fail "a blockage at the channel mouth under [[lindex $column $index] getName]"
   }
 }
 set inside 0

@@ -1,0 +1,230 @@
+Runs r28 to r32: the head's flow from an empty build folder, and the channel mouths
+===================================================================================
+
+Run r28 took the RTL of 1912ba4 through the flow of 44b3cb3 (the flow of
+ea91393 with the configuration of a9ecd25) from an empty build folder, at 8
+threads, on a replaced machine of the same kind, with ``make final``. It was
+meant to reach GDS and sign-off with the ECO after routing. It did not: its
+detailed routing stopped converging at four shorts in one channel mouth, and
+it was stopped at the 43rd iteration.
+
+Stages and time
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - result
+   * - synthesis to the clock tree
+     - under 5 minutes
+     - as r25: hold -0.157 ns after the tree's legalization (+0.050 ns
+       before it), register clock latency 4.330 to 4.860 ns after balancing
+   * - global route with repair
+     - 821 s
+     - as r25: 39 gcells over capacity at the first route (largest 3
+       horizontal, 4 vertical tracks), setup -0.404 ns and hold -0.231 ns
+       after repair
+   * - detailed route
+     - 2 h 40 min to the 42nd iteration
+     - 4 violations from the 35th to the 42nd iteration; stopped
+
+The global-route figures equal r25's to the last digit (``5_1_grt.log``:
+``worst slack max -0.404``, ``worst slack min -0.231``, ``tns max -0.493``,
+and the same endpoints in ``5_1_grt_timing.txt``): at a pinned thread count
+the flow repeats on this machine as on the one before.
+
+Detailed routing
+----------------
+
+Violations after each iteration (``5_2_route.log``), with the iteration's
+time at 8 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - violations
+     - time
+   * - 0
+     - 22,363
+     - 6 min 56 s
+   * - 1, 2, 3
+     - 6,262; 5,983; 1,765
+     - 20 min
+   * - 4 to 9
+     - 974 to 258
+     - 24 min
+   * - 10 to 17
+     - 175 to 39
+     - 55 min
+   * - 18 to 34
+     - 27 to 8
+     - 34 min
+   * - 35 to 42
+     - 4
+     - 16 min
+
+From the 35th iteration the router's report (``5_route_drc.rpt-35.rpt``)
+held four shorts, all in the west mouth of the channel between u_sram2 and
+u_sram3 (macro edge at x 758.7 um, channel y 1440.7 to 1531.4 um):
+
+- three on Metal2 among ``u_stripe_buffer/_0299_``, ``_0319_`` and
+  ``_0342_``, at x 767.0 to 768.0 um, y 1476.2 to 1478.5 um;
+- one on Metal3 between ``u_stripe_buffer/net10880`` and ``_0277_``, at
+  (762.7, 1480.0) um.
+
+Those are 4 to 10 um inside the mouth, where global routing had its
+overflow (``congestion.rpt``: the channels of u_sram2 and u_sram3 and of
+u_sram4 and u_sram5 at x 770 to 806 um, 30 horizontal tracks a gcell with
+up to 34 wanted). Every iteration after the 34th repeated them, and the
+flow's antenna rounds would each have started the router again on them, so
+r28 was stopped.
+
+The cause
+---------
+
+The first 30 um of each channel carry a soft blockage (flow/macros.tcl),
+which keeps the global placer from filling the mouth but not the repairs
+and legalizations after it. On r28's tree (``4_cts.odb``), counting cells by
+their centre:
+
+.. list-table::
+   :header-rows: 1
+
+   * - first 30 um of the channel of
+     - cells
+     - cell area
+   * - u_sram0 and u_sram1
+     - 133
+     - 1,375 of 2,730 um2
+   * - u_sram2 and u_sram3
+     - 157
+     - 1,784 of 2,721 um2
+   * - u_sram4 and u_sram5
+     - 161
+     - 1,960 of 2,721 um2
+   * - u_sram6 and u_sram7
+     - 95
+     - 904 of 2,721 um2
+
+In the two middle mouths, which hold the overflow and the shorts, 55 and 57
+of the cells are placement repair buffers (``place*``, ``buf_1`` to
+``buf_4``) and most of the rest the channel's nand2 and nor2 gates; 58 um
+west of the column (x 700 to 758 um) the band is at 78%. The mouth is where
+the channel's wires and the ~190 nets that leave it share the fewest
+horizontal tracks, and cells there take Metal2 and Metal3 for their pins.
+
+Runs r29 and r30: no cells in the mouth
+---------------------------------------
+
+r29 gave the first 24 um of each channel a hard blockage and the next 16 um
+a soft one; r30 did the same with channels of 26 rows (98.3 um) instead of
+24 (90.7 um), within the plan's "about 90 um". Both ran from an empty build
+folder (r29 at 8 threads, r30 at 4) and were judged at global route, by the
+over-full gcells in the congestion reports after every fifth congestion
+iteration (gcells, then the overflow in tracks; "mouths" are x 700 to
+850 um, "east" x 1500 um and more):
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - r28
+     - r29 (hard mouth)
+     - r30 (hard mouth, 26 rows)
+   * - 5
+     - 63 gcells, 133 tracks (mouths 43, east 90)
+     - 983, 1,415 (881, 99)
+     - 2,839, 4,270 (2,159, 184)
+   * - 10
+     - 47, 98 (19, 79)
+     - 319, 734 (511, 223)
+     - 995, 2,271 (1,839, 394)
+   * - 20
+     - 29, 36 (20, 16)
+     - 265, 708 (420, 288)
+     - 943, 3,651 (3,162, 457)
+   * - 25
+     - 32, 34 (16, 18)
+     - 4,199, 36,487
+     - 7,848, 49,394
+
+Both were far worse and were stopped in their congestion iterations. After
+the tree, r29 held 35 and 25 cells in the first 30 um of the two middle
+channels (r28: 157 and 161), but the band 58 um west of the column at the
+mouth of u_sram2 and u_sram3 rose from 170 cells over 78% of its area to
+241 over 97%: the cells that served the channel's west end were pushed just
+outside it, and their wires into the channel then crossed the mouth too. The
+overflow of r29 lies there (x 700 to 800 um, y 1400 to 1600 um: 375 of 708
+tracks at the 20th iteration). So the mouth is short of tracks because the
+cells that serve it crowd both its sides, not because cells inside it take
+the tracks; a cell removed from the channel's west end adds a wire across
+the mouth.
+
+Runs r31 and r32: a wider channel, and no keep-out at the mouth
+---------------------------------------------------------------
+
+Each changes one thing of r28, from an empty build folder: r31 (8 threads)
+has channels of 26 rows with the soft mouth as before; r32 (4 threads) has
+channels of 24 rows and no keep-out at the mouth at all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r28
+     - r31 (26 rows)
+     - r32 (no keep-out)
+   * - after the tree: setup, hold
+     - +0.030, -0.157 ns
+     - +0.020, -0.142 ns
+     - +0.033, +0.045 ns
+   * - congestion iteration 10: gcells, tracks (mouths, east)
+     - 47, 98 (19, 79)
+     - 102, 209 (85, 114)
+     - 42, 89 (13, 76)
+   * - iteration 20
+     - 29, 36 (20, 16)
+     - 93, 127 (49, 60)
+     - 25, 31 (17, 14)
+   * - iteration 25
+     - 32, 34 (16, 18)
+     - 85, 109 (58, 51)
+     - 21, 26 (12, 14)
+   * - first route: gcells over, wire demand
+     - 39, 463,481
+     - stopped at iteration 27
+     - 26, 431,278
+   * - after repair at global route: setup WNS, TNS
+     - -0.404, -0.493 ns
+     -
+     - -0.099, -0.347 ns
+   * - hold WNS
+     - -0.231 ns
+     -
+     - -0.178 ns
+   * - slew and capacitance lines in 5_1_grt_electrical.txt
+     - 52
+     -
+     - 42
+
+The wider channel made the mouths and the east margin worse, for reasons
+not read further (the column grows by 30 um, which the rows north and south
+of it give up). No keep-out at the mouth was
+better on every figure: 7% less wire, a third fewer over-full gcells, setup
+at global route from -0.404 to -0.099 ns (the worst endpoints now in
+u_grid_builder, -0.050 to -0.099 ns), and hold after the tree met. Its
+hold misses at global route are scan links into the channel of u_sram3
+(``read_bit`` and ``pair_bit`` SCD pins, -0.178 ns) and three macro inputs
+(-0.028 ns), where the repair there stopped with RSZ-0064; they are left to
+the ECO after routing.
+
+r32's change is taken into the flow (flow/macros.tcl; the floorplan check
+now fails on a blockage at a mouth). It still leaves 26 gcells over
+capacity, not the zero of the specification: 12 tracks at the mouths and 14
+in the east margin at the 25th congestion iteration. Its detailed routing
+was started after the global route (8 threads, from r32's ``5_1_grt.odb``)
+and had not finished when this record was written; whether the shorts of
+r28's mouth are gone is not known yet.
