@@ -40,10 +40,16 @@ tree's groups are balanced (runs/route_r24.rst); since ea91393 each channel
 of the stripe-buffer column gets a buffer of its own on every net into
 macros in several channels and on every clock leaf that joins two channels,
 and the ECO after routing repairs and routes only the changed nets, in two
-rounds by default (runs/route_r27.rst). Run r25, with that flow, left 39
-gcells over capacity at global route (r21: 72, r23: 51), with setup -0.404
-ns and hold -0.231 ns after repair there; it was not routed in detail. r23
-(the flow of 7da7769) was taken through detailed routing in this work.
+rounds by default (runs/route_r27.rst); since 44afd31 the channel mouths
+take no keep-out (runs/route_r28.rst). Run r28 took the flow of 44b3cb3
+from an empty build folder: it repeated r25 at global route (39 gcells over
+capacity, setup -0.404 ns, hold -0.231 ns after repair), and its detailed
+routing stopped at four shorts in the mouth of the channel between u_sram2
+and u_sram3 after 42 iterations, so it has no GDS. Run r32, with the
+mouths free of keep-outs, left 26 gcells over capacity at global route, with
+setup -0.099 ns and hold -0.178 ns after repair there; its detailed routing
+had not finished when these figures were written. No database of the
+head's flow has reached GDS or sign-off.
 `make signoff` at the head rebuilds the head's flow, not the figures below.
 
 | target | specification | measured | run, commit |
@@ -62,7 +68,7 @@ ns and hold -0.231 ns after repair there; it was not routed in detail. r23
 | stripe period | at most 8,228 cycles (8,192 + 20 + C) | 8,220 | bench workload, 1912ba4 |
 | turnaround | at most 36 cycles (C + 20) | 29 | bench workload, 1912ba4 |
 | size | about 30,000 cells (ceiling 60,000) | 29,454 cells as sign-off counts them | r21, 1912ba4 |
-| global-route overflow | none | 72 gcells by one or two tracks (r21); 39 with the head's flow (r25, global route only) | r21, 02fdb42; r25, ea91393 |
+| global-route overflow | none | 72 gcells by one or two tracks (r21); 26 with the head's flow (r32, global route only) | r21, 02fdb42; r32, 44afd31 |
 | router DRC | none | 0 markers | r21, 02fdb42 |
 | scan chains | 16, lengths within 2% | 338 to 341 flops, 0.89% (make check-scan-chains) | r21, 02fdb42 |
 | scan groups per region | 15% to 35% of every region of 100 flops | pass on the final database (make check-scan-regions-final) | r21, 02fdb42 |
@@ -95,10 +101,11 @@ mbist, hold (the fast-corner scan flush fails on the same scan links), slew
 and capacitance, and clock slew at the typical corner on r21, from long
 nets that no repair before routing saw; clk_pix skew 0.735 ns at the slow
 corner and seven macros clocked after some of their read registers (make
-clock-report); gcells over capacity at global route (72 on r21, 39 with the
+clock-report); gcells over capacity at global route (72 on r21, 26 with the
 head's flow), against the specification's none. The head's flow answers
-setup, hold and electrical at global route (r23) and the overflow in part
-(r25), but has not reached a signed-off GDS. The hand-off views are built
+setup and electrical at global route (r23, r32) and the overflow in part
+(r32), but has not reached GDS: the last run of it taken to detailed
+routing (r28) stopped at four shorts in a channel mouth. The hand-off views are built
 from r21, which carries these misses.
 
 The project's own checks are no substitute for sign-off and are not
