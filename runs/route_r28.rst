@@ -228,3 +228,60 @@ in the east margin at the 25th congestion iteration. Its detailed routing
 was started after the global route (8 threads, from r32's ``5_1_grt.odb``)
 and had not finished when this record was written; whether the shorts of
 r28's mouth are gone is not known yet.
+
+Runs r33 to r35: the macros' clock after their gate moves up
+------------------------------------------------------------
+
+On r32's tree the registers' clock latency spans 4.279 to 4.755 ns at the
+slow corner on placement estimates (0.476 ns), but with the macros 4.036 to
+4.755 ns (0.719 ns), against the plan's 0.6 ns over registers and macro
+clock pins. ``pec_balance_clocks`` moves each macro's clock gate up the tree
+until the macro is clocked 0.10 ns before its earliest read register; a
+level up gains the delay of every buffer it skips, so u_sram2's gate gained
+0.477 ns where it needed 0.258. Three ways of taking a macro back towards
+its target with buffers ahead of its gate were tried on r32's placement
+(the clock tree and global route again, at 4 threads; flow/clock_balance.tcl
+in each run's own copy):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - buffers after a move up
+     - window, registers and macros
+     - macro order on estimates
+     - global route: gcells over, setup, hold after repair
+   * - r32
+     - none
+     - 4.036 to 4.755 ns (0.719)
+     - kept
+     - 26, -0.099 ns, -0.178 ns
+   * - r33
+     - as many as the early time over 0.10 ns, rounded down
+     - 4.126 to 4.755 ns (0.629)
+     - kept
+     - 22, -0.061 ns, -0.395 ns
+   * - r34
+     - the same, rounded to the nearest
+     - 4.170 to 4.755 ns (0.585)
+     - u_sram2 at 4.320 ns, 0.005 ns after its earliest read
+     - 22, -0.528 ns, -0.309 ns
+   * - r35
+     - one at a time, each kept only while the macro stays at its target
+     - 4.113 to 4.755 ns (0.642)
+     - kept
+     - not run
+
+A ``buf_4`` ahead of a gate adds about 0.13 ns at the slow corner, against
+the 0.10 ns that the balance assumes; that step is too coarse for the 0.12
+ns left between the registers' window and the plan's bound. r34, the only
+one within 0.6 ns, breaks the order that the plan asks for, and r33 and r35
+miss the bound, so none is taken into the flow. The hold and setup figures
+at global route moved by up to 0.35 ns between r32, r33 and r34 on paths
+that the change does not touch (u_accumulator scan links, the stripe
+buffer's column registers), after the stock script's last legalization and
+incremental route: at this size the figures after repair at global route
+are a weak judge of a clock change, and the routed database's extracted
+wires are the one to use. What the next attempt needs is a finer step: a
+smaller delay cell ahead of the gate, or the late end of the registers'
+window (4.755 ns) pulled in by 0.04 ns or more.

@@ -39,3 +39,6 @@ r31,"r28 with channels of 26 rows",clock tree,0.020,0.000,-0.142,,,,route_r28.rs
 r31,"r28 with channels of 26 rows, gcells over at the 25th congestion iteration, stopped",global route,,,,85,,,route_r28.rst
 r32,"r28 with no keep-out at the channel mouths",clock tree,0.033,0.000,0.045,,,,route_r28.rst
 r32,"r28 with no keep-out at the channel mouths",global route,-0.099,-0.347,-0.178,26,,,route_r28.rst
+r33,"r32's placement, macro gates trimmed with buffers rounded down",global route,-0.061,-0.260,-0.395,22,,,route_r28.rst
+r34,"r32's placement, macro gates trimmed with buffers rounded to the nearest",global route,-0.528,-0.648,-0.309,22,,,route_r28.rst
+r35,"r32's placement, macro gates trimmed one buffer at a time, stopped after the balance",clock tree,,,,,,,route_r28.rst
