@@ -285,3 +285,60 @@ are a weak judge of a clock change, and the routed database's extracted
 wires are the one to use. What the next attempt needs is a finer step: a
 smaller delay cell ahead of the gate, or the late end of the registers'
 window (4.755 ns) pulled in by 0.04 ns or more.
+
+Run r36: the registers behind the channel split's clock buffers
+---------------------------------------------------------------
+
+Read on r32's tree (placement estimates, slow corner): the latest registers
+are the two behind ``u_stripe_buffer/clock_split_114571`` at 4.755 ns and
+the two behind ``clock_split_314573`` at 4.616 ns, against a median of
+4.371 ns; the next groups end at 4.58 ns. A clock leaf that the channel
+split (``pec_split_clock_leaves``) gave a buffer in a channel stands away
+from every other pin of the net above it by design, so the balance found no
+level within its reach of 120 um and left those registers a buffer's delay
+late. r36 lets such a group take a higher level whatever the reach, since
+its wire from there is no longer than the one it has. On r32's placement
+(the tree and global route again, 4 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r32
+     - r36
+   * - registers' clock latency after balancing
+     - 4.279 to 4.755 ns
+     - 4.279 to 4.587 ns
+   * - with the macros
+     - 4.036 to 4.755 ns (0.719)
+     - 4.036 to 4.587 ns (0.551)
+   * - after the tree: setup, hold
+     - +0.033, +0.045 ns
+     - +0.033, +0.045 ns
+   * - first route: gcells over
+     - 26
+     - 24
+   * - after repair at global route: setup WNS, TNS
+     - -0.099, -0.347 ns
+     - -0.556, -4.437 ns
+   * - hold WNS
+     - -0.178 ns
+     - -0.053 ns
+   * - slew and capacitance lines in 5_1_grt_electrical.txt
+     - 42
+     - 30
+   * - over-full gcells in the last congestion report (after repair)
+     - 26
+     - 36 (40 tracks: 21 at the mouths, 19 in the column's east margin)
+
+r36 is the first run whose clock window over registers and macros is
+within the plan's 0.6 ns at the clock tree, with the macros' order kept; it
+is taken into the flow (flow/clock_balance.tcl). Its setup at global route
+is worse on ten endpoints, all ``fail_address`` and ``fail`` registers of
+``u_mbist/g_large_check[3].u_check`` (-0.556 to -0.032 ns); the rest are
+within -0.013 ns. The change moves only groups behind split clock
+buffers, which r36 clocks up to 0.17 ns earlier; whether these checker
+registers are among them was not read, nor were their paths
+(``report_checks -through`` on them did not end in two minutes and was
+stopped). The ECO after routing, or a repair of those paths before it, has
+to win that back; it is open.

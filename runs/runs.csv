@@ -42,3 +42,5 @@ r32,"r28 with no keep-out at the channel mouths",global route,-0.099,-0.347,-0.1
 r33,"r32's placement, macro gates trimmed with buffers rounded down",global route,-0.061,-0.260,-0.395,22,,,route_r28.rst
 r34,"r32's placement, macro gates trimmed with buffers rounded to the nearest",global route,-0.528,-0.648,-0.309,22,,,route_r28.rst
 r35,"r32's placement, macro gates trimmed one buffer at a time, stopped after the balance",clock tree,,,,,,,route_r28.rst
+r36,"r32's placement, split clock leaves balanced beyond the reach",clock tree,0.033,0.000,0.045,,,,route_r28.rst
+r36,"r32's placement, split clock leaves balanced beyond the reach",global route,-0.556,-4.437,-0.053,24,,,route_r28.rst
