@@ -225,9 +225,14 @@ r32's change is taken into the flow (flow/macros.tcl; the floorplan check
 now fails on a blockage at a mouth). It still leaves 26 gcells over
 capacity, not the zero of the specification: 12 tracks at the mouths and 14
 in the east margin at the 25th congestion iteration. Its detailed routing
-was started after the global route (8 threads, from r32's ``5_1_grt.odb``)
-and had not finished when this record was written; whether the shorts of
-r28's mouth are gone is not known yet.
+was started again after the global route (8 threads, from r32's
+``5_1_grt.odb``, ORFS's ``do-5_2_route``) and reached no violation at its
+17th iteration, after 57 min 51 s (violations 19,099, 5,654, 4,818, 894,
+560, then 110 at the 9th, 15 at the 11th, 1 from the 13th to the 16th;
+r28: 22,363, 6,262, 5,983, 1,765, and 4 left from the 35th on). The shorts
+of r28's mouth are gone. The flow's antenna repair then put in 374 diodes,
+and the router's pass after it stood at 636 violations at its third
+iteration when this record was written; r32 has no routed database yet.
 
 Runs r33 to r35: the macros' clock after their gate moves up
 ------------------------------------------------------------

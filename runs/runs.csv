@@ -44,3 +44,4 @@ r34,"r32's placement, macro gates trimmed with buffers rounded to the nearest",g
 r35,"r32's placement, macro gates trimmed one buffer at a time, stopped after the balance",clock tree,,,,,,,route_r28.rst
 r36,"r32's placement, split clock leaves balanced beyond the reach",clock tree,0.033,0.000,0.045,,,,route_r28.rst
 r36,"r32's placement, split clock leaves balanced beyond the reach",global route,-0.556,-4.437,-0.053,24,,,route_r28.rst
+r32,"r28 with no keep-out at the channel mouths, first pass of the router, before the antenna rounds",detailed route,,,,26,0,,route_r28.rst

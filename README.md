@@ -47,9 +47,14 @@ capacity, setup -0.404 ns, hold -0.231 ns after repair), and its detailed
 routing stopped at four shorts in the mouth of the channel between u_sram2
 and u_sram3 after 42 iterations, so it has no GDS. Run r32, with the
 mouths free of keep-outs, left 26 gcells over capacity at global route, with
-setup -0.099 ns and hold -0.178 ns after repair there; its detailed routing
-had not finished when these figures were written. No database of the
-head's flow has reached GDS or sign-off.
+setup -0.099 ns and hold -0.178 ns after repair there, and its detailed
+routing reached no violation in 17 iterations (58 minutes at 8 threads);
+its antenna rounds had not finished when these figures were written. Since
+d34f873 the clock balance also moves the registers behind the channel
+split's clock buffers (run r36): the clock window over registers and
+macros is 0.551 ns at the clock tree (r32: 0.719), but setup at global
+route is -0.556 ns on ten BIST checker registers. No database of the head's
+flow has reached GDS or sign-off.
 `make signoff` at the head rebuilds the head's flow, not the figures below.
 
 | target | specification | measured | run, commit |
@@ -104,8 +109,9 @@ corner and seven macros clocked after some of their read registers (make
 clock-report); gcells over capacity at global route (72 on r21, 26 with the
 head's flow), against the specification's none. The head's flow answers
 setup and electrical at global route (r23, r32) and the overflow in part
-(r32), but has not reached GDS: the last run of it taken to detailed
-routing (r28) stopped at four shorts in a channel mouth. The hand-off views are built
+(r32), and its clock window in part (r36, at the clock tree), but has not
+reached GDS: r28 stopped at four shorts in a channel mouth, and r32, whose
+detailed routing reached no violation, was still in its antenna rounds. The hand-off views are built
 from r21, which carries these misses.
 
 The project's own checks are no substitute for sign-off and are not
