@@ -107,12 +107,13 @@ and capacitance, and clock slew at the typical corner on r21, from long
 nets that no repair before routing saw; clk_pix skew 0.735 ns at the slow
 corner and seven macros clocked after some of their read registers (make
 clock-report); gcells over capacity at global route (72 on r21, 26 with the
-head's flow), against the specification's none. The head's flow answers
-setup and electrical at global route (r23, r32) and the overflow in part
-(r32), and its clock window in part (r36, at the clock tree), but has not
-reached GDS: r28 stopped at four shorts in a channel mouth, and r32, whose
-detailed routing reached no violation, was still in its antenna rounds. The hand-off views are built
-from r21, which carries these misses.
+head's flow), against the specification's none. Newer flows came closer
+at global route: setup -0.099 ns and the overflow down to 26 gcells in r32,
+the clock window within 0.6 ns at the clock tree in r36 (the head), which
+gave setup -0.556 ns on ten BIST checker registers at global route. None
+has reached GDS: r28 stopped at four shorts in a channel mouth, and r32,
+whose detailed routing reached no violation, was still in its antenna
+rounds. The hand-off views are built from r21, which carries these misses.
 
 The project's own checks are no substitute for sign-off and are not
 counted as such; no item stands in for a sign-off check (there is no
