@@ -231,8 +231,9 @@ was started again after the global route (8 threads, from r32's
 560, then 110 at the 9th, 15 at the 11th, 1 from the 13th to the 16th;
 r28: 22,363, 6,262, 5,983, 1,765, and 4 left from the 35th on). The shorts
 of r28's mouth are gone. The flow's antenna repair then put in 374 diodes,
-and the router's pass after it stood at 636 violations at its third
-iteration when this record was written; r32 has no routed database yet.
+and the router's pass after it stood at 501 violations at its fifth
+iteration when it was stopped, to free the cores for the landing checks;
+r32 has no routed database.
 
 Runs r33 to r35: the macros' clock after their gate moves up
 ------------------------------------------------------------

@@ -49,7 +49,7 @@ and u_sram3 after 42 iterations, so it has no GDS. Run r32, with the
 mouths free of keep-outs, left 26 gcells over capacity at global route, with
 setup -0.099 ns and hold -0.178 ns after repair there, and its detailed
 routing reached no violation in 17 iterations (58 minutes at 8 threads);
-its antenna rounds had not finished when these figures were written. Since
+its antenna rounds were stopped before they finished. Since
 d34f873 the clock balance also moves the registers behind the channel
 split's clock buffers (run r36): the clock window over registers and
 macros is 0.551 ns at the clock tree (r32: 0.719), but setup at global
@@ -112,7 +112,7 @@ at global route: setup -0.099 ns and the overflow down to 26 gcells in r32,
 the clock window within 0.6 ns at the clock tree in r36 (the head), which
 gave setup -0.556 ns on ten BIST checker registers at global route. None
 has reached GDS: r28 stopped at four shorts in a channel mouth, and r32,
-whose detailed routing reached no violation, was still in its antenna
+whose detailed routing reached no violation, was stopped in its antenna
 rounds. The hand-off views are built from r21, which carries these misses.
 
 The project's own checks are no substitute for sign-off and are not
