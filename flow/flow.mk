@@ -51,9 +51,13 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_STAMPS)/cts.sha256
 cts: $(FLOW_RESULTS)/4_cts.odb
 
 # ROUTING
-# Global route, antenna repair, detailed route and fill cells.
+# Global route; the check that no layer's capacities wrapped round in it
+# (scripts/route_resources.py); detailed route with its antenna rounds, and fill cells.
+FLOW_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/piave_pec/base
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/route.sha256
-	$(ORFS) do-route
+	$(ORFS) do-5_1_grt
+	python3 scripts/route_resources.py $(FLOW_LOGS)/5_1_grt.log
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 route: $(FLOW_RESULTS)/5_route.odb
 

@@ -45,3 +45,6 @@ r35,"r32's placement, macro gates trimmed one buffer at a time, stopped after th
 r36,"r32's placement, split clock leaves balanced beyond the reach",clock tree,0.033,0.000,0.045,,,,route_r28.rst
 r36,"r32's placement, split clock leaves balanced beyond the reach",global route,-0.556,-4.437,-0.053,24,,,route_r28.rst
 r32,"r28 with no keep-out at the channel mouths, first pass of the router, before the antenna rounds",detailed route,,,,26,0,,route_r28.rst
+r37,"r36's global route (flow of 6e9ddfe), detailed routing at 8 threads, the fallback for r39",detailed route,,,,24,,,route_r37.rst
+r38,"r36's tree, every layer adjustment moved into regions; Metal3 capacities wrapped round at the macros (14.8 million tracks against 0.8 million), stopped",global route,-0.183,-0.554,-0.010,,,,route_r37.rst
+r39,"r36's tree, channels, mouths and east margin keep every Metal3 track, east margin every Metal2 track, regions clear of the macros",global route,-0.074,-0.254,-0.030,0,,,route_r37.rst

@@ -44,6 +44,8 @@ placed)
   cp $cases/ir_voltage_bad.csv "$work/ir_voltage_bad/VDD.voltage.csv"
   cp $cases/ir_voltage_bad.csv "$work/ir_voltage_bad/VSS.voltage.csv"
   expect_failure ir_map python3 scripts/ir_map.py --voltage "$work/ir_voltage_bad" --supply 1.08 --out "$work/ir_map"
+  expect_failure congestion_summary python3 scripts/congestion_summary.py $cases/congestion_unread.rpt
+  expect_failure route_resources python3 scripts/route_resources.py $cases/route_resources_wrapped.log
   ;;
 final)
   for file in $results/6_final.odb $results/6_final.v $results/5_6_routed.spef $table; do

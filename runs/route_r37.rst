@@ -1,0 +1,125 @@
+Runs r37 to r39: r36 to GDS, and the channels' Metal3 at global route
+=====================================================================
+
+All three start from run r36's clock tree (the flow of d34f873: r32's
+placement, split clock leaves balanced beyond the reach), copied into a
+build folder of their own with the input stamps of the flow that each
+run names, so that only the stages after the tree run again.
+
+Run r36's BIST checker paths, read
+----------------------------------
+
+``report_checks -to`` on r36's global-route database (estimates on the
+global routes, slow corner) ends where ``-through`` did not. The worst
+path, -0.556 ns, runs from ``u_mbist/g_sequencer[0].expected_second`` to
+``u_mbist/g_large_check[3].u_check/fail_address[2]``:
+
+- its launch clock arrives at 4.368 ns (root mux, group gate 2, a balance
+  buffer ``clock_balance_48``, the BIST bank gate 2), its capture clock at
+  3.861 ns (group gate 3, the checker's own gate): 0.507 ns against the
+  path, within the 0.551 ns window that r36 was adopted for;
+- the data path takes 8.24 ns, 3.9 ns of it in a chain of placement
+  buffers (``place11893`` buf_4, then ``place11886``, ``place11885``,
+  ``place11884``, each a buf_1 driving six loads of 0.10 to 0.17 pF at
+  0.8 to 1.1 ns each), and 0.90 ns in a nand2_2 of the checker driving
+  0.281 pF.
+
+The repair at global route had met this path on its own estimates (WNS
+0.000 at the end of repair_timing); the incremental route after it gave
+the buffers longer wires. The cause is the weak buffer chain on a net that
+fans out to every checker, and the clock difference between the bank and
+the checker groups; the ECO after routing, which sizes on extracted wires,
+is where it is to be won back.
+
+Run r37: r36 to GDS
+-------------------
+
+r36's global route (24 gcells over at the first route) taken through
+detailed routing, the antenna rounds, the ECO's two rounds and the GDS at
+8 threads, with the flow of 6e9ddfe, as the fallback for run r39. Its
+detailed routing: 19,647 violations after the first pass, then 5,760,
+4,961, 1,417, 942 (run r32, the same flow before the clock change:
+19,099, 5,654, 4,818, 894, 560).
+
+Run r38: the channels' Metal3 at global route, with wrapped capacities
+---------------------------------------------------------------------
+
+The over-full gcells of r36's first route lay at the mouths of the two
+middle channels (21 gcells, horizontal, one or two tracks each) and in the
+column's east margin (19 gcells, vertical). Horizontal tracks at a mouth
+are Metal3 and Metal5; Metal5 kept all its tracks already, while Metal3
+kept 85% (the layer adjustment of 0.15) over the whole column, a reserve
+for pin access that the channels, with few cells, do not need: about 2.5
+tracks a gcell, more than the one or two that were short. The east
+margin holds no cell at all, and Metal2 kept 80% there.
+
+Region adjustments can only take tracks away from what the layer
+adjustment left, and overlapping regions scale twice. r38 therefore set
+every layer adjustment to zero and cut the block into regions that do not
+overlap, each with the reserve that it had before (the logic west of the
+column: Metal2 0.64, Metal3 0.405, Metal4 0.15, the same tracks as 0.2 then
+0.55, 0.15 then 0.3, and 0.15; the die margins beside it: Metal2 0.2,
+Metal3 0.15; the column: Metal2 0.2; the column and east margin outside the
+channels' rows: Metal3 0.15).
+
+Its first route reported one gcell over, but the router's resource table
+showed Metal3 with 14,847,661 tracks against the 835,900 that the layer
+has (a reduction of -1676%). Read in the router: a region's first and
+last gcell rows and columns are cut by the share of the gcell that the
+region covers, and where such a gcell's edge has no track (Metal3 on a
+macro), the cut makes its capacity negative, which wraps round to tens of
+thousands. Testing each region alone in a session of its own (global
+route of r36's tree, one thread) showed it for the two macro rows whose
+edge rows ran across macros, 7.97 million tracks each, and for the
+strips west of the column when they ended at the macros' west edge; the
+other regions gave 818,573 to 832,891. r38 was stopped at the start of
+its detailed routing: its routes counted on tracks that do not exist.
+
+The flow now checks the table after every global route
+(``scripts/route_resources.py``, in the route stage; it fails on
+``tests/cases/route_resources_wrapped.log``, r38's table). It catches a
+layer whose total exceeds its tracks, which a few wrapped gcells alone
+would not reach: a weakness of the check, listed here.
+
+Run r39: every Metal3 region clear of the macros
+------------------------------------------------
+
+As r38, but each Metal3 region stops 10 um, more than a gcell, short of
+the macros: the column south and north of the macros, and the strips from
+40 to 10 um west of the macros outside the channels' rows. The rest of
+the column, the channels and their mouths, and the east margin keep every
+Metal3 track, and the east margin every Metal2 track.
+
+.. list-table:: global route of r36's tree (after repair at global route, slow corner)
+   :header-rows: 1
+
+   * - figure
+     - r36 (6e9ddfe)
+     - r39
+   * - Metal3 tracks after the adjustments
+     - 547,599
+     - 571,840
+   * - first route: gcells over capacity
+     - 24 (Metal2 2, Metal3 6, Metal4 11, Metal5 5 tracks)
+     - 0, after 15 of the 30 congestion iterations
+   * - incremental routes after repair
+     - congested (four GRT-0115 warnings)
+     - no congestion
+   * - setup WNS, TNS
+     - -0.556, -4.437 ns
+     - -0.074, -0.254 ns
+   * - hold WNS
+     - -0.053 ns
+     - -0.030 ns
+   * - lines in 5_1_grt_electrical.txt
+     - 30
+     - 19
+   * - global route with repair, threads
+     - 12 min 35 s, 8
+     - 7 min 24 s, 7
+
+The worst setup endpoints are now the grid builder's ``v_value`` bits and
+two of lane 0's excess bits (runs/route_r39_grt.txt); the BIST checker
+paths of r36 are not among them (why was not read). r39
+is the first run of the full-size block since r19 with no overflow at
+global route, and it went on to detailed routing at 7 threads.
