@@ -31,12 +31,12 @@ def main():
     for block in blocks:
         match = pattern.match(block)
         if not match:
-            print("UNREAD: " + block.strip().splitlines()[0])
+            print("FAIL: cannot read the entry '" + block.strip().splitlines()[0] + "'")
             return 1
         direction, nets, capacity, usage, overflow, x, y = match.groups()
         rows.append((float(x), float(y), direction, int(capacity), int(usage), int(overflow), len(nets.split())))
     if not rows and text.strip():
-        print("UNREAD: no entry in " + path)
+        print("FAIL: no entry could be read in " + path)
         return 1
     print(f"{'x_um':>8} {'y_um':>8} {'direction':<10} {'capacity':>8} {'usage':>5} {'overflow':>8} {'nets':>4}")
     for x, y, direction, capacity, usage, overflow, nets in sorted(rows):
