@@ -208,16 +208,9 @@ proc pec_balance_clocks {stage} {
         set point [pec_cb_place $input]
         set best ""
         set best_left $error
-        # A leaf buffer that the channel split put in a channel stands away
-        # from every other pin of the net above it by design, so no level is
-        # within reach of it, and its registers stayed a buffer's delay late
-        # (on run r32, the two latest groups at 4.755 and 4.616 ns against a
-        # median of 4.371). Its wire from a higher level is no longer than
-        # the one it has, so the reach does not bind it.
-        set split [string match *clock_split_* [[$input getInst] getName]]
         foreach level [pec_cb_levels $input $::pec_balance_levels] {
           lassign $level net arrival
-          if {!$split && [pec_cb_reach $net $point] > $::pec_balance_reach} continue
+          if {[pec_cb_reach $net $point] > $::pec_balance_reach} continue
           set left [expr {$error - ($here - $arrival)}]
           if {$left < -$::pec_balance_tolerance} break
           if {abs($left) < abs($best_left)} {

@@ -31,15 +31,50 @@ fans out to every checker, and the clock difference between the bank and
 the checker groups; the ECO after routing, which sizes on extracted wires,
 is where it is to be won back.
 
-Run r37: r36 to GDS
--------------------
+Run r37: r36 to GDS, stopped in detailed routing
+-------------------------------------------------
 
-r36's global route (24 gcells over at the first route) taken through
-detailed routing, the antenna rounds, the ECO's two rounds and the GDS at
-8 threads, with the flow of 6e9ddfe, as the fallback for run r39. Its
-detailed routing: 19,647 violations after the first pass, then 5,760,
-4,961, 1,417, 942 (run r32, the same flow before the clock change:
-19,099, 5,654, 4,818, 894, 560).
+r36's global route (24 gcells over at the first route) was taken into
+detailed routing at 8 threads, with the flow of 6e9ddfe. It settled more
+slowly than run r32 (the same placement and flow before the clock change),
+and stopped settling at three violations, all in the west mouth of the
+u_sram2 and u_sram3 channel, from its 19th pass to its 27th:
+
+.. list-table:: router violations after each pass
+   :header-rows: 1
+
+   * - pass
+     - r32
+     - r37
+   * - 0 to 4
+     - 19,099, 5,654, 4,818, 894, 560
+     - 19,647, 5,760, 4,961, 1,417, 942
+   * - 10
+     - 28
+     - 245
+   * - 13
+     - 1
+     - 95 (this pass alone took 20 minutes on one thread)
+   * - 17
+     - 0
+     - 28
+   * - 19 to 27
+     -
+     - 3
+
+The three that stayed::
+
+  Short          u_mbist/g_large_check[2].u_check/_072_, large_read_data[155]   (777.0, 1500.6) Metal2
+  Short          u_stripe_buffer/_0519_, u_stripe_buffer/g_pair[1].pair_load    (767.6, 1438.4) Metal5
+  Metal Spacing  VDD, u_mbist/net11882                                          (781.2, 1496.7) Metal4
+
+It was stopped after 2 h 36 min, like r28 (four shorts in the same mouth).
+The mouth holds the BIST checker of u_sram2 and the read-data nets that
+it compares, besides the channel's wires, so r36's clock change, which
+puts clock buffers for the registers behind the channel split at a higher
+level, made the mouth denser. The clock change (d34f873) is therefore taken
+back out of the flow: its window of 0.551 ns came at a routing that does not
+finish, and the flow returns to r32's clock balance.
 
 Run r38: the channels' Metal3 at global route, with wrapped capacities
 ---------------------------------------------------------------------
@@ -120,6 +155,56 @@ Metal3 track, and the east margin every Metal2 track.
 
 The worst setup endpoints are now the grid builder's ``v_value`` bits and
 two of lane 0's excess bits (runs/route_r39_grt.txt); the BIST checker
-paths of r36 are not among them (why was not read). r39
-is the first run of the full-size block since r19 with no overflow at
-global route, and it went on to detailed routing at 7 threads.
+paths of r36 are not among them (why was not read). r39 is the first run
+of the full-size block since r19 with no overflow at global route.
+
+Its detailed routing (7 threads) was much slower to settle than r37's (8
+threads), on the same tree:
+
+.. list-table:: router violations after each pass, and minutes per pass
+   :header-rows: 1
+
+   * - pass
+     - r37
+     - r39
+   * - 0
+     - 19,647
+     - 22,010 (8.6 min)
+   * - 1, 2, 3
+     - 5,760, 4,961, 1,417
+     - 7,349, 6,733, 2,616 (8 to 13 min each)
+   * - 4, 5, 6
+     - 942, 870, 853
+     - 2,027, 1,865, 1,821 (11 min each)
+
+The report after the fifth pass places r39's violations where r37's are,
+in the west mouth of the channel between u_sram2 and u_sram3 and the 50 um
+west of it (1,746 of 1,865 between x 700 and 800 um and y 1,400 and
+1,550 um, 1,422 of them shorts), with 115 at the mouth of the u_sram4 and
+u_sram5 channel; r37 had 863 of 870 in the same place (668 shorts). Global routing saw
+enough Metal3 there once the reserve was gone, but the cells packed into
+the mouth need those tracks for their pins, so the detailed router met
+the demand as shorts. r39 was stopped after its sixth pass: at 11 minutes
+a pass it could not reach GDS in the time left. Zero overflow at global
+route is reached, but the cause of the mouth's congestion, cells and
+wires of the whole channel meeting in its first 50 um, is not removed; a
+placement that keeps the mouth's cells apart is the next attempt. The
+channels' Metal3 change (889edc0) is taken back out of the flow with the
+clock change, and the route stage keeps its resource check.
+
+Runs r40 and r41: r32 to GDS
+----------------------------
+
+With the flow back at r32's (that of 44afd31), r32's global route (26
+gcells over) is taken on from its saved database, at 7 threads:
+
+- r40, the whole flow: detailed routing, the antenna rounds and the ECO's
+  two rounds. Its first passes repeat r32's exactly (19,099, 5,654, 4,818,
+  894, 560, 329).
+- r41, the same detailed routing without the antenna rounds
+  (``SKIP_ANTENNA_REPAIR_POST_DRT=1``) and without the ECO (``PEC_ECO=0``),
+  so that a routed database reaches GDS and a whole sign-off within the
+  time of this landing. r32's antenna round inserted 374 diodes and its
+  detailed routing then started again from 8,140 violations, at five to
+  seven minutes a pass; with up to five such rounds and the ECO's two,
+  r40 takes hours longer.

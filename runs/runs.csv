@@ -48,3 +48,5 @@ r32,"r28 with no keep-out at the channel mouths, first pass of the router, befor
 r37,"r36's global route (flow of 6e9ddfe), detailed routing at 8 threads, the fallback for r39",detailed route,,,,24,,,route_r37.rst
 r38,"r36's tree, every layer adjustment moved into regions; Metal3 capacities wrapped round at the macros (14.8 million tracks against 0.8 million), stopped",global route,-0.183,-0.554,-0.010,,,,route_r37.rst
 r39,"r36's tree, channels, mouths and east margin keep every Metal3 track, east margin every Metal2 track, regions clear of the macros",global route,-0.074,-0.254,-0.030,0,,,route_r37.rst
+r37,"r36's global route (flow of 6e9ddfe), 27 passes, three violations left in the u_sram2/u_sram3 mouth from the 19th, stopped",detailed route,,,,24,3,,route_r37.rst
+r39,"r39's global route, six passes, 1,821 violations (r37: 853), 11 minutes a pass, stopped",detailed route,,,,0,1821,,route_r37.rst
