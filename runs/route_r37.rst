@@ -76,6 +76,34 @@ level, made the mouth denser. The clock change (d34f873) is therefore taken
 back out of the flow: its window of 0.551 ns came at a routing that does not
 finish, and the flow returns to r32's clock balance.
 
+Cells in each channel's mouth on r32's global-route database (x 718.7 to
+800 um, the channel's rows; fill and tap cells left out), counted with a
+short openroad query:
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel
+     - cells
+     - of them
+   * - u_sram0, u_sram1
+     - 222
+     - u_stripe_buffer 178, u_accumulator 33, clock 11
+   * - u_sram2, u_sram3
+     - 411
+     - u_stripe_buffer 292, u_mbist 100, clock 10, top level 9
+   * - u_sram4, u_sram5
+     - 314
+     - u_stripe_buffer 263, u_mbist 32, clock 19
+   * - u_sram6, u_sram7
+     - 319
+     - u_stripe_buffer 175, u_grid_builder 122, clock 9, top level 13
+
+The mouth that fails holds the most cells, a hundred of them the BIST
+checker logic that compares the two macros' read data. Moving the
+checkers out of the mouth, by a region for u_mbist west of it, is the
+next attempt on this class; it was not run.
+
 Run r38: the channels' Metal3 at global route, with wrapped capacities
 ---------------------------------------------------------------------
 
