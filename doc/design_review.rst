@@ -159,7 +159,7 @@ Second round
        the scan inputs and outputs, so that all scan pins are timed against
        one clock, go in with the chains.
      - ``shift`` (``scan_phase``); shift-mode timing after stitching
-     - passes in part: boundary flops and port buffers at every scan pin, all timed to shift_clk0; the functional D paths and the functional clock gates' enables are false in shift by proof, and shift setup is +3.849 ns at the slow corner on r21; the flush with the tester's common pin timing, finding shift_clk0 from ``scan_phase``, passes on r21 at zero delay and with the routed delays of the slow corner, and fails at the fast corner, where five chains lose a bit on read-to-pair scan links that miss hold (listed)
+     - passes: boundary flops and port buffers at every scan pin, all timed to shift_clk0; the functional D paths and the functional clock gates' enables are false in shift by proof, and shift setup is +4.02 ns and shift hold +0.013 ns on r41 (r21: +3.849 ns, with a hold miss); the flush with the tester's common pin timing, finding shift_clk0 from ``scan_phase``, passes on r41 at zero delay and with the routed delays of the slow and the fast corner (on r21 five chains lost a bit at the fast corner)
 
    * - DR-15
      - Grouping by slice puts a whole lane and a whole macro channel in one
@@ -168,4 +168,4 @@ Second round
      - Groups by column, by bit of the read registers and by lane stage, so
        every region holds all four groups.
      - ``make checks`` (groups after synthesis); group count per region after placement
-     - passes: every region of 100 or more flops holds each group at 15% to 35% (``make check-scan-regions`` on r25's placement and ``make check-scan-regions-final`` on r21's final database); the specification derives the bound from the shift workload's local current
+     - passes: every region of 100 or more flops holds each group at 15% to 35% (``make check-scan-regions`` on r25's placement and ``make check-scan-regions-final`` on the final databases of r21 and r41); the specification derives the bound from the shift workload's local current

@@ -108,8 +108,9 @@ of them fails. Each is seen to fail on its bad input in tests/cases by
        constraints
      - a constraint file that sources a file under /opt
 
-The figures below are from the views of run r21. A newer database will
-replace them. The abstract measures 1,583.52 x 2,484.72 um with 90 signal
+The figures below are from the views of run r21. The views of run r41
+were built and checked the same way (each compared figure within 4.4 ps of
+the block's), but the figures in this section were not read again from them. The abstract measures 1,583.52 x 2,484.72 um with 90 signal
 pins on the west edge and 41 on the south edge, and the router found 524
 access points and no pin without one. At every corner each compared figure
 was within 2 ps of the block's. The early models move the clock to output
@@ -416,7 +417,7 @@ six must be connected.
 The block takes 2% of the supply as static drop at 1.25 times the power of
 each workload, which is 1.6% per rail at the workload power, at the slow
 corner. The chip's own share, from its pads to these pins, comes on top of
-that. Run r21 measured:
+that. Run r41 measured:
 
 .. list-table::
    :header-rows: 1
@@ -426,16 +427,16 @@ that. Run r21 measured:
      - VDD drop
      - VSS drop
    * - functional peak (full coverage, every lane clamping)
-     - 29.8
-     - 0.52%
-     - 0.61%
+     - 28.5
+     - 0.49%
+     - 0.56%
    * - shift, at the scan simulation's activity
-     - 22.5
-     - 0.39%
-     - 0.54%
+     - 21.6
+     - 0.38%
+     - 0.44%
 
-The drop maps of run r21 are runs/ir_r21_peak_VDD.png, ir_r21_peak_VSS.png,
-ir_r21_shift_VDD.png and ir_r21_shift_VSS.png.
+The drop maps of run r41 are runs/ir_r41_peak_VDD.png, ir_r41_peak_VSS.png,
+ir_r41_shift_VDD.png and ir_r41_shift_VSS.png.
 
 Reset and test
 --------------
@@ -611,9 +612,9 @@ first beat of the stripe that should use them.
 Open items
 ----------
 
-The views come from run r21, which is not signed off. These items stay open
+The views come from run r41, which is not signed off. These items stay open
 on it, each listed in the pending list of the sign-off configuration or in
-the README. A newer run replaces the figures.
+the README.
 
 .. list-table::
    :header-rows: 1
@@ -622,37 +623,35 @@ the README. A newer run replaces the figures.
      - figure
      - run
    * - setup slack, func and mbist, slow corner (0)
-     - -4.47 ns, 177 endpoints
-     - r21
-   * - hold slack, func and mbist (0)
-     - -0.18 ns (fast) to -0.13 ns (slow), 7 to 90 endpoints
-     - r21
-   * - hold slack, shift (0)
-     - -0.11 ns
-     - r21
+     - -3.58 ns, 50 endpoints (the stripe-buffer read mux)
+     - r41
    * - slew, slow corner (Liberty limits)
-     - 521 pins over, worst 7.1 ns against 2.51 ns
-     - r21
+     - 123 pins over, worst 5.44 ns against 2.51 ns
+     - r41
    * - capacitance, slow corner (Liberty limits)
-     - 34 pins over, worst 682 fF against 300 fF
-     - r21
+     - 33 pins over, worst 658 fF against 300 fF
+     - r41
    * - clock slew, typical corner (150 ps)
-     - 401 ps on 18 clock pins
-     - r21
+     - 202.5 ps on 3 clock pins
+     - r41
+   * - antennas (none)
+     - 201 nets, since r41 was routed without the antenna rounds
+     - r41
    * - clock skew (0.6 ns)
-     - ``clk_pix`` 0.735 ns slow, ``shift_clk1`` 0.731 ns, ``shift_clk2``
-       0.631 ns
-     - r21
+     - ``clk_pix`` 0.731 ns slow and 0.615 ns typical, ``shift_clk0``
+       0.611 ns, ``scan_clk`` in capture 0.627 ns
+     - r41
    * - macro clock no later than its read registers
-     - 7 of 12 macros later, by up to 0.211 ns
-     - r21
+     - 3 of 12 macros later, by up to 0.136 ns
+     - r41
    * - global-route overflow (none)
-     - 72 gcells by one or two tracks, settled by detailed routing
-     - r21
-   * - scan flush with the fast corner's routed delays
-     - 5 of 16 chains one bit short, on read-to-pair scan links that miss hold
-     - r21
+     - 26 gcells by one or two tracks, settled by detailed routing
+     - r32, whose global route r41 took on
 
-Shift setup passes on r21 (+3.849 ns at the slow corner) since the shift
+Hold passes at every corner in every mode on r41 (worst +0.011 ns, func at
+the fast corner), and the scan flush passes with the routed delays of both
+corners.
+
+Shift setup passes on r41 (+4.02 ns at the slow corner) since the shift
 constraints gained the proved false path to the functional clock gates'
 enables.

@@ -236,3 +236,84 @@ gcells over) is taken on from its saved database, at 7 threads:
   detailed routing then started again from 8,140 violations, at five to
   seven minutes a pass; with up to five such rounds and the ECO's two,
   r40 takes hours longer.
+
+r40 repeated r32 through its first detailed routing (0 violations after 17
+passes, 66 minutes), found 201 nets over the antenna rule, inserted 374
+diodes (as r32) and routed again from 8,140 violations: 1,404, 1,103, 636,
+532, 501, then 410 and 395 after the ninth pass, five to seven minutes a
+pass. It was stopped there to free the cores for r41's sign-off and the
+ECO test below.
+
+r41's sign-off
+--------------
+
+r41 reached GDS 66 minutes after its detailed routing started (0 router
+violations after 17 passes, as r32). The whole sign-off on it
+(``signoff run signoff/piave_pec.toml --record``, 25 minutes at ``-j 5``)
+against r21's, both without an ECO:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (slow corner unless named)
+     - r21 (02fdb42)
+     - r41 (44afd31)
+   * - setup, func and mbist
+     - -4.47 ns, 177 endpoints
+     - -3.58 ns, 50 endpoints
+   * - hold, worst of all modes and corners
+     - -0.18 ns
+     - +0.011 ns
+   * - slew, capacitance pins over
+     - 521, 34
+     - 123, 33
+   * - clock slew at the typical corner
+     - 401 ps on 18 pins
+     - 202.5 ps on 3 pins
+   * - clk_pix skew (make clock-report)
+     - 0.735 ns
+     - 0.731 ns
+   * - macros clocked after a read register
+     - 7 of 12
+     - 3 of 12
+   * - antenna nets
+     - 0
+     - 201 (no antenna rounds)
+   * - scan flush with the fast corner's routed delays
+     - 11 of 16 chains
+     - 16 of 16
+   * - peak power, IR drop VDD and VSS
+     - 29.8 mW, 0.52%, 0.61%
+     - 28.5 mW, 0.49%, 0.56%
+
+The worst setup path (runs/route_r41_paths.txt)::
+
+  u_stripe_buffer/stage_macro[10]$_DFF_PN0_/Q (sg13g2_sdfrbpq_1)     4.147
+  u_stripe_buffer/fanout13575/X (sg13g2_buf_1)    262.8 fF            5.214
+  u_stripe_buffer/_1006_/Y (sg13g2_inv_8)          505.6 fF            6.016
+  u_stripe_buffer/place10829, place10828, place10827 (sg13g2_buf_1)    8.745
+  u_stripe_buffer/_1598_/Y (sg13g2_nand3_1)       403.2 fF, 5.42 ns  13.037
+  u_stripe_buffer/wire14931/X (sg13g2_buf_8)                         14.305
+  ... column_bit D                                                   15.550   slack -3.583
+
+The read mux's select fans out through a chain of buf_1 placement
+buffers, and a nand3_1 drives the long wire to the repeater that the
+repair at global route added (``wire14931``) without sizing the nand up.
+On global-route parasitics the same database read -0.099 ns; the routed
+wire is longer and its slew 5.4 ns. Sizing these cells is what the ECO on
+the extracted wires does.
+
+ECO round on r41 (r41e)
+-----------------------
+
+One round of ``flow/route_eco.tcl`` on r41's routed database at 7 threads.
+On the extracted wires it read setup -2.602 ns, TNS -12.676 ns, hold
++0.005 ns, 73 slew and 26 capacitance violations. Its repair_design found
+534 wires longer than 600 um and inserted 606 buffers; repair_timing then
+had five setup endpoints left, and hold repair added 71 buffers. In all
+1,857 cells changed, and 5,051 nets lost their wires. Detailed routing of
+them started at 63,195 violations, then 25,380 and 24,750, the same
+course as the ECO on r21 (60,097 after its first pass). 606 of the 1,857
+changed cells are long-wire repeaters. The next attempt limits the ECO to sizing and the paths
+that fail, without the long-wire rule that the repair at global route has
+already applied.

@@ -50,3 +50,5 @@ r38,"r36's tree, every layer adjustment moved into regions; Metal3 capacities wr
 r39,"r36's tree, channels, mouths and east margin keep every Metal3 track, east margin every Metal2 track, regions clear of the macros",global route,-0.074,-0.254,-0.030,0,,,route_r37.rst
 r37,"r36's global route (flow of 6e9ddfe), 27 passes, three violations left in the u_sram2/u_sram3 mouth from the 19th, stopped",detailed route,,,,24,3,,route_r37.rst
 r39,"r39's global route, six passes, 1,821 violations (r37: 853), 11 minutes a pass, stopped",detailed route,,,,0,1821,,route_r37.rst
+r40,"r32's global route (flow of 44afd31), detailed routing at 7 threads, antenna rounds; stopped at 395 violations after nine passes of the routing after 374 diodes",detailed route,,,,26,395,,route_r37.rst
+r41,"r32's global route (flow of 44afd31), detailed routing at 7 threads without antenna rounds, no ECO; whole sign-off",sign-off,-3.583,-40.54,0.011,26,0,750291,route_r37.rst

@@ -10,110 +10,106 @@ AXI4-Stream. Each of the four dose lanes reads its factor from its own
 256x16 SRAM table. All 12 macros have March SS memory BIST, and the block has
 16 scan chains shifted by four staggered clocks.
 
-![Routed layout](runs/route_r20b_layout.png)
+![Routed layout](runs/route_r41_layout.png)
 
-The picture is the routed run r20b (run r21 repeated its layout): the eight stripe-buffer macros in four
+The picture is the routed run r41: the eight stripe-buffer macros in four
 facing pairs on the east edge, the four dose tables beside their lanes on
 the west edge, the streams' pins on the west edge and the test pins on the
 south edge.
 
 ## Status
 
-The block is **not signed off**, and release 1.0 is not made: it waits for
-the closure of the open items below. The RTL is frozen at **1912ba4**:
-later RTL changes need a reason from a report, a review or a failing test,
-named in the commit. No RTL changed since.
+The block is **not signed off**, and release 1.0 is not made. The RTL is
+frozen at **1912ba4**: later RTL changes need a reason from a report, a
+review or a failing test, named in the commit. No RTL changed since.
 
-The figures below come from run r21: the RTL of 1912ba4 through the flow of
-02fdb42 from an empty build folder, at 8 threads, with its routed database
-taken to GDS without an ECO. Its whole sign-off was run again with the
-configuration of a9ecd25 (the shift mode's false path to the clock
-gates' enables, the bench's concurrency run), with `signoff run
-signoff/piave_pec.toml --record`, and recorded in runs/signoff.csv. The
-verdict is SIGNOFF OPEN: 26 checks passed, and slack, clocks and electrical fail only on the items listed in signoff/pending. The project's own checks and simulations of the
-hand-off issue (views, four-state, scan flush with the tester's timing and
-routed delays) were run on r21's files directly.
+The figures below come from run r41: the RTL of 1912ba4 through the flow
+at the head of this repository (its floorplan, placement, clock tree and
+routing scripts are those of 44afd31), at 8 threads up to global routing
+(run r32) and 7 threads in detailed routing, with two steps left out to
+reach sign-off in the time available: the antenna rounds after detailed
+routing (`SKIP_ANTENNA_REPAIR_POST_DRT=1`) and the ECO on the routed wires
+(`PEC_ECO=0`). `make signoff` at the head runs both. The whole sign-off
+was run on r41's GDS with `signoff run signoff/piave_pec.toml --record`
+and recorded in runs/signoff.csv, with the shift workload's power and IR
+run and recorded too. Its verdict was SIGNOFF FAIL: 25 checks passed,
+slack failed on setup in func and mbist and on a pending hold row that no
+longer had a miss, antenna failed on 201 nets, and clocks and electrical
+were open on listed items. The pending list was then brought to r41's
+figures, and `--only slack,antenna` on the same GDS reads both as open.
+Every project check, simulation and view of the hand-off ran on r41's
+files and passed, apart from `make clock-report`, which fails on skew.
 
-**The flow at the head of the repository is newer than these figures.**
-Since 7da7769 the repair on the global routes' parasitics runs and the clock
-tree's groups are balanced (runs/route_r24.rst); since ea91393 each channel
-of the stripe-buffer column gets a buffer of its own on every net into
-macros in several channels and on every clock leaf that joins two channels,
-and the ECO after routing repairs and routes only the changed nets, in two
-rounds by default (runs/route_r27.rst); since 44afd31 the channel mouths
-take no keep-out (runs/route_r28.rst). Run r28 took the flow of 44b3cb3
-from an empty build folder: it repeated r25 at global route (39 gcells over
-capacity, setup -0.404 ns, hold -0.231 ns after repair), and its detailed
-routing stopped at four shorts in the mouth of the channel between u_sram2
-and u_sram3 after 42 iterations, so it has no GDS. Run r32, with the
-mouths free of keep-outs, left 26 gcells over capacity at global route, with
-setup -0.099 ns and hold -0.178 ns after repair there, and its detailed
-routing reached no violation in 17 iterations (58 minutes at 8 threads);
-its antenna rounds were stopped before they finished. Since
-d34f873 the clock balance also moves the registers behind the channel
-split's clock buffers (run r36): the clock window over registers and
-macros is 0.551 ns at the clock tree (r32: 0.719), but setup at global
-route is -0.556 ns on ten BIST checker registers. No database of the head's
-flow has reached GDS or sign-off.
-`make signoff` at the head rebuilds the head's flow, not the figures below.
+Runs r37 to r41 are recorded in runs/route_r37.rst. Two changes that
+were tried after r32 were taken back out of the flow, since the detailed
+routing of each stopped short in the west mouth of the u_sram2/u_sram3
+channel: a clock balance that brought the clock window over registers
+and macros to 0.551 ns at the clock tree (r36, r37: three shorts left
+from the 19th to the 27th pass), and the channels' and mouths' Metal3
+kept whole at global route, which gave no gcell over capacity (r39) but
+twice r37's router violations in that mouth. The mouth holds 411 cells,
+a hundred of them BIST checker logic. Run r40, the full flow on r32's
+routing, was stopped in its antenna rounds, and one ECO round on r41's
+routed database (r41e) changed 1,857 cells and was still routing 5,051
+nets again at about 25,000 violations when this landing was made.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clock | clk_pix 8.695 ns, setup slack 0 | -4.47 ns func/mbist at the slow corner, 177 endpoints; shift +3.849 ns | r21, 02fdb42 |
-| hold | 0 at every corner | -0.18 ns (fast) to -0.13 ns (slow) in func and mbist, 7 to 90 endpoints; -0.11 ns shift | r21, 02fdb42 |
-| skew | 0.6 ns per clock | 0.735 ns clk_pix at the slow corner, 0.574 typical, 0.491 fast (make clock-report) | r21, 02fdb42 |
-| macro clocks | no later than their read registers | 7 of 12 later, by up to 0.211 ns (make clock-report) | r21, 02fdb42 |
-| slew, capacitance | Liberty limits | 521 and 34 pins over at the slow corner | r21, 02fdb42 |
-| clock slew | 150 ps at the typical corner | 401 ps on 18 clock pins | r21, 02fdb42 |
-| antennas | none | none | r21, 02fdb42 |
-| DRC, LVS | clean | both pass (the kit's decks; the SRAMs are black boxes) | r21, 02fdb42 |
-| IR drop, peak workload | 1.6% per rail | VDD 0.52%, VSS 0.61%, at 29.8 mW | r21, 02fdb42 |
-| IR drop, shift workload | 1.6% per rail | VDD 0.39%, VSS 0.54%, at 22.5 mW | r21, 02fdb42 |
-| outline | 3,880,000 to 3,960,000 um2 | 3,934,604 um2 (1,583.52 x 2,484.72 um) | r21, 02fdb42 |
+| clock | clk_pix 8.695 ns, setup slack 0 | -3.58 ns func/mbist at the slow corner, 50 endpoints (stripe-buffer read mux); +1.81 typical, +2.64 fast; shift +4.02 ns, capture +18.65 ns | r41, 44afd31 flow |
+| hold | 0 at every corner | +0.011 ns worst (func and mbist, fast corner); shift and capture +0.013 ns | r41, 44afd31 flow |
+| skew | 0.6 ns per clock | clk_pix 0.731 ns slow, 0.615 typical, 0.529 fast; shift_clk0 0.611, capture scan_clk 0.627 at the slow corner (make clock-report) | r41, 44afd31 flow |
+| macro clocks | no later than their read registers | 3 of 12 later (u_sram3, u_sram4, u_sram5), by up to 0.118 ns slow and 0.136 ns fast (make clock-report) | r41, 44afd31 flow |
+| slew, capacitance | Liberty limits | 123 and 33 pins over at the slow corner | r41, 44afd31 flow |
+| clock slew | 150 ps at the typical corner | 202.5 ps on 3 clock pins | r41, 44afd31 flow |
+| antennas | none | 201 nets (no antenna rounds in r41) | r41, 44afd31 flow |
+| DRC, LVS | clean | both pass (the kit's decks; the SRAMs are black boxes) | r41, 44afd31 flow |
+| IR drop, peak workload | 1.6% per rail | VDD 0.49%, VSS 0.56%, at 28.5 mW | r41, 44afd31 flow |
+| IR drop, shift workload | 1.6% per rail | VDD 0.38%, VSS 0.44%, at 21.6 mW | r41, 44afd31 flow |
+| outline | 3,880,000 to 3,960,000 um2 | 3,934,604 um2 (1,583.52 x 2,484.72 um) | r41, 44afd31 flow |
 | stripe period | at most 8,228 cycles (8,192 + 20 + C) | 8,220 | bench workload, 1912ba4 |
 | turnaround | at most 36 cycles (C + 20) | 29 | bench workload, 1912ba4 |
-| size | about 30,000 cells (ceiling 60,000) | 29,454 cells as sign-off counts them | r21, 1912ba4 |
-| global-route overflow | none | 72 gcells by one or two tracks (r21); 26 with the head's flow (r32, global route only) | r21, 02fdb42; r32, 44afd31 |
-| router DRC | none | 0 markers | r21, 02fdb42 |
-| scan chains | 16, lengths within 2% | 338 to 341 flops, 0.89% (make check-scan-chains) | r21, 02fdb42 |
-| scan groups per region | 15% to 35% of every region of 100 flops | pass on the final database (make check-scan-regions-final) | r21, 02fdb42 |
-| scan flush | every chain returns its pattern, tester's common pin timing | 16 of 16 at zero delay and with the slow corner's routed delays; 11 of 16 at the fast corner (make test-scan-flush-sdf) | r21, 02fdb42 |
-| memory BIST | pass, and the right macro and address on a fault | passes on the final netlist (make test-mbist-netlist) | r21, 02fdb42 |
-| unknowns after reset | no control output unknown | none on the RTL and the final netlist (make test-xprop-rtl, test-xprop-netlist) | r21, 02fdb42 |
-| timing models | the block's own port timing | within 1.9 ps at each corner (make views) | r21, 02fdb42 |
-| gate-level bench, equivalence, RTL match | pass | pass (sign-off gatesim, equiv, rtl) | r21, 02fdb42 |
-| coverage, mutants | 90%; 26 of 30, 14 of 20 | 99.6% lines; 28 of 30, 18 of 20 (sign-off coverage, mutants) | r21, 1912ba4 |
+| size | about 30,000 cells (ceiling 60,000) | 29,454 cells as sign-off counts them | r41, 1912ba4 |
+| global-route overflow | none | 26 gcells by one or two tracks (r32, whose global route r41 took on); none on r39, whose detailed routing did not finish | r32, 44afd31; r39, 889edc0 |
+| router DRC | none | 0 markers | r41, 44afd31 flow |
+| scan chains | 16, lengths within 2% | 338 to 341 flops, 0.89% (make check-scan-chains) | r41, 44afd31 flow |
+| scan groups per region | 15% to 35% of every region of 100 flops | pass on the final database (make check-scan-regions-final) | r41, 44afd31 flow |
+| scan flush | every chain returns its pattern, tester's common pin timing | 16 of 16 at zero delay and with the slow and the fast corner's routed delays (make test-scan-flush, test-scan-flush-sdf) | r41, 44afd31 flow |
+| memory BIST | pass, and the right macro and address on a fault | passes on the final netlist (make test-mbist-netlist) | r41, 44afd31 flow |
+| unknowns after reset | no control output unknown | none on the RTL and the final netlist (make test-xprop-rtl, test-xprop-netlist) | r41, 44afd31 flow |
+| timing models | the block's own port timing | within 4.4 ps at each corner (make views) | r41, 44afd31 flow |
+| gate-level bench, equivalence, RTL match | pass | pass (sign-off gatesim, equiv, rtl) | r41, 44afd31 flow |
+| coverage, mutants | 90%; 26 of 30, 14 of 20 | 99.6% lines; 28 of 30, 18 of 20 (sign-off coverage, mutants) | r41, 1912ba4 |
 
 All figures are sign-off's, recorded in runs/signoff.csv, except those
-marked make (the project's own checks). Worst paths are in
-runs/route_r21_paths.txt, the clock report in runs/route_r21_clock.txt, the
-drop maps in runs/ir_r21_*.png.
+marked make (the project's own checks). Worst paths per mode and corner
+are in runs/route_r41_paths.txt, the clock report in
+runs/route_r41_clock.txt, the chains and groups per region in
+runs/route_r41_scan.txt, the drop maps in runs/ir_r41_*.png.
 
 ## What is closed and what is open
 
 Closed: the RTL (frozen), the specification, model, bench (with the
-interface note's concurrent requests), coverage and mutants; the scan
-groups per region, the 16 chains and their flush at zero delay; memory BIST
-on the netlist; no unknown after reset; detailed routing with no router
-marker and no antenna violation; structure, crossings, equivalence, RTL
-match and gate-level runs; power and IR drop for both workloads; DRC and
-LVS; the outline; the shift mode's false paths to the scan flops' D pins
-and to the functional clock gates' enables, each proved; the hand-off views
-and their checks; the integration notes.
+interface note's concurrent requests), coverage and mutants; hold at every
+corner in every mode; the scan groups per region, the 16 chains and their
+flush at zero delay and with the routed delays of both corners; memory
+BIST on the netlist; no unknown after reset; detailed routing with no
+router marker; structure, crossings, equivalence, RTL match and gate-level
+runs; power and IR drop for both workloads; DRC and LVS; the outline; the
+shift mode's false paths to the scan flops' D pins and to the functional
+clock gates' enables, each proved; the hand-off views and their checks;
+the integration notes.
 
 Open, each in signoff/pending with its figure and cause: setup in func and
-mbist, hold (the fast-corner scan flush fails on the same scan links), slew
-and capacitance, and clock slew at the typical corner on r21, from long
-nets that no repair before routing saw; clk_pix skew 0.735 ns at the slow
-corner and seven macros clocked after some of their read registers (make
-clock-report); gcells over capacity at global route (72 on r21, 26 with the
-head's flow), against the specification's none. Newer flows came closer
-at global route: setup -0.099 ns and the overflow down to 26 gcells in r32,
-the clock window within 0.6 ns at the clock tree in r36 (the head), which
-gave setup -0.556 ns on ten BIST checker registers at global route. None
-has reached GDS: r28 stopped at four shorts in a channel mouth, and r32,
-whose detailed routing reached no violation, was stopped in its antenna
-rounds. The hand-off views are built from r21, which carries these misses.
+mbist (the read mux's weak drivers on long wires, which the ECO is to size),
+slew and capacitance, clock slew at the typical corner on three pins, the
+antennas of r41 (its routing skipped the antenna rounds), clk_pix skew of
+0.731 ns at the slow corner and three macros clocked after some of their
+read registers (make clock-report); gcells over capacity at global route
+(26 on r32), against the specification's none. The ECO after routing has
+not converged on any database (r21, r41e); it is the step that closes
+setup, slew and capacitance, and the antenna rounds are the step that
+closes the antennas, so both have to finish on one database before
+release 1.0.
 
 The project's own checks are no substitute for sign-off and are not
 counted as such; no item stands in for a sign-off check (there is no
