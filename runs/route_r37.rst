@@ -317,3 +317,15 @@ course as the ECO on r21 (60,097 after its first pass). 606 of the 1,857
 changed cells are long-wire repeaters. The next attempt limits the ECO to sizing and the paths
 that fail, without the long-wire rule that the repair at global route has
 already applied.
+
+Pictures and excerpts
+---------------------
+
+``route_r41_layout.png`` and ``route_r41_clock.png`` are the flow's final
+report pictures (``final_all``, ``final_clocks``) scaled to 350 pixels wide
+with ImageMagick (``convert -resize 350x -colors 128``); the final report's
+congestion picture was empty and is not kept. The drop maps
+``ir_r41_*.png`` come from ``make ir-maps`` on the two sign-off runs,
+scaled to 400 pixels. The worst paths are the first of each sign-off
+timing report, the clock table is ``make clock-report``, and the chains and
+regions are ``make check-scan-chains`` and ``make check-scan-regions-final``.
