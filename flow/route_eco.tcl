@@ -61,10 +61,11 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # REPAIR
-# Wires over 600 um get repeaters, as at global route. The setup margin covers the
-# difference between the nominal extraction and sign-off's slow-corner wires; the
-# hold margin is the flow's.
-repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 600 -verbose
+# Slew and capacitance only, with no rule on wire length: on r41 a limit of 600 um
+# put repeaters on 534 routed wires, and routing the 5,051 nets that the round then
+# changed did not settle (run r41e). The setup margin covers the difference between
+# the nominal extraction and sign-off's slow-corner wires; the hold margin is the flow's.
+repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 

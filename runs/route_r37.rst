@@ -314,9 +314,19 @@ had five setup endpoints left, and hold repair added 71 buffers. In all
 1,857 cells changed, and 5,051 nets lost their wires. Detailed routing of
 them started at 63,195 violations, then 25,380 and 24,750, the same
 course as the ECO on r21 (60,097 after its first pass). 606 of the 1,857
-changed cells are long-wire repeaters. The next attempt limits the ECO to sizing and the paths
-that fail, without the long-wire rule that the repair at global route has
-already applied.
+changed cells are long-wire repeaters. It was stopped after four passes
+(21,074 violations).
+
+r41f: the ECO without the long-wire rule
+----------------------------------------
+
+The same round with ``repair_design`` limited to slew and capacitance
+(``flow/route_eco.tcl`` no longer gives ``-max_wire_length``). From the
+same figures it inserted 11 buffers and resized 15 cells for slew and
+capacitance, found 32 setup endpoints and met them on its estimate
+(+0.247 ns) with 13 resized cells and 3 buffers, and added 65 hold
+buffers: 214 changed cells and 1,665 nets routed again. Detailed routing
+started at 6,599 violations, then 1,837 and 1,635.
 
 Pictures and excerpts
 ---------------------
