@@ -326,7 +326,20 @@ same figures it inserted 11 buffers and resized 15 cells for slew and
 capacitance, found 32 setup endpoints and met them on its estimate
 (+0.247 ns) with 13 resized cells and 3 buffers, and added 65 hold
 buffers: 214 changed cells and 1,665 nets routed again. Detailed routing
-started at 6,599 violations, then 1,837 and 1,635.
+started at 6,599 violations, then 1,837 and 1,635, and ended its 20 passes
+at 2 (207, 163, 89 and 75 on the way). The round's antenna step then found
+208 nets over the rule, inserted 335 diodes, and its detailed routing
+stopped at once::
+
+  [INFO GRT-0015] Inserted 335 diodes.
+  [ERROR DRT-0352] Input route guides are congested.
+
+so the round wrote no database. repair_antennas routes the diodes' nets
+globally again, and the guides that it leaves carry the congestion flag of
+the round's incremental route, which ran with ``-allow_congestion``; the
+router refuses such guides. The antenna step of the ECO has to route the
+diodes' nets without that flag, or place the diodes before the round's
+detailed routing. It is open, and no sign-off has read r41f.
 
 Pictures and excerpts
 ---------------------

@@ -49,9 +49,15 @@ from the 19th to the 27th pass), and the channels' and mouths' Metal3
 kept whole at global route, which gave no gcell over capacity (r39) but
 twice r37's router violations in that mouth. The mouth holds 411 cells,
 a hundred of them BIST checker logic. Run r40, the full flow on r32's
-routing, was stopped in its antenna rounds, and one ECO round on r41's
-routed database (r41e) changed 1,857 cells and was still routing 5,051
-nets again at about 25,000 violations when this landing was made.
+routing, was stopped in its antenna rounds. One ECO round on r41's routed
+database with the 600 um wire-length rule (r41e) changed 1,857 cells and
+was stopped at 21,074 router violations; since 7778ce0 the ECO repairs
+slew, capacitance, setup and hold without that rule, and its round on
+r41 (r41f) changed 214 cells, met setup on its own estimate (+0.247 ns on
+the nominal extraction) and routed the changed nets down to 2 violations
+in its 20 passes, then inserted 335 diodes for 208 antenna nets, and the
+detailed routing after them stopped with DRT-0352 (input route guides are
+congested), so the round wrote no database. No sign-off has read r41f.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -106,10 +112,11 @@ antennas of r41 (its routing skipped the antenna rounds), clk_pix skew of
 0.731 ns at the slow corner and three macros clocked after some of their
 read registers (make clock-report); gcells over capacity at global route
 (26 on r32), against the specification's none. The ECO after routing has
-not converged on any database (r21, r41e); it is the step that closes
-setup, slew and capacitance, and the antenna rounds are the step that
-closes the antennas, so both have to finish on one database before
-release 1.0.
+not yet reached GDS on any database (r21 and r41e did not settle, r41f
+stopped in its antenna step with DRT-0352); it is the step that closes setup, slew and
+capacitance, and with its antenna rounds the antennas, so it has to
+finish on one database, and that database be signed off, before release
+1.0.
 
 The project's own checks are no substitute for sign-off and are not
 counted as such; no item stands in for a sign-off check (there is no
