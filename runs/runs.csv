@@ -53,4 +53,4 @@ r39,"r39's global route, six passes, 1,821 violations (r37: 853), 11 minutes a p
 r40,"r32's global route (flow of 44afd31), detailed routing at 7 threads, antenna rounds; stopped at 395 violations after nine passes of the routing after 374 diodes",detailed route,,,,26,395,,route_r37.rst
 r41,"r32's global route (flow of 44afd31), detailed routing at 7 threads without antenna rounds, no ECO; whole sign-off",sign-off,-3.583,-40.54,0.011,26,0,750291,route_r37.rst
 r41e,"ECO round on r41 with the 600 um wire-length rule: 1,857 cells changed, routing stopped at 21,074 violations after four passes",ECO,-2.602,-12.676,0.005,,21074,,route_r37.rst
-r41f,"ECO round on r41 without the wire-length rule: 214 cells changed, routing to 2 violations in 20 passes, then 335 diodes and DRT-0352 (congested guides), no database",ECO,0.247,0.000,,,2,,route_r37.rst
+r41f,"ECO round on r41 without the wire-length rule: 214 cells changed, routing to 2 violations in 20 passes, then 335 diodes and DRT-0352 (congested guides), no database",ECO,-2.602,-12.676,0.005,,2,,route_r37.rst
