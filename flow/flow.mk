@@ -52,12 +52,16 @@ cts: $(FLOW_RESULTS)/4_cts.odb
 
 # ROUTING
 # Global route; the check that no layer's capacities wrapped round in it
-# (scripts/route_resources.py); detailed route with its antenna rounds, and fill cells.
+# (scripts/route_resources.py); detailed route, and fill cells. With the ECO on,
+# antennas are repaired in its rounds, on the final wires; the stock antenna rounds
+# after detailed routing run only with the ECO off. Both together placed diodes
+# twice: on r40 the stock rounds put 374 diodes in and their routing stood at
+# 395 violations after nine passes of six minutes.
 FLOW_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/piave_pec/base
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/route.sha256
 	$(ORFS) do-5_1_grt
 	python3 scripts/route_resources.py $(FLOW_LOGS)/5_1_grt.log
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) SKIP_ANTENNA_REPAIR_POST_DRT=$(PEC_ECO) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 route: $(FLOW_RESULTS)/5_route.odb
 

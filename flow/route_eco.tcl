@@ -149,13 +149,18 @@ detailed_route -output_drc $drc_report -verbose 1 \
 set router_violations [pec_drc_count $drc_report]
 
 # ANTENNAS
-# Rerouted long nets can break the antenna rule again: diodes, then the router
-# once more, at most twice.
+# Long nets, rerouted or not, can break the antenna rule: diodes, then the router
+# once more, at most twice. With the ECO on, these rounds are the flow's only
+# antenna repair (flow/flow.mk), so that diodes are placed once, on the final wires.
+# The round's global route kept the congestion that it was allowed above, and
+# repair_antennas routes the diodes' nets in it again: without the same option it
+# marks the guides congested, and the router then stops at once with DRT-0352
+# (run r41f, after 335 diodes).
 set antenna_rounds 0
 set antennas [check_antennas -report_file $::env(REPORTS_DIR)/eco${round}_antennas.log]
 while {$antennas > 0 && $antenna_rounds < 2} {
   incr antenna_rounds
-  repair_antennas
+  repair_antennas -allow_congestion
   detailed_route -output_drc $drc_report -verbose 1 \
     -droute_end_iter $::env(PEC_ECO_DRT_ITERATIONS)
   set router_violations [pec_drc_count $drc_report]
