@@ -20,6 +20,9 @@
 # macro's output pins, whose delay leaves the least time. A cell whose pins lie in
 # one channel and west of the column stays too: its wire leaves by the mouth.
 #
+# The memory BIST logic (instances under u_mbist) never moves to a mouth, see
+# pec_clear_bist_mouths below.
+#
 # Scan pins are not counted: the chains are stitched, and their shift paths
 # timed, apart from the function. Nets with more than pec_channel_net_limit pins
 # (reset, scan enable and clock before buffering) are not counted either; their
@@ -170,7 +173,7 @@ proc pec_cluster {seed home} {
         set next [$other getInst]
         if {[dict exists $cluster $next] || [pec_is_scan_pin $other]} continue
         set master [$next getMaster]
-        if {[$master isBlock] || [$master isSequential] || [$next isFixed]} continue
+        if {[$master isBlock] || [$master isSequential] || [$next isFixed] || [pec_is_bist $next]} continue
         if {[lindex [pec_pin_place $other] 2] != $home} continue
         dict set cluster $next 1
         lappend queue $next
@@ -194,7 +197,7 @@ proc pec_clear_channels {stage} {
     set moved 0
     foreach inst [$block getInsts] {
       set master [$inst getMaster]
-      if {[$master isBlock] || [$inst isFixed] || ![$inst isPlaced]} continue
+      if {[$master isBlock] || [$inst isFixed] || ![$inst isPlaced] || [pec_is_bist $inst]} continue
       set box [$inst getBBox]
       set home [pec_channel_at [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
       if {$home < 0} continue
@@ -247,6 +250,69 @@ proc pec_clear_channels {stage} {
   }
   utl::info FLW 952 "$stage: cells that join two channels moved to the column's west side, per channel from north to south: [lreverse $moved_per_channel]."
   pec_split_channel_nets $stage
+  pec_clear_bist_mouths $stage
+}
+
+# BIST LOGIC OUT OF THE MOUTHS
+# Every wire into or out of a channel passes its west mouth, so the mouth should
+# hold only the stripe-buffer cells that serve the macro pins. On run r32 the
+# u_sram2/u_sram3 mouth held 411 cells, 100 of them BIST checker logic, and
+# detailed routing kept shorts there (runs r37, r39): the move above had taken
+# the checker of u_sram2 to the mouth, since its address and expected-data nets
+# reach the checkers of the other channels. A checker compares the 64 registered
+# read bits of its macro, so it stays in its channel beside the read registers,
+# and only its few shared nets leave by the mouth.
+#
+# A fence cannot express this: the placers keep every cell outside a group out
+# of the group's region, so a region for u_mbist over the core less the mouths
+# would leave every other cell only the mouths. Here a mouth reaches
+# pec_bist_mouth_reach to each side of the column's west edge, at the height of
+# its channel. pec_clear_bist_mouths moves each BIST cell in a mouth to
+# pec_bist_mouth_clearance beyond the nearer end of the mouth, at its own
+# height, and the next legalization puts it on a row. On run r43
+# (r41's floorplan) no BIST cell was left in a mouth at global route, the
+# u_sram2/u_sram3 mouth held 320 cells against 411, and 3 gcells were over
+# capacity against 26, all three where the moved cells of the u_sram4/u_sram5
+# mouth land.
+set ::pec_bist_mouth_reach 45.0
+set ::pec_bist_mouth_clearance 5.0
+
+proc pec_is_bist {inst} {
+  string match "u_mbist/*" [$inst getName]
+}
+
+proc pec_clear_bist_mouths {stage} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set reach [expr {round($::pec_bist_mouth_reach * $micron)}]
+  set clearance [expr {round($::pec_bist_mouth_clearance * $micron)}]
+  set mouth_west [expr {$::pec_column_left - $reach}]
+  set mouth_east [expr {$::pec_column_left + $reach}]
+  set moved_per_channel {0 0 0 0}
+  foreach inst [$block getInsts] {
+    if {[$inst isFixed] || ![$inst isPlaced] || ![pec_is_bist $inst]} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$x < $mouth_west || $x > $mouth_east} continue
+    set index 0
+    set home -1
+    foreach channel $::pec_channel_list {
+      lassign $channel bottom top
+      if {$y >= $bottom && $y <= $top} { set home $index }
+      incr index
+    }
+    if {$home < 0} continue
+    set width [[$inst getMaster] getWidth]
+    if {$x < $::pec_column_left} {
+      set new_x [expr {$mouth_west - $clearance - $width}]
+    } else {
+      set new_x [expr {$mouth_east + $clearance}]
+    }
+    $inst setLocation $new_x [$box yMin]
+    lset moved_per_channel $home [expr {[lindex $moved_per_channel $home] + 1}]
+  }
+  utl::info FLW 968 "$stage: BIST cells moved out of the channel mouths, per channel from north to south: [lreverse $moved_per_channel]."
 }
 
 # ONE DRIVER PER CHANNEL
