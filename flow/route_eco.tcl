@@ -156,11 +156,34 @@ set router_violations [pec_drc_count $drc_report]
 # repair_antennas routes the diodes' nets in it again: without the same option it
 # marks the guides congested, and the router then stops at once with DRT-0352
 # (run r41f, after 335 diodes).
+#
+# repair_antennas puts each diode beside its pin and legalizes the rows, which
+# moved neighbouring cells off their routed pins: on r42 the 335 diodes of the
+# first round left 7,776 violations, and its routing needed all 20 passes to come
+# down to 3; the 21 diodes of the second round left 942. The placed cells are
+# therefore locked while the diodes find free sites (the fill cells were removed
+# above), so that only the diodes' own nets are routed again.
+proc pec_lock_placed {} {
+  set ::pec_locked_cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend ::pec_locked_cells $inst
+    }
+  }
+}
+proc pec_unlock {cells} {
+  foreach inst $cells {
+    $inst setPlacementStatus PLACED
+  }
+}
 set antenna_rounds 0
 set antennas [check_antennas -report_file $::env(REPORTS_DIR)/eco${round}_antennas.log]
 while {$antennas > 0 && $antenna_rounds < 2} {
   incr antenna_rounds
+  pec_lock_placed
   repair_antennas -allow_congestion
+  pec_unlock $::pec_locked_cells
   detailed_route -output_drc $drc_report -verbose 1 \
     -droute_end_iter $::env(PEC_ECO_DRT_ITERATIONS)
   set router_violations [pec_drc_count $drc_report]
