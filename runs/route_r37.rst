@@ -352,3 +352,72 @@ congestion picture was empty and is not kept. The drop maps
 scaled to 400 pixels. The worst paths are the first of each sign-off
 timing report, the clock table is ``make clock-report``, and the chains and
 regions are ``make check-scan-chains`` and ``make check-scan-regions-final``.
+
+r42: r41f's round with the antenna fix
+--------------------------------------
+
+r41's routed database, the ECO with ``repair_antennas -allow_congestion``
+(f106286), 7 threads. The round repeated r41f up to its antenna step (214
+changed cells, routing to 2 violations), then found 208 antenna nets,
+inserted 335 diodes, and its routing ran: 7,776 violations at the first
+pass, 201 after eight, 3 after all 20. The second antenna step found 12
+nets and inserted 21 diodes; their routing started at 942 violations and
+stood at 95 after nine passes. The diodes' legalization had moved
+neighbouring cells off their routed pins. r42 was stopped there, since
+run c1 repeated the same round.
+
+c1: ``make signoff`` from an empty build folder at f106286
+---------------------------------------------------------
+
+A clean clone at f106286, flow at 8 threads. Synthesis to global route in
+about 30 minutes; the global route equals r32's (-0.099 ns, TNS -0.347,
+hold -0.178, the same 26 gcells over). Detailed routing reached 0
+violations in 54 minutes. The first ECO round repeated r42's and ended::
+
+  [INFO FLW-0935] ECO round 1: 3 router violations and 0 antenna violations left.
+
+The second round's input, extracted from the first round's wires, read::
+
+  [INFO FLW-0934] ECO round 2, on the extracted wires: setup WNS, TNS, hold WNS (ns), slew and capacitance violations: -2.728 -27.070 0.042 76 12.
+
+so the first round's setup repair, met on its own estimate (+0.247 ns),
+did not hold on the routed wires (the input of round 1 read -2.602 ns,
+TNS -12.676). c1 was stopped in its second round, to land; no sign-off
+read it.
+
+r43: BIST cells out of the channel mouths
+-----------------------------------------
+
+Cause: on r32 the channel move (``pec_clear_channels``) had taken 108
+cells of the u_sram2 checker (``u_mbist/g_large_check[2]``) to the
+u_sram2/u_sram3 mouth, since its address and expected-data nets reach the
+other channels' checkers; that mouth held 411 cells. Fix (33d6947): the
+move leaves u_mbist cells alone, and ``pec_clear_bist_mouths`` puts each
+BIST cell within 45 um of the column's west edge, at a channel's height,
+5 um beyond that mouth. Run r43: synthesis and floorplan as r41 (same
+stamps), placement onward at 7 threads. The move logged 36 and 30 cells
+at global placement, 8 and 6 at the tree.
+
+=====================  ===========  ==========
+figure                 r41 (r32)    r43
+=====================  ===========  ==========
+overflow, first route  26           0
+gcells over at end     26           3
+setup at GR (ns)       -0.099       -0.057
+TNS at GR (ns)         -0.347       -0.160
+hold at GR (ns)        -0.178       -0.045
+mouth cells            411          320
+routing to 0           66 min       31 min
+setup, extracted       -2.602       -0.669
+TNS, extracted         -12.676      -4.651
+hold, extracted        +0.005       -0.045
+slew / cap pins        73 / 26      29 / 15
+antenna nets           208          14
+=====================  ===========  ==========
+
+The extracted figures are the ECO's first line (FLW-0934) on each routed
+database. r43's ECO round 1 (with 5bd9a5d's diode lock) changed 133
+cells and 699 nets; its routing reached 2 violations, its first antenna
+step inserted 24 diodes for 14 nets (1,200 violations at the first pass,
+2 after the 20th), and its second found 2 nets. r43 was stopped there by
+the end of the session; it is the candidate for the next whole sign-off.

@@ -54,3 +54,7 @@ r40,"r32's global route (flow of 44afd31), detailed routing at 7 threads, antenn
 r41,"r32's global route (flow of 44afd31), detailed routing at 7 threads without antenna rounds, no ECO; whole sign-off",sign-off,-3.583,-40.54,0.011,26,0,750291,route_r37.rst
 r41e,"ECO round on r41 with the 600 um wire-length rule: 1,857 cells changed, routing stopped at 21,074 violations after four passes",ECO,-2.602,-12.676,0.005,,21074,,route_r37.rst
 r41f,"ECO round on r41 without the wire-length rule: 214 cells changed, routing to 2 violations in 20 passes, then 335 diodes and DRT-0352 (congested guides), no database",ECO,-2.602,-12.676,0.005,,2,,route_r37.rst
+r42,"r41's routed database, ECO with the antenna step's -allow_congestion; 335 diodes, routing 7,776 to 3 in 20 passes, second step's 21 diodes at 95 after nine passes, stopped",ECO,-2.602,-12.676,0.005,,95,,route_r37.rst
+c1,"make signoff from an empty build folder at f106286, 8 threads: r32's global route, ECO round 1 to 3 violations and no antenna; round 2's input shown, stopped",ECO,-2.728,-27.070,0.042,26,3,,route_r37.rst
+r43,"flow of 33d6947 and 5bd9a5d (BIST cells out of the channel mouths), global route",global route,-0.057,-0.160,-0.045,3,,,route_r37.rst
+r43,"flow of 33d6947 and 5bd9a5d, detailed routing to 0 in 31 minutes; figures on its extracted wires; stopped in its first ECO round",detailed route,-0.669,-4.651,-0.045,3,0,,route_r37.rst

@@ -59,6 +59,35 @@ in its 20 passes, then inserted 335 diodes for 208 antenna nets, and the
 detailed routing after them stopped with DRT-0352 (input route guides are
 congested), so the round wrote no database. No sign-off has read r41f.
 
+The flow at the head differs from r41's in three changes, none of them
+yet through a whole sign-off (runs/route_r37.rst, runs r42, c1 and r43):
+
+- The ECO's antenna step gives repair_antennas the round's
+  `-allow_congestion` (f106286); with the ECO on, the stock antenna rounds
+  after detailed routing are left out. Run c1 (`make signoff` from an
+  empty build folder at f106286, 8 threads) repeated r32's global route
+  exactly, routed to 0 violations in 54 minutes, and its first ECO round
+  ended with 3 router violations and no antenna violation. The round's
+  setup repair did not hold on the routed wires: its second round read
+  -2.728 ns (TNS -27.07) on the extraction, against -2.602 before the
+  first. c1 was stopped in its second ECO round, so no sign-off read it.
+- Memory BIST cells stay out of the four channel mouths (33d6947). Run
+  r43 (synthesis and floorplan as r41, placement onward at 7 threads):
+  global route with no overflow at its first route and 3 gcells of one
+  track each after repair (r41: 26), setup -0.057 ns, TNS -0.160, hold
+  -0.045 at global route (r41: -0.099, -0.347, -0.178); detailed routing
+  to 0 violations in 31 minutes (r41: 66); on its extracted wires before
+  the ECO, setup -0.669 ns, TNS -4.651, hold -0.045, 29 slew and 15
+  capacitance pins (r41: -2.602, -12.676, +0.005, 73, 26), and 14
+  antenna nets (r41: 201 to 208). r43 was in its first ECO round when
+  this was written; no sign-off has read it.
+- The ECO locks the placed cells while repair_antennas legalizes its
+  diodes (5bd9a5d): on r41's database the 374 diodes then moved no other
+  cell; unlocked (r42, c1), 335 diodes left 7,776 router violations and
+  took all 20 passes to reach 3.
+
+The table's figures therefore remain r41's; the block is not signed off.
+
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | clock | clk_pix 8.695 ns, setup slack 0 | -3.58 ns func/mbist at the slow corner, 50 endpoints (stripe-buffer read mux); +1.81 typical, +2.64 fast; shift +4.02 ns, capture +18.65 ns | r41, 44afd31 flow |
