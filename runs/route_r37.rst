@@ -412,12 +412,15 @@ setup, extracted       -2.602       -0.669
 TNS, extracted         -12.676      -4.651
 hold, extracted        +0.005       -0.045
 slew / cap pins        73 / 26      29 / 15
-antenna nets           208          14
 =====================  ===========  ==========
 
 The extracted figures are the ECO's first line (FLW-0934) on each routed
 database. r43's ECO round 1 (with 5bd9a5d's diode lock) changed 133
-cells and 699 nets; its routing reached 2 violations, its first antenna
-step inserted 24 diodes for 14 nets (1,200 violations at the first pass,
-2 after the 20th), and its second found 2 nets. r43 was stopped there by
-the end of the session; it is the candidate for the next whole sign-off.
+cells and 699 nets; its routing reached 0 violations, its first antenna
+step inserted 383 diodes (r42: 335) and their routing ended at 2; the
+second step found 14 nets and inserted 24 diodes (1,200 violations at the
+first pass, 2 after the 20th), and the check after it found 2 nets. So
+moving the BIST cells did not reduce the antenna nets, and the locked
+diode placement did not keep their routing short either: the violations
+come from the diodes' own nets. r43 was stopped there by the end of the
+session; it is the candidate for the next whole sign-off.

@@ -78,9 +78,11 @@ yet through a whole sign-off (runs/route_r37.rst, runs r42, c1 and r43):
   -0.045 at global route (r41: -0.099, -0.347, -0.178); detailed routing
   to 0 violations in 31 minutes (r41: 66); on its extracted wires before
   the ECO, setup -0.669 ns, TNS -4.651, hold -0.045, 29 slew and 15
-  capacitance pins (r41: -2.602, -12.676, +0.005, 73, 26), and 14
-  antenna nets (r41: 201 to 208). r43 was in its first ECO round when
-  this was written; no sign-off has read it.
+  capacitance pins (r41: -2.602, -12.676, +0.005, 73, 26). Its first
+  ECO round routed to 0, then inserted 383 diodes (r42: 335), routed them
+  to 2 violations, inserted 24 more for 14 nets, routed to 2, and still
+  found 2 antenna nets; r43 was stopped there by the end of the session,
+  and no sign-off has read it.
 - The ECO locks the placed cells while repair_antennas legalizes its
   diodes (5bd9a5d): on r41's database the 374 diodes then moved no other
   cell; unlocked (r42, c1), 335 diodes left 7,776 router violations and
