@@ -86,7 +86,9 @@ yet through a whole sign-off (runs/route_r37.rst, runs r42, c1 and r43):
 - The ECO locks the placed cells while repair_antennas legalizes its
   diodes (5bd9a5d): on r41's database the 374 diodes then moved no other
   cell; unlocked (r42, c1), 335 diodes left 7,776 router violations and
-  took all 20 passes to reach 3.
+  took all 20 passes to reach 3. With the lock, r43's diodes still took
+  all 20 passes to reach 2, so the lock alone does not shorten that
+  routing.
 
 The table's figures therefore remain r41's; the block is not signed off.
 
