@@ -51,17 +51,18 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_STAMPS)/cts.sha256
 cts: $(FLOW_RESULTS)/4_cts.odb
 
 # ROUTING
-# Global route; the check that no layer's capacities wrapped round in it
-# (scripts/route_resources.py); detailed route, and fill cells. With the ECO on,
-# antennas are repaired in its rounds, on the final wires; the stock antenna rounds
-# after detailed routing run only with the ECO off. Both together placed diodes
-# twice: on r40 the stock rounds put 374 diodes in and their routing stood at
-# 395 violations after nine passes of six minutes.
+# Global route, with the antenna repair on the global routes (flow/global_route.tcl);
+# the check that no layer's capacities wrapped round in it (scripts/route_resources.py);
+# detailed route, and fill cells. The stock antenna rounds after detailed routing are
+# left out: on r40 they put 374 diodes in and their routing stood at 395 violations
+# after nine passes of six minutes, and the diodes now go in on the global routes
+# (r44: 37 antenna nets after detailed routing, against 189 without). With the ECO
+# on, its rounds repair what is left.
 FLOW_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/piave_pec/base
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/route.sha256
 	$(ORFS) do-5_1_grt
 	python3 scripts/route_resources.py $(FLOW_LOGS)/5_1_grt.log
-	$(ORFS) SKIP_ANTENNA_REPAIR_POST_DRT=$(PEC_ECO) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) SKIP_ANTENNA_REPAIR_POST_DRT=1 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 route: $(FLOW_RESULTS)/5_route.odb
 
@@ -73,7 +74,17 @@ route: $(FLOW_RESULTS)/5_route.odb
 # database stands in for the fill step's, and its wires are extracted into
 # 5_6_routed.spef for the final report and the own clock report. PEC_ECO=0 takes
 # the routed database as it is.
-PEC_ECO ?= 1
+#
+# The ECO is off by default. In every round so far the nets that it changed came
+# out longer than its repair had estimated them, since the round's global route
+# counts the detailed wires as blockages and sends those nets round the stripe
+# buffer's full region: setup went from -2.602 to -2.728 ns in c1's first round and
+# from -0.669 to -1.783 ns in c2's. Guides over each net's pin box instead (c2b,
+# r44) left the router at 5,178 and 6,298 violations after seven and eight passes,
+# falling by about 3% a pass, and both were stopped. The routed database as it
+# stands (r44: -0.853 ns) is better than any ECO round's output; runs/route_r37.rst
+# has the three attempts.
+PEC_ECO ?= 0
 PEC_ECO_ROUNDS ?= 2
 export PEC_ECO_DRT_ITERATIONS ?= 20
 ifeq ($(PEC_ECO),1)

@@ -69,10 +69,34 @@ if {[info commands pec_stock_global_route] eq ""} {
   }
 }
 
-# Antennas are repaired after detailed routing, on the real wires. With gcells
-# over capacity, a repair on the global routes drops them, and the stock script's
-# estimate of parasitics after it stops with EST-0005 (runs x3 and r20).
-set ::env(MAX_REPAIR_ANTENNAS_ITER_GRT) ""
+# ANTENNAS ON THE GLOBAL ROUTES
+# Diodes go in here, on the global routes, so that the long nets are routed once,
+# with their diodes, by the detailed router's full run. Repaired only after
+# detailed routing (runs r42, c1 and r43), the ECO's antenna steps put 335 to 383
+# diodes on the long nets of the stripe buffer's read multiplexer, routed each of
+# those nets again among the detailed wires, took the router's 20 passes twice,
+# and still left 2 nets (r43). The ECO's antenna step now has only what the
+# router itself leaves.
+# Until run r43 this repair was left out, since with gcells over capacity it
+# dropped them and the stock script's estimate after it stopped with EST-0005
+# (runs x3 and r20); the global route now ends with none over, and the repair
+# gets the same -allow_congestion as the incremental routes for the odd gcell.
+# It keeps a margin of 20% under each antenna ratio, since the detailed wires of
+# the long nets came out longer than estimated: on the nets of r43's worst setup
+# paths the extracted wire capacitance was up to 1.4 times the placement estimate.
+set ::env(MAX_REPAIR_ANTENNAS_ITER_GRT) 5
+if {[info commands pec_stock_repair_antennas] eq ""} {
+  rename repair_antennas pec_stock_repair_antennas
+  proc repair_antennas {args} {
+    if {"-allow_congestion" ni $args} {
+      lappend args -allow_congestion
+    }
+    if {"-ratio_margin" ni $args} {
+      lappend args -ratio_margin 20
+    }
+    pec_stock_repair_antennas {*}$args
+  }
+}
 
 # After global routing: timing on its parasitics, reported before detailed routing.
 set ::env(POST_GLOBAL_ROUTE_TCL) [file join [file dirname [info script]] global_route_done.tcl]

@@ -137,70 +137,6 @@ dict for {name net} $changed_nets {
 utl::info FLW 930 "ECO round $round: $changed_cells new, resized or moved cells, [dict size $changed_nets] nets on them, $removed wires removed."
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco$round.rpt
 
-# GUIDES OF THE NETS ROUTED AGAIN
-# The round's global route counts the detailed wires as blockages and sends a
-# changed net round the full stripe-buffer region: on r43's first round a net
-# whose pins lie within 79 um (u_stripe_buffer/stage_macro[10]) got guides over
-# a box of 1,094 um half perimeter, and on c1 such nets came out up to nine times
-# their earlier capacitance, so that the setup that the round had met on its own
-# estimate failed again on the routed wires. Each net without wires therefore
-# gets, in place of its global route, one guide over the box of its pins and two
-# gcells round it, on every routing layer and between each pair of them: the
-# detailed router then finds its tracks near the pins and moves other wires
-# where it must.
-proc pec_box_guides {label} {
-  set block [ord::get_db_block]
-  set tech [[ord::get_db] getTech]
-  set die [$block getDieArea]
-  set gcell [expr {round(7.2 * [$block getDbUnitsPerMicron])}]
-  set layers {}
-  foreach name {Metal1 Metal2 Metal3 Metal4 Metal5} {
-    lappend layers [$tech findLayer $name]
-  }
-  set count 0
-  set before 0.0
-  set after 0.0
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-    set box [$net getTermBBox]
-    set x0 [expr {max([$die xMin], [$box xMin] - 2 * $gcell)}]
-    set y0 [expr {max([$die yMin], [$box yMin] - 2 * $gcell)}]
-    set x1 [expr {min([$die xMax], [$box xMax] + 2 * $gcell)}]
-    set y1 [expr {min([$die yMax], [$box yMax] + 2 * $gcell)}]
-    set gx0 1e12; set gy0 1e12; set gx1 -1e12; set gy1 -1e12
-    foreach guide [$net getGuides] {
-      set g [$guide getBox]
-      set gx0 [expr {min($gx0, [$g xMin])}]
-      set gy0 [expr {min($gy0, [$g yMin])}]
-      set gx1 [expr {max($gx1, [$g xMax])}]
-      set gy1 [expr {max($gy1, [$g yMax])}]
-      odb::dbGuide_destroy $guide
-    }
-    if {$gx1 > $gx0} {
-      set before [expr {$before + ($gx1 - $gx0 + $gy1 - $gy0) / 1000.0}]
-    }
-    set after [expr {$after + ($x1 - $x0 + $y1 - $y0) / 1000.0}]
-    set rect [odb::Rect]
-    $rect init $x0 $y0 $x1 $y1
-    for {set i 0} {$i < [llength $layers]} {incr i} {
-      set layer [lindex $layers $i]
-      if {$i > 0} {
-        odb::dbGuide_create $net $layer $layer $rect 0
-      }
-      if {$i + 1 < [llength $layers]} {
-        set via [odb::dbGuide_create $net $layer [lindex $layers [expr {$i + 1}]] $rect 0]
-        if {$i == 0} {
-          $via setIsConnectedToTerm 1
-        }
-      }
-    }
-    incr count
-  }
-  utl::info FLW 936 [format "%s: %d nets to route get guides over their pin boxes; half perimeter of their guide boxes %.0f um before, %.0f um now." $label $count $before $after]
-}
-pec_box_guides "ECO round $round"
-
 # DETAILED ROUTING
 # The router keeps the wires that stand and routes the changed nets; its first
 # passes cover the whole block again.
@@ -252,7 +188,6 @@ while {$antennas > 0 && $antenna_rounds < 2} {
   pec_lock_placed
   repair_antennas -allow_congestion
   pec_unlock $::pec_locked_cells
-  pec_box_guides "ECO round $round, antenna step $antenna_rounds"
   detailed_route -output_drc $drc_report -verbose 1 \
     -droute_end_iter $::env(PEC_ECO_DRT_ITERATIONS)
   set router_violations [pec_drc_count $drc_report]
