@@ -80,7 +80,7 @@ route: $(FLOW_RESULTS)/5_route.odb
 # counts the detailed wires as blockages and sends those nets round the stripe
 # buffer's full region: setup went from -2.602 to -2.728 ns in c1's first round and
 # from -0.669 to -1.783 ns in c2's. Guides over each net's pin box instead (c2b,
-# r44) left the router at 5,178 and 6,298 violations after seven and eight passes,
+# r44) left the router at 5,178 and 6,298 violations after seven and nine passes,
 # falling by about 3% a pass, and both were stopped. The routed database as it
 # stands (r44: -0.853 ns) is better than any ECO round's output; runs/route_r37.rst
 # has the three attempts.

@@ -424,3 +424,170 @@ moving the BIST cells did not reduce the antenna nets, and the locked
 diode placement did not keep their routing short either: the violations
 come from the diodes' own nets. r43 was stopped there by the end of the
 session; it is the candidate for the next whole sign-off.
+
+Why the ECO's setup repair did not hold (c1's and r43's databases, read)
+------------------------------------------------------------------------
+
+The worst setup paths before and after c1's first round end at the stripe
+buffer's column registers (``u_stripe_buffer/g_column_group[*].g_bit[*].column_bit``),
+from the read multiplexer's select registers (``stage_odd``,
+``stage_macro``) through chains of placement buffers (sg13g2_buf_1, fanout
+seven or eight, 0.6 to 1.0 ns each) and NAND gates that drive long wires.
+On r43's routed database (``5_4_eco0``) the worst path reads +0.852 ns on
+the placement estimate and -0.669 ns on the extracted wires; its
+``_1071_`` (nand2_2) drives 0.145 pF on the estimate and 0.307 pF extracted.
+
+``scripts/spef_nets.py`` on c1's extractions before and after round 1
+(``5_4_eco0.spef``, ``5_4_eco1.spef``): 1,533 nets grew by more than
+1 fF, by 11.7 pF in all; the largest were the stripe buffer's select and
+reset trees, e.g. ``u_stripe_buffer/net12454`` from 57 to 516 fF. That
+net's nine pins lie in a box of 177 by 26 um; its guides covered
+734 to 922 by 1,490 to 1,519 um before the round and 655 to 1,584 by
+1,231 to 1,534 um after it (the block's east edge). The round had resized
+three gates on it and moved one (``_1421_``) by 125 um, so its wire was
+removed and routed again.
+
+The round's own steps, replayed on r43's ``5_4_eco0`` up to its global
+route (an analysis session, not a flow stage): the route rerouted 110
+nets, with 7,488 units of demand in all, reported 18 overflowing gcells
+(GRT-0115), and stretched the guides of nets whose pins lie close
+together: ``u_stripe_buffer/stage_macro[10]``, pins within a box of 79 um
+half perimeter, got guides over 1,094 um. The round's global route counts
+the detailed wires as blockages, finds the stripe buffer's region full,
+and sends the changed nets round it; the repair, which had met setup on
+its estimate of those nets, then finds them longer. A replay of the
+repair and global route alone (without the channel moves, the placement
+lock and the wire removal) rerouted 182 nets with no overflow and at most
+370 um of stretch over a pin box; which of the round's other steps makes
+the difference was not isolated.
+
+c2: ``make signoff`` from an empty build folder at 351be5a
+----------------------------------------------------------
+
+A clean clone at 351be5a, flow at 8 threads. Synthesis, placement, tree and
+global route equal r43's (same figures: no overflow at the first route,
+setup -0.057 ns at global route); detailed routing reached 0 violations in
+32 minutes. The ECO's first round read r43's figures (-0.669 ns, TNS
+-4.651, hold -0.045, 29 slew and 15 capacitance pins), changed 133 cells
+and 699 nets, routed to 0, and its two antenna steps inserted 383 and 24
+diodes and left 2 router violations and 2 antenna nets::
+
+  [INFO FLW-0935] ECO round 1: 2 router violations and 2 antenna violations left.
+  [INFO FLW-0934] ECO round 2, on the extracted wires: setup WNS, TNS, hold WNS (ns), slew and capacitance violations: -1.783 -7.806 0.031 19 7.
+
+Setup lost 1.1 ns in the round: ``scripts/spef_nets.py`` on its two
+extractions lists the stripe buffer's reset and select trees first
+(``u_stripe_buffer/net10816`` from 82 to 401 fF, ``net12472`` from 137 to
+404 fF). The second round then stopped at its first repair::
+
+  [ERROR EST-0104] inconsistent parasitics state
+  Error: route_eco.tcl, 68 EST-0104
+
+so ``make signoff`` at 351be5a ended in the ECO stage with no final
+database. A replay of that round's first steps on its input, in the
+script's order, stopped the same way; with the fill removal and the start
+of the incremental route moved ahead of the estimate and the SPEF, it
+repaired. Both fixes went in at d8556b3 (the ECO's box guides, and the
+new order), and the same clone and build folder went on at that head as
+run c2b (below).
+
+c2b and r44: guides over each net's pin box in the ECO (d8556b3), stopped
+--------------------------------------------------------------------------
+
+Cause as read above: the round's global route stretches the changed nets'
+guides. Fix tried: each net without wires gets, in place of its global
+route, one guide over the box of its pins and two gcells (7.2 um each)
+round it, on Metal1 to Metal5 and between each pair of them (FLW-0936).
+
+- c2b: c2's clone and build folder at d8556b3; ``make signoff`` redid the
+  ECO stage from c2's routed database. Round 1 changed the same 133 cells;
+  705 nets got box guides (half perimeters 126,818 um of global-route
+  guide boxes, 139,894 um of pin boxes with the margin).
+- r44 (below) took the same ECO on its own routed database: 305 cells
+  changed, 1,159 nets with box guides (182,568 um before, 209,265 um).
+
+The router's violations after each pass::
+
+  c2b  18645  8496  8190  6207  5750  5438  5178
+  r44  23690 10476 10136  7942  7285  6974  6609  6444  6298
+
+against c2's round with the global route's guides (3,667 after the first
+pass, 1,270 after the second, 0 after the twentieth). Falling by about
+3% a pass, neither would have reached zero in the round's 20 passes; both
+were stopped. The likely reading, not checked on the violation map: the
+nets now take the short way through the full region and collide there,
+where the global route had sent them round it. This is the
+third attempt at an ECO that holds setup on the routed wires (r41f/r42 on
+antennas, c1/c2 on the stretched guides, c2b/r44 on box guides); the ECO
+is off by default from 7305c22, and the routed database is taken as it is.
+
+r44: antennas repaired on the global routes
+-------------------------------------------
+
+Cause: without antenna repair before detailed routing, the routed database
+held 189 antenna nets (c2), all long nets of the stripe buffer's read
+multiplexer, and each ECO antenna step put 335 to 383 diodes on them and
+routed those nets again (two steps of 20 passes, 2 nets left on r43).
+Fix (flow/global_route.tcl, at 7305c22): ``repair_antennas`` on the global
+routes, 5 iterations, ``-allow_congestion``, with a margin of 20% under
+each ratio. r44: c2's placement and tree (same stamps), route onward at 7
+threads::
+
+  [INFO GRT-0012] Found 109 antenna violations.
+  [INFO GRT-0015] Inserted 222 diodes.
+  [INFO GRT-0302] Inserted 4 jumpers for 4 nets.
+  [INFO GRT-0015] Inserted 4 diodes.
+  [INFO GRT-0012] Found 0 antenna violations.
+
+=====================  ===========  ==========
+figure                 c2 (r43)     r44
+=====================  ===========  ==========
+setup at GR (ns)       -0.057       -0.060
+TNS at GR (ns)         -0.160       -0.235
+hold at GR (ns)        -0.045       -0.024
+gcells over at end     3            3
+routing to 0           32 min       31 min
+antenna nets, routed   189          37
+setup, extracted       -0.669       -0.853
+TNS, extracted         -4.651       -4.887
+hold, extracted        -0.045       -0.022
+slew / cap pins        29 / 15      25 / 14
+=====================  ===========  ==========
+
+The extracted figures are the ECO's first line (FLW-0934) on each routed
+database. The diodes cost 0.18 ns of setup on the worst path and cut the
+antenna nets to a fifth. r44's routed database, taken as it is, went to
+GDS and a sign-off preview at 7305c22 (below).
+
+r44's sign-off preview at 7305c22
+---------------------------------
+
+r44's routed database, taken as it is (ECO off), to GDS in 3 minutes, then
+``signoff run signoff/piave_pec.toml -j 7`` into a folder of its own (not
+recorded)::
+
+  SIGNOFF FAIL piave_pec-peak (not signed off): 25 passed; failed: slack, record; open: antenna, clocks, electrical; not applicable: frozen, rebuilt, levels, faults
+
+``record`` failed only because the figures differ from the recorded r41
+(setup -1.595 against -3.583 ns, wire length 3.00 against 3.13 m).
+``slack`` failed on rows that the pending list did not yet have:
+
+- setup -1.595 ns at the slow corner in func and mbist on 32 endpoints
+  (r41: -3.58 on 50), ``u_stripe_buffer/stage_odd[4]`` to
+  ``g_column_group[0].g_bit[28].column_bit``; the nominal extraction in
+  the flow read -0.853 ns on the same database;
+- hold -0.028 ns at the fast corner (-0.005 at typical) in func and mbist,
+  ``u_mbist/small_address[6]`` to ``u_lane3/u_table/u_macro/A_BIST_ADDR[6]``,
+  2 endpoints; -0.026 ns at the fast corner in capture,
+  ``s_axis_tdata[2]`` to its input register (r41: +0.011 everywhere). The
+  repair at global route ended at -0.024 ns on its own estimate.
+
+Open as listed: 57 slew and 19 capacitance pins at the slow corner (r41:
+123, 33), clock slew 212 ps on 7 pins at typical (r41: 202.5 on 3), 37
+antenna nets (r41: 201). Passed: DRC, LVS, IR (VDD 0.48%, VSS 0.54% at
+28.1 mW), gatesim, equivalence, RTL match, mutants (28 of 30, 18 of 20),
+coverage. ``make clock-report`` on r44 passes in every mode at every
+corner: clk_pix 0.577 ns at the slow corner (r41: 0.731), shift_clk0
+0.470, capture scan_clk 0.472, and every macro clocked before its read
+registers (r41: 3 of 12 late). The pending list was brought to these
+figures (1101c50) for run c3.

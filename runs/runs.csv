@@ -58,3 +58,7 @@ r42,"r41's routed database, ECO with the antenna step's -allow_congestion; 335 d
 c1,"make signoff from an empty build folder at f106286, 8 threads: r32's global route, ECO round 1 to 3 violations and no antenna; round 2's input shown, stopped",ECO,-2.728,-27.070,0.042,26,3,,route_r37.rst
 r43,"flow of 33d6947 and 5bd9a5d (BIST cells out of the channel mouths), global route",global route,-0.057,-0.160,-0.045,3,,,route_r37.rst
 r43,"flow of 33d6947 and 5bd9a5d, detailed routing to 0 in 31 minutes; figures on its extracted wires; stopped in its first ECO round",detailed route,-0.669,-4.651,-0.045,3,0,,route_r37.rst
+c2,"make signoff from an empty build folder at 351be5a, 8 threads: r43's global route and routing (0 in 32 min), ECO round 1 to 2 router violations and 2 antenna nets; round 2's input shown; round 2 stopped with EST-0104, no final database",ECO,-1.783,-7.806,0.031,3,2,,route_r37.rst
+c2b,"c2's clone and build folder at d8556b3 (ECO with guides over pin boxes): round 1's routing at 5,178 violations after seven passes, stopped",ECO,,,,,5178,,route_r37.rst
+r44,"flow of 7305c22 (antennas repaired on the global routes; 226 diodes, 4 jumpers), placement and tree as c2, global route",global route,-0.060,-0.235,-0.024,3,,,route_r37.rst
+r44,"routing to 0 in 31 minutes, 37 antenna nets; figures on its extracted wires; its ECO round with box guides at 6,298 violations after nine passes, stopped",detailed route,-0.853,-4.887,-0.022,3,0,,route_r37.rst
