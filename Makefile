@@ -140,7 +140,8 @@ SHIFT_VARIANT = -D variant=shift -D power_mode=shift -D workload=test=shift
 
 # Every step runs even when an earlier one fails, so that one run gives every
 # result; the target fails at the end if any step failed, and names them.
-# The whole sign-off run writes its figures to runs/signoff.csv (--record).
+# The whole sign-off run and the shift workload's run write their figures to
+# runs/signoff.csv (--record).
 SIGNOFF_STEPS = ir-maps checks check-scan-regions check-scan-regions-final check-scan-chains clock-report test-bist-guard \
 	test-scan-flush test-scan-flush-sdf-slow test-scan-flush-sdf-fast test-mbist-netlist test-xprop-rtl \
 	test-xprop-netlist test-interface-cases test-bad-inputs-final views
@@ -148,7 +149,7 @@ SIGNOFF_STEPS = ir-maps checks check-scan-regions check-scan-regions-final check
 signoff: $(FLOW_RESULTS)/6_final.gds
 	failed=""; \
 	signoff run $(CONFIG) --record || failed="$$failed signoff"; \
-	signoff run $(CONFIG) $(SHIFT_VARIANT) --only power,ir || failed="$$failed signoff-shift"; \
+	signoff run $(CONFIG) $(SHIFT_VARIANT) --only power,ir --record || failed="$$failed signoff-shift"; \
 	for step in $(SIGNOFF_STEPS); do \
 	  $(MAKE) $$step || failed="$$failed $$step"; \
 	done; \

@@ -108,9 +108,10 @@ of them fails. Each is seen to fail on its bad input in tests/cases by
        constraints
      - a constraint file that sources a file under /opt
 
-The figures below are from the views of run r21. The views of run r41
-were built and checked the same way (each compared figure within 4.4 ps of
-the block's), but the figures in this section were not read again from them. The abstract measures 1,583.52 x 2,484.72 um with 90 signal
+The figures below are from the views of run r21. The views of run c3
+were built and checked the same way by its ``make signoff`` (each compared
+figure within 2.3 ps of the block's, against a tolerance of 10 ps), but the
+figures in this section were not read again from them. The abstract measures 1,583.52 x 2,484.72 um with 90 signal
 pins on the west edge and 41 on the south edge, and the router found 524
 access points and no pin without one. At every corner each compared figure
 was within 2 ps of the block's. The early models move the clock to output
@@ -417,7 +418,7 @@ six must be connected.
 The block takes 2% of the supply as static drop at 1.25 times the power of
 each workload, which is 1.6% per rail at the workload power, at the slow
 corner. The chip's own share, from its pads to these pins, comes on top of
-that. Run r41 measured:
+that. Run c3 measured:
 
 .. list-table::
    :header-rows: 1
@@ -427,16 +428,18 @@ that. Run r41 measured:
      - VDD drop
      - VSS drop
    * - functional peak (full coverage, every lane clamping)
-     - 28.5
-     - 0.49%
-     - 0.56%
+     - 28.1
+     - 0.48%
+     - 0.54%
    * - shift, at the scan simulation's activity
-     - 21.6
-     - 0.38%
-     - 0.44%
+     - 21.3
+     - 0.37%
+     - 0.41%
 
-The drop maps of run r41 are runs/ir_r41_peak_VDD.png, ir_r41_peak_VSS.png,
-ir_r41_shift_VDD.png and ir_r41_shift_VSS.png.
+The drop maps of run c3 are runs/ir_c3_peak_VDD.png, ir_c3_peak_VSS.png,
+ir_c3_shift_VDD.png and ir_c3_shift_VSS.png; the worst drop is 5.87 mV on
+VSS at (365.5, 1160.1) um under the peak workload, beside the u_lane1 clock
+buffers.
 
 Reset and test
 --------------
@@ -612,7 +615,7 @@ first beat of the stripe that should use them.
 Open items
 ----------
 
-The views come from run r41, which is not signed off. These items stay open
+The views come from run c3, which is not signed off. These items stay open
 on it, each listed in the pending list of the sign-off configuration or in
 the README.
 
@@ -623,35 +626,32 @@ the README.
      - figure
      - run
    * - setup slack, func and mbist, slow corner (0)
-     - -3.58 ns, 50 endpoints (the stripe-buffer read mux)
-     - r41
+     - -1.595 ns, 32 endpoints (the stripe-buffer read multiplexer)
+     - c3
+   * - hold slack, fast corner (0)
+     - -0.028 ns in func and mbist on two BIST address inputs of the
+       u_lane3 dose table (-0.005 ns at typical); -0.026 ns in capture on
+       ``s_axis_tdata[2]``
+     - c3
    * - slew, slow corner (Liberty limits)
-     - 123 pins over, worst 5.44 ns against 2.51 ns
-     - r41
+     - 57 pins over, worst 3.63 ns against 2.51 ns
+     - c3
    * - capacitance, slow corner (Liberty limits)
-     - 33 pins over, worst 658 fF against 300 fF
-     - r41
+     - 19 pins over, worst 457 fF against 300 fF
+     - c3
    * - clock slew, typical corner (150 ps)
-     - 202.5 ps on 3 clock pins
-     - r41
+     - 212.0 ps on 7 clock pins
+     - c3
    * - antennas (none)
-     - 201 nets, since r41 was routed without the antenna rounds
-     - r41
-   * - clock skew (0.6 ns)
-     - ``clk_pix`` 0.731 ns slow and 0.615 ns typical, ``shift_clk0``
-       0.611 ns, ``scan_clk`` in capture 0.627 ns
-     - r41
-   * - macro clock no later than its read registers
-     - 3 of 12 macros later, by up to 0.136 ns
-     - r41
+     - 37 nets
+     - c3
    * - global-route overflow (none)
-     - 26 gcells by one or two tracks, settled by detailed routing
-     - r32, whose global route r41 took on
+     - 3 gcells by one track, settled by detailed routing
+     - c3
 
-Hold passes at every corner in every mode on r41 (worst +0.011 ns, func at
-the fast corner), and the scan flush passes with the routed delays of both
-corners.
-
-Shift setup passes on r41 (+4.02 ns at the slow corner) since the shift
-constraints gained the proved false path to the functional clock gates'
-enables.
+Clock skew passes in every mode at every corner on c3 (``clk_pix`` 0.577 ns
+at the slow corner), every macro is clocked before its read registers, and
+the scan flush passes with the routed delays of both corners. Shift setup
+passes (+3.88 ns at the slow corner), and shift hold (+0.017 ns at the fast
+corner). The capture-mode hold miss on ``s_axis_tdata[2]`` lies in the
+block's input stage, against the port budget of the capture constraints.

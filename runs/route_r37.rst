@@ -591,3 +591,30 @@ corner: clk_pix 0.577 ns at the slow corner (r41: 0.731), shift_clk0
 0.470, capture scan_clk 0.472, and every macro clocked before its read
 registers (r41: 3 of 12 late). The pending list was brought to these
 figures (1101c50) for run c3.
+
+c3: ``make signoff`` from an empty build folder at 7305c22
+----------------------------------------------------------
+
+A clean clone at 7305c22, build folder empty, flow at 8 threads, started
+at 17:34. While it routed, the pending list alone changed (1101c50) and was
+pulled into the clone before its sign-off run; no stage input changed.
+Synthesis to the end of global route took 16 minutes; the global route equals
+r44's (setup -0.060 ns, hold -0.024, 3 gcells of one track at the mouths,
+runs/route_c3_grt.txt); detailed routing reached 0 violations in 28
+minutes with 37 antenna nets; the final netlist is identical to r44's
+(same checksum). The sign-off run inside the target, recorded in
+runs/signoff.csv::
+
+  SIGNOFF OPEN piave_pec-peak (not signed off): 25 passed; open: antenna, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+with the figures of r44's preview: setup -1.595 ns (32 endpoints), hold
+-0.028 ns, 57 slew and 19 capacitance pins at the slow corner, clock slew
+212.0 ps on 7 pins, 37 antenna nets; DRC, LVS, IR (VDD 0.48%, VSS 0.54% at
+28.1 mW), gatesim, equivalence, RTL match, coverage and mutants pass. The
+shift workload's power and IR passed (21.3 mW, VDD 0.37%, VSS 0.41%); the
+target ran that run without ``--record`` (it had not yet been added to it),
+so it was run once more in the clone with ``--record`` for its row. Worst
+paths: runs/route_c3_paths.txt; clock report: runs/route_c3_clock.txt;
+chains and groups per region: runs/route_c3_scan.txt; drop maps:
+runs/ir_c3_*.png; the picture of the final database's routing congestion:
+runs/route_c3_congestion.png.

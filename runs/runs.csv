@@ -62,3 +62,4 @@ c2,"make signoff from an empty build folder at 351be5a, 8 threads: r43's global 
 c2b,"c2's clone and build folder at d8556b3 (ECO with guides over pin boxes): round 1's routing at 5,178 violations after seven passes, stopped",ECO,,,,,5178,,route_r37.rst
 r44,"flow of 7305c22 (antennas repaired on the global routes; 226 diodes, 4 jumpers), placement and tree as c2, global route",global route,-0.060,-0.235,-0.024,3,,,route_r37.rst
 r44,"routing to 0 in 31 minutes, 37 antenna nets; figures on its extracted wires; its ECO round with box guides at 6,298 violations after nine passes, stopped",detailed route,-0.853,-4.887,-0.022,3,0,,route_r37.rst
+c3,"make signoff from an empty build folder at 7305c22 (pending list of 1101c50), 8 threads: routing to 0 in 28 minutes, 37 antenna nets, ECO off; SIGNOFF OPEN, recorded",sign-off,-1.595,-18.98,-0.028,3,0,750848,route_r37.rst
