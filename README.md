@@ -36,7 +36,7 @@ Every project check, simulation and view of the hand-off ran in the same
 target on c3's files; their results are in the table and under "What is
 closed and what is open".
 
-The flow at 7305c22 differs from run r41's (the last recorded sign-off)
+The flow at 7305c22 differs from run r41's (the sign-off recorded before c3)
 in four changes (runs/route_r37.rst, runs r42 to r44, c1, c2, c2b):
 
 - Memory BIST cells stay out of the four channel mouths (33d6947): no
