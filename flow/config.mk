@@ -15,6 +15,9 @@ export FASTROUTE_TCL = $(PROJECT_ROOT)/flow/route_layers.tcl
 export IO_CONSTRAINTS = $(PROJECT_ROOT)/flow/pins.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/macros.tcl
 export PDN_TCL = $(PROJECT_ROOT)/flow/pdn.tcl
+# Wire parasitics of every estimate, scaled per corner as the sign-off scales
+# its extraction, with the kit's cut resistances (see layer_rc.tcl).
+export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/layer_rc.tcl
 export POST_PDN_TCL = $(PROJECT_ROOT)/flow/supply_taps.tcl
 
 # PLACEMENT

@@ -9,7 +9,7 @@ STDCELL_SLOW = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_1
 
 RTL_INPUTS = $(wildcard rtl/*.sv) design.json flow/synthesis.mk
 SDC_INPUTS = constraints/flow.sdc constraints/pixel_ports.tcl
-FLOORPLAN_INPUTS = flow/config.mk flow/floorplan.tcl flow/scan_replace.tcl flow/tracks.tcl flow/route_layers.tcl flow/pins.tcl \
+FLOORPLAN_INPUTS = flow/config.mk flow/layer_rc.tcl flow/floorplan.tcl flow/scan_replace.tcl flow/tracks.tcl flow/route_layers.tcl flow/pins.tcl \
 	flow/macros.tcl flow/pdn.tcl flow/supply_taps.tcl
 PLACE_INPUTS = flow/column_channels.tcl flow/global_place_done.tcl flow/scan_stitch.tcl flow/repair_place.tcl
 CTS_INPUTS = flow/clock_balance.tcl flow/column_channels.tcl flow/clock_tree_done.tcl $(SDC_INPUTS)
