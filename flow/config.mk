@@ -46,6 +46,9 @@ export SKIP_REPORT_METRICS = 1
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/global_route.tcl
+# Antennas that detailed routing leaves: at most three rounds of repair.
+export PRE_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/detail_route.tcl
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 
 # FILL
 # Decap cells break the kit's rule M1.b, so the rows are filled with fill cells alone.

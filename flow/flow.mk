@@ -13,7 +13,7 @@ FLOORPLAN_INPUTS = flow/config.mk flow/layer_rc.tcl flow/floorplan.tcl flow/scan
 	flow/macros.tcl flow/pdn.tcl flow/supply_taps.tcl
 PLACE_INPUTS = flow/column_channels.tcl flow/global_place_done.tcl flow/scan_stitch.tcl flow/repair_place.tcl
 CTS_INPUTS = flow/clock_balance.tcl flow/column_channels.tcl flow/clock_tree_done.tcl $(SDC_INPUTS)
-ROUTE_INPUTS = flow/column_channels.tcl flow/route_layers.tcl flow/global_route.tcl flow/global_route_done.tcl $(SDC_INPUTS)
+ROUTE_INPUTS = flow/column_channels.tcl flow/route_layers.tcl flow/global_route.tcl flow/global_route_done.tcl flow/detail_route.tcl $(SDC_INPUTS)
 ECO_INPUTS = flow/route_eco.tcl flow/column_channels.tcl flow/extract.tcl flow/eco_report.tcl $(SDC_INPUTS)
 
 .PHONY: synth floorplan place cts route eco final check-scan-groups check-floorplan FORCE
@@ -53,16 +53,16 @@ cts: $(FLOW_RESULTS)/4_cts.odb
 # ROUTING
 # Global route, with the antenna repair on the global routes (flow/global_route.tcl);
 # the check that no layer's capacities wrapped round in it (scripts/route_resources.py);
-# detailed route, and fill cells. The stock antenna rounds after detailed routing are
-# left out: on r40 they put 374 diodes in and their routing stood at 395 violations
-# after nine passes of six minutes, and the diodes now go in on the global routes
-# (r44: 37 antenna nets after detailed routing, against 189 without). With the ECO
-# on, its rounds repair what is left.
+# detailed route with at most three rounds of antenna repair after it
+# (flow/detail_route.tcl), and fill cells. Those rounds were left out until the
+# diodes went in on the global routes: on r40 they had 374 diodes to route and
+# stood at 395 violations after nine passes of six minutes; with 37 nets left
+# after routing (c3), a round took 7 minutes on c3's database.
 FLOW_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/piave_pec/base
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/route.sha256
 	$(ORFS) do-5_1_grt
 	python3 scripts/route_resources.py $(FLOW_LOGS)/5_1_grt.log
-	$(ORFS) SKIP_ANTENNA_REPAIR_POST_DRT=1 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 route: $(FLOW_RESULTS)/5_route.odb
 
