@@ -45,7 +45,7 @@ test-scan-flush: $(FINAL_NETLIST)
 # The same flush with the routed delays of one corner (CORNER=slow or fast), in Icarus
 CORNER ?= slow
 test-scan-flush-sdf: $(FINAL_NETLIST)
-	tests/scan_flush/run_sdf.sh $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/5_6_routed.spef $(FINAL_NETLIST) \
+	tests/scan_flush/run_sdf.sh $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/5_6_routed_$(CORNER).spef $(FINAL_NETLIST) \
 	  $(SCAN_CHAIN_TABLE) $(CORNER) build/scan_flush_sdf/$(CORNER)
 
 # One work folder per netlist, since the test reuses its build when the netlist is older
@@ -95,7 +95,8 @@ test-bad-inputs-final: $(FINAL_NETLIST)
 # CLOCK REPORT
 # Latency and skew of every clock, one openroad session for each mode and corner.
 CLOCK_DESIGN ?= $(FLOW_RESULTS)/6_final.odb
-CLOCK_SPEF ?= $(FLOW_RESULTS)/5_6_routed.spef
+# The routed wires' extraction, one copy per corner with the sign-off's scale (flow/extract.tcl)
+CLOCK_SPEF_STEM ?= $(FLOW_RESULTS)/5_6_routed
 CLOCK_REPORT = build/clock_report
 
 clock-report: $(CLOCK_DESIGN)
@@ -106,7 +107,7 @@ clock-report: $(CLOCK_DESIGN)
 	for mode in func mbist shift capture; do \
 	  for corner in slow typ fast; do \
 	    report=$(CLOCK_REPORT)/$${mode}_$${corner}.txt; \
-	    env -u CLOCK_EDIT DESIGN=$(CLOCK_DESIGN) SPEF=$(CLOCK_SPEF) MODE=$$mode CORNER=$$corner \
+	    env -u CLOCK_EDIT DESIGN=$(CLOCK_DESIGN) SPEF=$(CLOCK_SPEF_STEM)_$$corner.spef MODE=$$mode CORNER=$$corner \
 	      openroad -no_splash -exit scripts/clock_report.tcl > $$report 2>&1 || failed=1; \
 	    grep -q '^SUMMARY' $$report || echo "$$mode $$corner: no result, see $$report" >> $(CLOCK_REPORT)/summary.txt; \
 	    sed -n 's/^SUMMARY //p' $$report >> $(CLOCK_REPORT)/summary.txt; \
@@ -189,6 +190,8 @@ ir-maps:
 VIEWS = build/views
 VIEWS_DESIGN ?= $(FLOW_RESULTS)/6_final.odb
 VIEWS_SPEF ?= $(FLOW_RESULTS)/5_6_routed.spef
+# Per-corner copies of it, with the sign-off's capacitance scale (flow/extract.tcl)
+VIEWS_SPEF_STEM = $(basename $(VIEWS_SPEF))
 VIEWS_CHECK = build/views_check
 VIEWS_SDC ?= $(VIEWS)/piave_pec_*.sdc
 # Paths of this machine, which no written constraint file may hold
@@ -199,11 +202,11 @@ views: $(FLOW_RESULTS)/6_final.gds
 	mkdir -p $(VIEWS)
 	DESIGN=$(VIEWS_DESIGN) OUT=$(VIEWS) VIEW=lef openroad -no_splash -exit scripts/views.tcl
 	for mode in func mbist shift capture; do \
-	  DESIGN=$(VIEWS_DESIGN) SPEF=$(VIEWS_SPEF) OUT=$(VIEWS) VIEW=sdc MODE=$$mode CORNER=slow \
+	  DESIGN=$(VIEWS_DESIGN) SPEF=$(VIEWS_SPEF_STEM)_slow.spef OUT=$(VIEWS) VIEW=sdc MODE=$$mode CORNER=slow \
 	    openroad -no_splash -exit scripts/views.tcl || exit 1; \
 	done
 	for corner in slow typ fast; do \
-	  DESIGN=$(VIEWS_DESIGN) SPEF=$(VIEWS_SPEF) OUT=$(VIEWS) VIEW=model MODE=func CORNER=$$corner \
+	  DESIGN=$(VIEWS_DESIGN) SPEF=$(VIEWS_SPEF_STEM)_$$corner.spef OUT=$(VIEWS) VIEW=model MODE=func CORNER=$$corner \
 	    openroad -no_splash -exit scripts/views.tcl || exit 1; \
 	done
 	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/piave_pec.gds
@@ -212,7 +215,7 @@ views: $(FLOW_RESULTS)/6_final.gds
 	$(MAKE) check-views-sdc
 	LEF=$(VIEWS)/piave_pec.lef WORK=$(VIEWS_CHECK)/lef openroad -no_splash -exit scripts/check_lef.tcl
 	for corner in slow typ fast; do \
-	  SIDE=block DESIGN=$(VIEWS_DESIGN) SPEF=$(VIEWS_SPEF) CORNER=$$corner WORK=$(VIEWS_CHECK)/model_$$corner \
+	  SIDE=block DESIGN=$(VIEWS_DESIGN) SPEF=$(VIEWS_SPEF_STEM)_$$corner.spef CORNER=$$corner WORK=$(VIEWS_CHECK)/model_$$corner \
 	    openroad -no_splash -exit scripts/compare_model.tcl || exit 1; \
 	  SIDE=model LIBERTY=$(VIEWS)/piave_pec_$$corner.lib LIBERTY_EARLY=$(VIEWS)/piave_pec_$${corner}_early.lib \
 	    CORNER=$$corner WORK=$(VIEWS_CHECK)/model_$$corner sta -no_init -no_splash -exit scripts/compare_model.tcl || exit 1; \

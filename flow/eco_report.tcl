@@ -1,10 +1,10 @@
 # Usage: SPEF=FILE, inside the flow after the ECO
-# Timing of the ECO's database on its extracted parasitics. Both corners take the
-# nominal extraction, which sign-off scales for each corner.
+# Timing of the ECO's database on its extracted parasitics, each corner on its
+# scaled copy (flow/extract.tcl).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(SPEF)
+  read_spef -corner $corner [file rootname $::env(SPEF)]_$corner.spef
 }
 set ::clock_tree_built 1
 read_sdc $::env(PEC_FLOW_SDC)

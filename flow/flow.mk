@@ -9,12 +9,12 @@ STDCELL_SLOW = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_1
 
 RTL_INPUTS = $(wildcard rtl/*.sv) design.json flow/synthesis.mk
 SDC_INPUTS = constraints/flow.sdc constraints/pixel_ports.tcl
-FLOORPLAN_INPUTS = flow/config.mk flow/layer_rc.tcl flow/floorplan.tcl flow/scan_replace.tcl flow/tracks.tcl flow/route_layers.tcl flow/pins.tcl \
+FLOORPLAN_INPUTS = flow/config.mk flow/corner_scale.tcl flow/layer_rc.tcl flow/floorplan.tcl flow/scan_replace.tcl flow/tracks.tcl flow/route_layers.tcl flow/pins.tcl \
 	flow/macros.tcl flow/pdn.tcl flow/supply_taps.tcl
 PLACE_INPUTS = flow/column_channels.tcl flow/global_place_done.tcl flow/scan_stitch.tcl flow/repair_place.tcl
 CTS_INPUTS = flow/clock_balance.tcl flow/column_channels.tcl flow/clock_tree_done.tcl $(SDC_INPUTS)
 ROUTE_INPUTS = flow/column_channels.tcl flow/route_layers.tcl flow/global_route.tcl flow/global_route_done.tcl flow/detail_route.tcl $(SDC_INPUTS)
-ECO_INPUTS = flow/route_eco.tcl flow/column_channels.tcl flow/extract.tcl flow/eco_report.tcl $(SDC_INPUTS)
+ECO_INPUTS = flow/corner_scale.tcl flow/route_eco.tcl flow/column_channels.tcl flow/extract.tcl flow/eco_report.tcl $(SDC_INPUTS)
 
 .PHONY: synth floorplan place cts route eco final check-scan-groups check-floorplan FORCE
 
@@ -86,6 +86,8 @@ route: $(FLOW_RESULTS)/5_route.odb
 # has the three attempts.
 PEC_ECO ?= 0
 PEC_ECO_ROUNDS ?= 2
+# The repairs that each round runs, of: design (slew and capacitance), setup, hold.
+export PEC_ECO_REPAIRS ?= design setup hold
 export PEC_ECO_DRT_ITERATIONS ?= 20
 ifeq ($(PEC_ECO),1)
 $(FLOW_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/eco.sha256

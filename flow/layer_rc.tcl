@@ -30,13 +30,13 @@ set pec_wire_rc {
   clock {2.48603E-03 1.44812E-04}
 }
 set pec_via_kohm {Via1 20.0E-3 Via2 20.0E-3 Via3 20.0E-3 Via4 20.0E-3 TopVia1 4.0E-3 TopVia2 2.2E-3}
-set pec_corner_cap_scale {slow 1.12 fast 0.88}
+source [file join [file dirname [info script]] corner_scale.tcl]
 
 foreach name [sta::scenes] {
-  if {![dict exists $pec_corner_cap_scale $name]} {
+  if {![dict exists $::pec_corner_cap_scale $name]} {
     error "layer_rc.tcl: no capacitance scale for corner $name"
   }
-  set scale [dict get $pec_corner_cap_scale $name]
+  set scale [dict get $::pec_corner_cap_scale $name]
   dict for {layer rc} $pec_layer_rc {
     lassign $rc ohms farads
     set_layer_rc -layer $layer -resistance $ohms -capacitance [expr {$farads * $scale}] -corner $name

@@ -38,12 +38,12 @@ global_route -start_incremental
 
 # PARASITICS
 # Extracted from the routed wires by flow/extract.tcl, in a session of its own.
-# Both corners take the nominal extraction. The placement estimate underneath
+# Each corner reads its own copy, scaled as the sign-off scales it. The placement estimate underneath
 # gives the nets that the repair creates or changes their parasitics; without it
 # they had none, and the repair stopped 1.1 ns short (run r19).
 estimate_parasitics -placement
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_SPEF)
+  read_spef -corner $corner $::env(RESULTS_DIR)/[file rootname $::env(ECO_SPEF)]_$corner.spef
 }
 
 # CONSTRAINTS ON THE BUILT TREE
@@ -69,9 +69,14 @@ report_checks -path_delay min -group_path_count 5 -format end -digits 3
 # put repeaters on 534 routed wires, and routing the 5,051 nets that the round then
 # changed did not settle (run r41e). The setup margin covers the difference between
 # the nominal extraction and sign-off's slow-corner wires; the hold margin is the flow's.
-repair_design -slew_margin 10 -cap_margin 10 -verbose
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+# PEC_ECO_REPAIRS names the repairs that a round runs, of: design setup hold.
+set repairs $::env(PEC_ECO_REPAIRS)
+foreach repair $repairs {
+  if {$repair ni {design setup hold}} { utl::error FLW 936 "unknown ECO repair $repair" }
+}
+if {"design" in $repairs} { repair_design -slew_margin 10 -cap_margin 10 -verbose }
+if {"setup" in $repairs} { repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose }
+if {"hold" in $repairs} { repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose }
 
 # LEGALIZATION
 # The channel rule of the stripe-buffer column first (flow/column_channels.tcl):
