@@ -33,8 +33,10 @@ them. None is committed.
    * - ``piave_pec.v``
      - the final netlist
    * - ``piave_pec.spef``
-     - the routed wires' parasitics: one nominal extraction, which the
-       models of every corner use
+     - the routed wires' parasitics: one nominal extraction. The models of
+       each corner are timed on it with the sign-off's capacitance scale of
+       that corner (``*C_UNIT`` 1.12 PF at slow, 1 at typical, 0.88 at
+       fast); a chip that reads this file at a corner sets the same scale
    * - ``piave_pec_func.sdc``, ``_mbist``, ``_shift``, ``_capture``
      - each mode's constraints as the sign-off reads them, written back at
        the slow corner with every value resolved (the port budgets as input
@@ -98,7 +100,7 @@ of them fails. Each is seen to fail on its bad input in tests/cases by
      - the models' setup and hold at every stream input and their latest
        and earliest clock to output at every stream output, timed in a top
        that holds only the model, within 10 ps of the block's own timing at
-       that corner (same database, SPEF and functional constraints, with
+       that corner (same database, the corner's scaled SPEF and the functional constraints, with
        every input 0 ns after the clock and every output due 0 ns after it,
        no drivers and no derates)
      - one setup arc 50 ps longer
