@@ -338,15 +338,35 @@ module pec_stripe_buffer (
   end
 
   // COLUMN-SIDE REGISTER (P5)
-  logic [63:0] column_word;
   logic [31:0] column_next;
   logic [31:0] column_data;
 
-  assign column_word = pair_data[stage_macro[4][2:1]];
-  assign column_next = stage_odd[4] ? column_word[63:32] : column_word[31:0];
-
   for (genvar g = 0; g < 4; g++) begin : g_column_group
     logic column_clock;
+    logic column_odd;
+    logic [1:0] column_macro;
+    logic [63:0] column_word;
+
+    // The P4 selects of stage_odd and stage_macro, copied for this group's
+    // eight bits: each copy drives the multiplexers of one group, where the
+    // single pair of registers drove all 32 bits across the column. On runs
+    // c3 and d1 stage_odd[4] reached its loads through five placement
+    // buffers in series, 3.6 ns at the slow corner, and the column registers
+    // missed setup by 1.6 and 1.4 ns. The copies take the same inputs on the
+    // same clock and reset as stage_odd[4] and stage_macro[4], so they hold
+    // the same values in every cycle; keep stops synthesis from merging them.
+    (* keep *)
+    always_ff @(posedge clk_group[2] or negedge rst_n) begin
+      if (!rst_n) begin
+        column_odd <= 1'b0;
+        column_macro <= '0;
+      end else begin
+        column_odd <= stage_odd[3];
+        column_macro <= stage_macro[3][2:1];
+      end
+    end
+
+    assign column_word = pair_data[column_macro];
 
     pec_clock_gate u_column_gate (
       .clk         (clk_group[g]),
@@ -357,6 +377,8 @@ module pec_stripe_buffer (
 
     for (genvar b = g; b < 32; b += 4) begin : g_bit
       logic column_bit;
+
+      assign column_next[b] = column_odd ? column_word[b + 32] : column_word[b];
 
       always_ff @(posedge column_clock or negedge rst_n) begin
         if (!rst_n) begin
