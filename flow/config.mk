@@ -32,6 +32,13 @@ export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/repair_place.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export HOLD_SLACK_MARGIN = 0.05
+# Slew and capacitance are repaired with 30% to spare at placement and at
+# global route: on run d1 the routed wires left 25 slew and 13 capacitance
+# pins over at the slow corner that the estimates had passed (worst 383 fF
+# against 300 on a write-data register of the stripe buffer), since long nets
+# route 1.13 to 1.30 times longer than their estimates (runs/route_d.rst).
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 30
 # Timing is repaired once the constraints are read again on the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/clock_tree_done.tcl
