@@ -39,6 +39,11 @@ export HOLD_SLACK_MARGIN = 0.05
 # route 1.13 to 1.30 times longer than their estimates (runs/route_d.rst).
 export SLEW_MARGIN = 30
 export CAP_MARGIN = 30
+# Setup is repaired with a margin, since the stripe buffer's long nets come out
+# of detailed routing longer than their global routes: on run c3, 924 stripe-
+# buffer nets over 30 fF had 1.30 times the wire capacitance of the global-route
+# estimate once extracted (other nets 0.94), and its worst path lost 0.7 ns to it.
+export SETUP_SLACK_MARGIN = 0.5
 # Timing is repaired once the constraints are read again on the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/clock_tree_done.tcl
