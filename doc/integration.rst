@@ -420,7 +420,8 @@ six must be connected.
 The block takes 2% of the supply as static drop at 1.25 times the power of
 each workload, which is 1.6% per rail at the workload power, at the slow
 corner. The chip's own share, from its pads to these pins, comes on top of
-that. Run c3 measured:
+that. Run c3 measured (run e1: peak VDD 0.474%, VSS 0.648% at 28.5 mW; shift
+VDD 0.360%, VSS 0.505% at 21.6 mW; maps in runs/ir_e1_*.png):
 
 .. list-table::
    :header-rows: 1
@@ -617,7 +618,7 @@ first beat of the stripe that should use them.
 Open items
 ----------
 
-The views come from run c3, which is not signed off. These items stay open
+The views come from run e1, which is not signed off. These items stay open
 on it, each listed in the pending list of the sign-off configuration or in
 the README.
 
@@ -628,32 +629,30 @@ the README.
      - figure
      - run
    * - setup slack, func and mbist, slow corner (0)
-     - -1.595 ns, 32 endpoints (the stripe-buffer read multiplexer)
-     - c3
-   * - hold slack, fast corner (0)
-     - -0.028 ns in func and mbist on two BIST address inputs of the
-       u_lane3 dose table (-0.005 ns at typical); -0.026 ns in capture on
-       ``s_axis_tdata[2]``
-     - c3
-   * - slew, slow corner (Liberty limits)
-     - 57 pins over, worst 3.63 ns against 2.51 ns
-     - c3
-   * - capacitance, slow corner (Liberty limits)
-     - 19 pins over, worst 457 fF against 300 fF
-     - c3
+     - -0.841 ns, 5 endpoints (the stripe buffer's column registers and
+       one read_pending), TNS -1.902 ns
+     - e1
+   * - hold slack, func and mbist (0)
+     - -0.019 ns at the slow corner on one write-data input of u_sram0
+     - e1
+   * - slew (Liberty limits)
+     - 2 pins over at the slow corner, worst 2.568 ns against 2.507 ns
+     - e1
+   * - capacitance (Liberty limits)
+     - 6 pins over at the slow corner and 3 at typical, worst 362.6 fF
+       against 300 fF
+     - e1
    * - clock slew, typical corner (150 ps)
-     - 212.0 ps on 7 clock pins
-     - c3
-   * - antennas (none)
-     - 37 nets
-     - c3
+     - 371.05 ps on 16 clock pins
+     - e1
    * - global-route overflow (none)
-     - 3 gcells by one track, settled by detailed routing
-     - c3
+     - none at the first route; the incremental routes after the repairs
+       ended with congestion (not counted), settled by detailed routing
+     - e1
 
-Clock skew passes in every mode at every corner on c3 (``clk_pix`` 0.577 ns
-at the slow corner), every macro is clocked before its read registers, and
-the scan flush passes with the routed delays of both corners. Shift setup
-passes (+3.88 ns at the slow corner), and shift hold (+0.017 ns at the fast
-corner). The capture-mode hold miss on ``s_axis_tdata[2]`` lies in the
-block's input stage, against the port budget of the capture constraints.
+On e1 the sign-off's clocks check passes skew in every mode, but the
+project's own clock report on the per-corner extraction reads 0.759 ns for
+``clk_pix`` at the slow corner in func and mbist, against 0.6 ns (open; the
+difference from the sign-off's figure was not read). The scan flush passed
+with the routed delays of both corners, and shift and capture setup and
+hold pass.

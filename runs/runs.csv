@@ -63,3 +63,8 @@ c2b,"c2's clone and build folder at d8556b3 (ECO with guides over pin boxes): ro
 r44,"flow of 7305c22 (antennas repaired on the global routes; 226 diodes, 4 jumpers), placement and tree as c2, global route",global route,-0.060,-0.235,-0.024,3,,,route_r37.rst
 r44,"routing to 0 in 31 minutes, 37 antenna nets; figures on its extracted wires; its ECO round with box guides at 6,298 violations after nine passes, stopped",detailed route,-0.853,-4.887,-0.022,3,0,,route_r37.rst
 c3,"make signoff from an empty build folder at 7305c22 (pending list of 1101c50), 8 threads: routing to 0 in 28 minutes, 37 antenna nets, ECO off; SIGNOFF OPEN, recorded",sign-off,-1.595,-18.98,-0.028,3,0,750848,route_r37.rst
+d1,"make signoff from an empty build folder at f91b795 (corner-scaled estimates, antenna rounds after routing, setup margin 0.5 ns), 8 threads: 0 gcells over; routing to 0 in 35 min; 34 antenna nets, 0 after three rounds; SIGNOFF FAIL (stale pending rows for antennas and capture hold), not recorded",sign-off,-1.361,-8.878,-0.017,0,0,,route_d.rst
+d2,"as d1 at c759ad6 (setup margin 1.0 ns): global route setup +0.236, hold +0.037, 0 gcells over; routing to 0 in 39 min; stopped in its first antenna round",global route,0.236,0.000,0.037,0,,,route_d.rst
+d1-eco,"one hold-only ECO round (route_eco.tcl of 7443852) on d1's routed database, analysis: 7 hold buffers, routed to 0 with no antenna; figures on its per-corner extraction",ECO,-1.425,-9.108,-0.006,,0,,route_d.rst
+e1,"make signoff from an empty build folder at 57bb604 (d1 plus select copies per column group, 30% slew and capacitance margins), 8 threads: GR setup -0.213, hold -0.004; routing to 0 in 40 min; 29 antenna nets, 0 after three rounds; figures on the flow's per-corner extraction",detailed route,-0.841,-1.902,-0.019,,0,,route_d.rst
+e2,"as e1 at 9c878a5 (setup margin 1.0 ns): GR setup -0.042, hold -0.036, 0 gcells over; routing to 0 in 55 min; stopped in its first antenna round",global route,-0.042,-0.042,-0.036,0,,,route_d.rst

@@ -10,116 +10,126 @@ AXI4-Stream. Each of the four dose lanes reads its factor from its own
 256x16 SRAM table. All 12 macros have March SS memory BIST, and the block has
 16 scan chains shifted by four staggered clocks.
 
-![Routed layout](runs/route_c3_layout.png)
+![Routed layout](runs/route_e1_layout.png)
 
-The picture is the routed run c3: the eight stripe-buffer macros in four
+The picture is the routed run e1: the eight stripe-buffer macros in four
 facing pairs on the east edge, the four dose tables beside their lanes on
 the west edge, the streams' pins on the west edge and the test pins on the
 south edge.
 
 ## Status
 
-The block is **not signed off**, and release 1.0 is not made. The RTL is
-frozen at **1912ba4**: later RTL changes need a reason from a report, a
-review or a failing test, named in the commit. No RTL changed since.
+The block is **not signed off**, and release 1.0 is not made. The RTL was
+frozen at 1912ba4 and changed once after the freeze, at 808d5fc, for the
+reason named in that commit (the sign-off's setup misses of runs c3 and d1
+on the stripe buffer's column registers).
 
-The figures below come from run c3: `make signoff` from an empty build
-folder in a clean clone of 7305c22, the flow at 8 threads, with the
-pending list of 1101c50 (a change of that list alone, made while c3 was
-routing). The sign-off run inside it was recorded in runs/signoff.csv.
-Its verdict was SIGNOFF OPEN: 25 checks passed, and what failed is
-on the pending list (setup and hold slack, slew and capacitance, clock slew,
-antennas). The shift workload's power and IR passed; the target's run of them did
-not yet pass `--record`, so they were run once more with it in the same
-clone for their row.
+The figures below come from run e1: `make signoff` from an empty build
+folder in a clean clone of 57bb604, the flow at 8 threads. The sign-off
+run inside that target read the pending list of 57bb604, which still
+listed the antennas and the capture-mode hold that e1 no longer misses, so
+its verdict was SIGNOFF FAIL on those two stale rows alone. The pending
+list was then brought to e1's figures (the change of 57bb604's successor on main, a
+change of that list alone), and `signoff run signoff/piave_pec.toml
+--record` was run once more in the same clone on the same files; that run
+is the one recorded in runs/signoff.csv:
+
+    SIGNOFF OPEN piave_pec-peak (not signed off): 26 passed; open: slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+The shift workload's power and IR passed in the target's run of them. Of the target's own steps only `clock-report` failed (the clk_pix skew above); every other step passed.
 Every project check, simulation and view of the hand-off ran in the same
-target on c3's files; their results are in the table and under "What is
+target on e1's files; their results are in the table and under "What is
 closed and what is open".
 
-The flow at 7305c22 differs from run r41's (the sign-off recorded before c3)
-in four changes (runs/route_r37.rst, runs r42 to r44, c1, c2, c2b):
+The flow and RTL at the head differ from run c3's (7305c22) in these
+changes (runs/route_d.rst, runs d1, d2, e1, e2):
 
-- Memory BIST cells stay out of the four channel mouths (33d6947): no
-  overflow at the first global route and 3 gcells of one track after the
-  repair (r41: 26), detailed routing to 0 violations in 28 to 32 minutes
-  (r41: 66).
-- Antennas are repaired on the global routes (7305c22): 226 diodes and 4
-  jumpers; 37 antenna nets after detailed routing, against 189 without.
-  The stock antenna rounds after detailed routing stay off (on r40 they
-  did not converge).
-- The ECO on the routed wires is off by default (`PEC_ECO=0`), because no
-  round of it has yet improved setup on the routed wires: the round's
-  global route counts the detailed wires as blockages and sends the nets
-  that the repair changed round the stripe buffer's full region, so they
-  come out longer than the repair estimated them (c1: -2.602 to -2.728 ns;
-  c2: -0.669 to -1.783 ns). Guides over each net's pin box instead (c2b,
-  r44) left the router at 5,178 and 6,298 violations after seven and nine
-  passes, and both were stopped. With the ECO with a wire-length rule
-  (r41e, 21,074 router violations, stopped), these are three attempts
-  at a repair after routing; setup, hold, slew and capacitance stay open
-  with their causes. `make eco PEC_ECO=1` still runs the rounds.
-- The ECO reads the parasitics after removing the fill cells and starting
-  the incremental route (d8556b3): in the old order c2's second round
-  stopped with EST-0104, so `make signoff` at 351be5a (run c2) ended in the
-  ECO stage with no final database.
+- The flow's parasitic estimates use the sign-off's corner scales
+  (86eae16): the sign-off times the slow corner with the extracted
+  capacitance times 1.12 and the fast corner times 0.88, the flow had used
+  the nominal value at both; on c3's database the flow's own timing read
+  -0.853 ns where the sign-off read -1.595. flow/layer_rc.tcl now scales
+  every estimate per corner, with the kit's cut resistances, and the
+  flow's extraction writes a copy per corner with the same scale
+  (7443852), which the clock report, the views, the routed-delay flush and
+  the ECO read. On c3's database the flow's timing on those copies equals
+  the sign-off's (setup -1.595, TNS -18.980, hold -0.028 ns).
+- Antennas are repaired after detailed routing too, in up to three stock
+  rounds (7c43a4c): d1 went from 34 antenna nets to none.
+- Slew and capacitance are repaired with 30% to spare, and setup with
+  0.5 ns, at placement, the tree and global route (8951489,
+  57bb604), since long nets route 1.13 to 1.30 times longer than
+  their estimates.
+- RTL after the freeze (808d5fc): the stripe buffer's column selects
+  (`stage_odd[4]`, `stage_macro[4]`) are copied per column group, since
+  the single registers reached their 32 multiplexer bits through five
+  placement buffers in series (3.6 ns) and missed setup by 1.6 ns (c3) and
+  1.4 ns (d1).
+
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clock | clk_pix 8.695 ns, setup slack 0 | -1.595 ns func/mbist at the slow corner, 32 endpoints (stripe-buffer read multiplexer), TNS -18.98 ns; +1.84 typical, +2.76 fast; shift +3.88 ns, capture +18.48 ns | c3, 7305c22 |
-| hold | 0 at every corner | -0.028 ns func/mbist at the fast corner (u_lane3 table BIST address, 2 endpoints), -0.005 typical; capture -0.026 ns at fast (s_axis_tdata[2]); shift +0.017 ns | c3, 7305c22 |
-| skew | 0.6 ns per clock | clk_pix 0.577 ns slow, 0.479 typical, 0.411 fast; shift_clk0 0.470, capture scan_clk 0.472 at the slow corner (make clock-report) | c3, 7305c22 |
-| macro clocks | no later than their read registers | all 12 ahead of their earliest read register, by 0.049 to 0.167 ns at the slow corner and 0.012 to 0.084 ns at fast (make clock-report) | c3, 7305c22 |
-| slew, capacitance | Liberty limits | 57 and 19 pins over at the slow corner | c3, 7305c22 |
-| clock slew | 150 ps at the typical corner | 212.0 ps on 7 clock pins | c3, 7305c22 |
-| antennas | none | 37 nets (repair on the global routes only) | c3, 7305c22 |
-| DRC, LVS | clean | both pass (the kit's decks; the SRAMs are black boxes) | c3, 7305c22 |
-| IR drop, peak workload | 1.6% per rail | VDD 0.48%, VSS 0.54%, at 28.1 mW | c3, 7305c22 |
-| IR drop, shift workload | 1.6% per rail | VDD 0.37%, VSS 0.41%, at 21.3 mW | c3, 7305c22 |
-| outline | 3,880,000 to 3,960,000 um2 | 3,934,604 um2 (1,583.52 x 2,484.72 um) | c3, 7305c22 |
-| stripe period | at most 8,228 cycles (8,192 + 20 + C) | 8,220 | bench workload, 1912ba4 |
-| turnaround | at most 36 cycles (C + 20) | 29 | bench workload, 1912ba4 |
-| size | about 30,000 cells (ceiling 60,000) | 29,454 cells as sign-off counts them | c3, 1912ba4 |
-| global-route overflow | none | 3 gcells by one track at the channel mouths (runs/route_c3_grt.txt) | c3, 7305c22 |
-| router DRC | none | 0 markers | c3, 7305c22 |
-| scan chains | 16, lengths within 2% | 338 to 341 flops, 0.89% (make check-scan-chains) | c3, 7305c22 |
-| scan groups per region | 15% to 35% of every region of 100 flops | pass on the final database: shares 17.8% to 33.0% in the regions of 100 flops or more (make check-scan-regions-final) | c3, 7305c22 |
-| scan flush | every chain returns its pattern, tester's common pin timing | 16 of 16 at zero delay and with the slow and the fast corner's routed delays (make test-scan-flush, test-scan-flush-sdf) | c3, 7305c22 |
-| memory BIST | pass, and the right macro and address on a fault | passes, and flags macro 5 at address 300 and macro 10 at address 77 alone (make test-mbist-netlist) | c3, 7305c22 |
-| unknowns after reset | no control output unknown | none on the RTL and the final netlist in func, capture and shift (make test-xprop-rtl, test-xprop-netlist) | c3, 7305c22 |
-| timing models | the block's own port timing | within 2.3 ps at each corner, tolerance 10 ps (make views) | c3, 7305c22 |
-| gate-level bench, equivalence, RTL match | pass | pass (sign-off gatesim, equiv, rtl) | c3, 7305c22 |
-| coverage, mutants | 90%; 26 of 30, 14 of 20 | 99.6% lines; 28 of 30, 18 of 20 (sign-off coverage, mutants) | c3, 1912ba4 |
+| clock | clk_pix 8.695 ns, setup slack 0 | -0.841 ns func/mbist at the slow corner, 5 endpoints (stripe-buffer column registers and one read_pending), TNS -1.902 ns; shift and capture pass | e1, 57bb604 |
+| hold | 0 at every corner | -0.019 ns func/mbist at the slow corner (one write-data input of u_sram0); fast and typical corners pass; shift and capture pass | e1, 57bb604 |
+| skew | 0.6 ns per clock | sign-off clocks check passes (clock skew figure 0.514 ns); the own clock report fails: clk_pix 0.759 ns at the slow corner in func and mbist (0.524 typical, 0.389 fast), shift clocks within 0.470 ns (make clock-report) | e1, 57bb604 |
+| macro clocks | no later than their read registers | not read from e1's clock report (make clock-report) | e1, 57bb604 |
+| slew, capacitance | Liberty limits | 2 slew pins at the slow corner (none at typical and fast); 6 capacitance pins at the slow corner, 3 at typical | e1, 57bb604 |
+| clock slew | 150 ps at the typical corner | 371.05 ps on 16 clock pins | e1, 57bb604 |
+| antennas | none | none (three rounds after routing: 29 nets, then 2, 1, 0) | e1, 57bb604 |
+| DRC, LVS | clean | both pass (the kit's decks; the SRAMs are black boxes) | e1, 57bb604 |
+| IR drop, peak workload | 1.6% per rail | VDD 0.474%, VSS 0.648% (7 mV), at 28.5 mW | e1, 57bb604 |
+| IR drop, shift workload | 1.6% per rail | VDD 0.360%, VSS 0.505%, at 21.6 mW | e1, 57bb604 |
+| outline | 3,880,000 to 3,960,000 um2 | 3,934,604 um2 (1,583.52 x 2,484.72 um) | e1, 57bb604 |
+| stripe period | at most 8,228 cycles (8,192 + 20 + C) | 8,220 | bench workload, 808d5fc |
+| turnaround | at most 36 cycles (C + 20) | 29 | bench workload, 808d5fc |
+| size | about 30,000 cells (ceiling 60,000) | 29,467 cells as sign-off counts them | e1, 57bb604 |
+| global-route overflow | none | none at the first global route; the incremental routes after the repairs ended with congestion (GRT-0115), whose gcells the flow does not report (runs d1, d2 and e2 had none after the repairs) | e1, 57bb604 |
+| router DRC | none | 0 markers | e1, 57bb604 |
+| scan chains | 16, lengths within 2% | ran in the target and passed; figures not read into this table (make check-scan-chains) | e1, 57bb604 |
+| scan groups per region | 15% to 35% of every region of 100 flops | ran in the target and passed; figures not read into this table (make check-scan-regions-final) | e1, 57bb604 |
+| scan flush | every chain returns its pattern, tester's common pin timing | ran in the target and passed (make test-scan-flush, test-scan-flush-sdf) | e1, 57bb604 |
+| memory BIST | pass, and the right macro and address on a fault | ran in the target and passed (make test-mbist-netlist) | e1, 57bb604 |
+| unknowns after reset | no control output unknown | ran in the target and passed (make test-xprop-rtl, test-xprop-netlist) | e1, 57bb604 |
+| timing models | the block's own port timing | built and checked in the target (passed) (make views) | e1, 57bb604 |
+| gate-level bench, equivalence, RTL match | pass | pass (sign-off gatesim, equiv, rtl) | e1, 57bb604 |
+| coverage, mutants | 90%; 26 of 30, 14 of 20 | coverage passes; mutants pass, with survivors 8, 18, 90 and 111 listed by sign-off (sign-off coverage, mutants) | e1, 808d5fc |
 
 All figures are sign-off's, recorded in runs/signoff.csv, except those
 marked make (the project's own checks). Worst paths per mode and corner
-are in runs/route_c3_paths.txt, the clock report in
-runs/route_c3_clock.txt, the chains and groups per region in
-runs/route_c3_scan.txt, the congestion map at global route in
-runs/groute_c3_congestion.png, the drop maps in runs/ir_c3_*.png.
+are in runs/route_e1_paths.txt, the clock report in
+runs/route_e1_clock.txt, the chains and groups per region in
+runs/route_e1_scan.txt, the layout in runs/route_e1_layout.png, the
+picture of the final database's routing congestion in
+runs/route_e1_congestion.png, the drop maps in runs/ir_e1_*.png.
 
 ## What is closed and what is open
 
-Closed: the RTL (frozen), the specification, model, bench (with the
-interface note's concurrent requests), coverage and mutants; clock skew in
-every mode at every corner and the macros' clock order (make
-clock-report); the scan groups per region, the 16 chains and their flush
-at zero delay and with the routed delays of both corners; memory BIST on
-the netlist; no unknown after reset; detailed routing with no router
-marker; structure, crossings, equivalence, RTL match and gate-level runs;
-power and IR drop for both workloads; DRC and LVS; the outline; the shift
-mode's false paths to the scan flops' D pins and to the functional clock
-gates' enables, each proved; the hand-off views and their checks; the
+Closed: the specification, model, bench (with the interface note's
+concurrent requests), coverage and mutants; the RTL, with the one change
+after the freeze named above; antennas (none on e1); the
+scan groups per region, the 16 chains and their flush at zero delay and
+with the routed delays of both corners; memory BIST on the netlist; no
+unknown after reset; detailed routing with no router marker; structure,
+crossings, equivalence, RTL match and gate-level runs; power and IR drop
+for both workloads; DRC and LVS; the outline; the shift mode's false
+paths to the scan flops' D pins and to the functional clock gates'
+enables, each proved; the hand-off views and their checks; the
 integration notes.
 
 Open, each in signoff/pending with its figure and cause: setup in func and
-mbist (the stripe buffer's read multiplexer: weak placement buffers and
-NAND gates on long wires), hold at the fast corner on two BIST address
-inputs of one dose table and on one stream input, slew and capacitance,
-clock slew at the typical corner on seven pins, 37 antenna nets; and 3
-gcells over capacity at global route, against the specification's none.
-All but the last need a repair on the routed wires that holds, which the
-ECO does not yet give (three attempts, above); the last needs the mouths
-of the stripe-buffer channels relieved further.
+mbist (-0.841 ns, the stripe buffer's column registers: long wires across
+the column from the pair registers and the select copies), hold at the
+slow corner on one SRAM write-data input (-0.019 ns), slew (2 pins) and
+capacitance (6 pins) on long stripe-buffer nets, clock slew at the
+typical corner on 16 pins; the own clock report's clk_pix skew of 0.759 ns
+at the slow corner (make clock-report on the per-corner extraction fails,
+while the sign-off's clocks check of skew passes; the difference was not
+read); and the congestion left by the incremental
+global routes of e1, against the specification's none (not counted). The
+ECO after routing, which the closure asks to be on by default, does not
+hold its gains: four attempts (r41e, c1 and c2, c2b and r44, and a
+hold-only round on d1) are in runs/route_r37.rst and runs/route_d.rst,
+and it stays off (`PEC_ECO=0`).
 
 The project's own checks are no substitute for sign-off and are not
 counted as such; no item stands in for a sign-off check (there is no
