@@ -4,6 +4,8 @@ source [file join [file dirname [info script]] column_channels.tcl]
 pec_clear_channels "clock tree"
 # Leaves that join two channels get a buffer for each channel (flow/column_channels.tcl).
 pec_split_clock_leaves "clock tree"
+# Leaf buffers go to the middle of their sinks in a channel (flow/column_channels.tcl).
+pec_center_clock_leaves "clock tree"
 
 # CONSTRAINTS ON THE BUILT TREE
 # Port budgets count from the registers' mean clock arrival once the tree exists,

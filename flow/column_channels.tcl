@@ -475,3 +475,62 @@ proc pec_split_clock_leaves {stage} {
   }
   utl::info FLW 967 "$stage: $split_nets clock nets that joined two channels, or a channel and the column's west side, got $buffers buffers."
 }
+
+# LEAVES AT THEIR SINKS
+# The tree builder puts a leaf buffer of a gated clock next to its gate, which
+# stands at a channel's west mouth when the gate feeds cells in several
+# channels. The leaf's sinks, write-data registers under their macros' pins, lie
+# up to 500 um into the channel; on run e1 such leaf wires carried up to 395 fF
+# at the slow corner, and their 16 registers were the block's latest clock pins
+# (3.87 ns, skew 0.76 ns over clk_pix) with a clock slew of 371 ps at the typical
+# corner against 150. pec_center_clock_leaves moves each leaf buffer whose sinks
+# lie in one channel, and more than pec_leaf_distance from the buffer, to the
+# middle of those sinks; the next legalization puts it on a row there. Its input
+# wire grows by as much as its output wire shrinks, but carries one buffer input
+# instead of the sinks' clock pins. The latency balance that follows evens out
+# the change.
+set ::pec_leaf_distance 60
+
+proc pec_center_clock_leaves {stage} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  pec_channels
+  set moved 0
+  set distance 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver NULL
+    set sinks {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+        continue
+      }
+      set sink_master [[$iterm getInst] getMaster]
+      if {[$sink_master isBlock] || [regexp {^sg13g2_(buf|inv)_} [$sink_master getName]]} {
+        set leaf 0
+        break
+      }
+      set box [[$iterm getInst] getBBox]
+      lappend sinks [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    if {!$leaf || $driver eq "NULL" || [llength $sinks] == 0} continue
+    set inst [$driver getInst]
+    if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} continue
+    set regions [lsort -unique [lmap sink $sinks {pec_clock_region {*}$sink}]]
+    if {[llength $regions] != 1 || [lindex $regions 0] < 0} continue
+    set xs [lmap sink $sinks {lindex $sink 0}]
+    set ys [lmap sink $sinks {lindex $sink 1}]
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    set box [$inst getBBox]
+    set step [expr {abs($x - ([$box xMin] + [$box xMax]) / 2) + abs($y - ([$box yMin] + [$box yMax]) / 2)}]
+    if {$step <= $::pec_leaf_distance * $micron} continue
+    $inst setLocation [expr {$x - [$box getDX] / 2}] [expr {$y - [$box getDY] / 2}]
+    $inst setPlacementStatus PLACED
+    incr moved
+    incr distance $step
+  }
+  utl::info FLW 968 "$stage: $moved clock leaf buffers moved to the middle of their sinks in one channel, [expr {$distance / $micron}] um in all."
+}
