@@ -43,7 +43,10 @@ export CAP_MARGIN = 30
 # of detailed routing longer than their global routes: on run c3, 924 stripe-
 # buffer nets over 30 fF had 1.30 times the wire capacitance of the global-route
 # estimate once extracted (other nets 0.94), and its worst path lost 0.7 ns to it.
-export SETUP_SLACK_MARGIN = 0.5
+# Run e1, repaired with 0.5 ns, lost up to 0.9 ns between global route and the
+# extracted wires on the column registers' paths (+0.10 ns at global route on
+# experiment xl, -0.84 ns after routing on e1); 1.0 ns covers most of that loss.
+export SETUP_SLACK_MARGIN = 1.0
 # Timing is repaired once the constraints are read again on the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/clock_tree_done.tcl
