@@ -4,7 +4,9 @@
 read_db $::env(DESIGN)
 set block [ord::get_db_block]
 
-# Through the buffers that port and hold repair put on the way
+# Through the buffers that port and hold repair put on the way. A flop's
+# output can feed buffers on its functional branches too (on run f4 a hold
+# buffer on u_lane3's p8_valid input), so every buffer branch is searched.
 proc next_stage {net pin} {
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq $pin} { return [$iterm getInst] }
@@ -12,7 +14,7 @@ proc next_stage {net pin} {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
-      return [next_stage [[$inst findITerm X] getNet] $pin]
+      if {![catch {next_stage [[$inst findITerm X] getNet] $pin} found]} { return $found }
     }
   }
   error "[$net getName] reaches no $pin pin"
