@@ -46,7 +46,7 @@ First round
      - Pair mux inside the channel (one 64-bit bus leaves a pair), channels
        of about 90 um.
      - global route of the placement, congestion map in runs/
-     - fails: 72 gcells over capacity at global route on r21, 51 on r23, 39 on r25 and r28 (channel buffers), 26 on r32, r40 and r41 (no keep-out at the mouths), 24 on r36, at the mouths of the two middle channels and in the column's east margin (runs/route_r27.rst, runs/route_r28.rst, runs/route_r37.rst); r39 reached none with every Metal3 track kept in the channels and their mouths, but its detailed routing left twice r37's violations in the u_sram2/u_sram3 mouth and was stopped, and r28 and r37 stopped at three or four shorts in that mouth, while r32's detailed routing reached none; it passed on g16b and r19 (0 overflow after the tree); since the BIST cells stay out of the mouths (33d6947), r43, r44 and c3 have none over at the first global route and 3 gcells of one track after the repair at global route, and detailed routing reaches 0 in 31 to 32 minutes (runs/route_r37.rst), so it still fails by those 3 gcells
+     - passes on f4 (6fdb537): no gcell over capacity at the first global route, and no congestion on the incremental routes after the repair (no GRT-0115), detailed routing to 0 violations with no antenna net (runs/route_f.rst); e1 had congestion on those incremental routes, not counted by the flow, and runs f1 and f2, with logic added in the channels, did not clear it (114 gcells on f2). History: 72 gcells over at global route on r21, 51 on r23, 39 on r25 and r28 (channel buffers), 26 on r32, r40 and r41, 24 on r36, at the mouths of the two middle channels and in the column's east margin (runs/route_r27.rst, runs/route_r28.rst, runs/route_r37.rst); r43, r44 and c3 had none at the first global route and 3 gcells of one track after the repair
 
    * - DR-4
      - A configuration read issued while the output buffer is full finds no

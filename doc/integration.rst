@@ -110,10 +110,12 @@ of them fails. Each is seen to fail on its bad input in tests/cases by
        constraints
      - a constraint file that sources a file under /opt
 
-The figures below are from the views of run r21. The views of run c3
-were built and checked the same way by its ``make signoff`` (each compared
-figure within 2.3 ps of the block's, against a tolerance of 10 ps), but the
-figures in this section were not read again from them. The abstract measures 1,583.52 x 2,484.72 um with 90 signal
+The figures below are from the views of run r21. The views of run f4
+were built and checked the same way by its ``make signoff`` (the abstract
+with 90 signal pins west and 41 south, 524 access points and no pin
+without one; each compared figure within 1.8 ps of the block's, against a
+tolerance of 10 ps), but the table in this section was not read again
+from them. The abstract measures 1,583.52 x 2,484.72 um with 90 signal
 pins on the west edge and 41 on the south edge, and the router found 524
 access points and no pin without one. At every corner each compared figure
 was within 2 ps of the block's. The early models move the clock to output
@@ -420,8 +422,7 @@ six must be connected.
 The block takes 2% of the supply as static drop at 1.25 times the power of
 each workload, which is 1.6% per rail at the workload power, at the slow
 corner. The chip's own share, from its pads to these pins, comes on top of
-that. Run c3 measured (run e1: peak VDD 0.474%, VSS 0.648% at 28.5 mW; shift
-VDD 0.360%, VSS 0.505% at 21.6 mW; maps in runs/ir_e1_*.png):
+that. Run f4 measured:
 
 .. list-table::
    :header-rows: 1
@@ -431,18 +432,17 @@ VDD 0.360%, VSS 0.505% at 21.6 mW; maps in runs/ir_e1_*.png):
      - VDD drop
      - VSS drop
    * - functional peak (full coverage, every lane clamping)
-     - 28.1
-     - 0.48%
-     - 0.54%
+     - 28.48
+     - 0.476%
+     - 0.648%
    * - shift, at the scan simulation's activity
-     - 21.3
-     - 0.37%
-     - 0.41%
+     - 21.57
+     - 0.361%
+     - 0.505%
 
-The drop maps of run c3 are runs/ir_c3_peak_VDD.png, ir_c3_peak_VSS.png,
-ir_c3_shift_VDD.png and ir_c3_shift_VSS.png; the worst drop is 5.87 mV on
-VSS at (365.5, 1160.1) um under the peak workload, beside the u_lane1 clock
-buffers.
+The drop maps of run f4 are runs/ir_f4_peak_VDD.png, ir_f4_peak_VSS.png,
+ir_f4_shift_VDD.png and ir_f4_shift_VSS.png; the worst drop is 7.0 mV on
+VSS at (360.0, 850.5) um under the peak workload (make ir-maps).
 
 Reset and test
 --------------
@@ -618,7 +618,7 @@ first beat of the stripe that should use them.
 Open items
 ----------
 
-The views come from run e1, which is not signed off. These items stay open
+The views come from run f4, which is not signed off. These items stay open
 on it, each listed in the pending list of the sign-off configuration or in
 the README.
 
@@ -629,30 +629,27 @@ the README.
      - figure
      - run
    * - setup slack, func and mbist, slow corner (0)
-     - -0.841 ns, 5 endpoints (the stripe buffer's column registers and
-       one read_pending), TNS -1.902 ns
-     - e1
+     - -0.766 ns, 11 endpoints (the stripe buffer's column registers of
+       groups 1 to 3), TNS -4.911 ns
+     - f4
    * - hold slack, func and mbist (0)
-     - -0.019 ns at the slow corner on one write-data input of u_sram0
-     - e1
+     - -0.0016 ns at the fast corner and -0.0006 ns at typical on one
+       write-data input of u_sram1; the slow corner passes
+     - f4
    * - slew (Liberty limits)
-     - 2 pins over at the slow corner, worst 2.568 ns against 2.507 ns
-     - e1
+     - 13 pins over at the slow corner, worst 2.649 ns against 2.507 ns
+     - f4
    * - capacitance (Liberty limits)
-     - 6 pins over at the slow corner and 3 at typical, worst 362.6 fF
-       against 300 fF
-     - e1
+     - 7 pins over at the slow corner, 3 at typical and 2 at fast, worst
+       414.9 fF against 300 fF
+     - f4
    * - clock slew, typical corner (150 ps)
-     - 371.05 ps on 16 clock pins
-     - e1
-   * - global-route overflow (none)
-     - none at the first route; the incremental routes after the repairs
-       ended with congestion (not counted), settled by detailed routing
-     - e1
+     - 150.59 ps on 2 clock pins
+     - f4
 
-On e1 the sign-off's clocks check passes skew in every mode, but the
-project's own clock report on the per-corner extraction reads 0.759 ns for
-``clk_pix`` at the slow corner in func and mbist, against 0.6 ns (open; the
-difference from the sign-off's figure was not read). The scan flush passed
-with the routed delays of both corners, and shift and capture setup and
-hold pass.
+On f4 the sign-off's clocks check passes skew in every mode (its figure
+0.487 ns), but the project's own clock report over all registers and macro
+clock pins reads 0.787 ns for ``clk_pix`` at the slow corner in func and
+mbist, against 0.6 ns (open): its earliest pins are the stripe-buffer
+macros' clocks, which the latency balance taps up to 0.39 ns ahead of
+their earliest read register. Shift and capture setup and hold pass.

@@ -68,3 +68,9 @@ d2,"as d1 at c759ad6 (setup margin 1.0 ns): global route setup +0.236, hold +0.0
 d1-eco,"one hold-only ECO round (route_eco.tcl of 7443852) on d1's routed database, analysis: 7 hold buffers, routed to 0 with no antenna; figures on its per-corner extraction",ECO,-1.425,-9.108,-0.006,,0,,route_d.rst
 e1,"make signoff from an empty build folder at 57bb604 (d1 plus select copies per column group, 30% slew and capacitance margins), 8 threads: GR setup -0.213, hold -0.004; routing to 0 in 40 min; 29 antenna nets, 0 after three rounds; figures on the flow's per-corner extraction",detailed route,-0.841,-1.902,-0.019,,0,,route_d.rst
 e2,"as e1 at 9c878a5 (setup margin 1.0 ns): GR setup -0.042, hold -0.036, 0 gcells over; routing to 0 in 55 min; stopped in its first antenna round",global route,-0.042,-0.042,-0.036,0,,,route_d.rst
+f1,"as e1 plus column selects per pair (RTL 544a087), clock leaves at their sinks, 40% slew and capacitance margins, setup margin 0.5 ns; 8 threads: first global route did not converge (extra iterations, non-default rule dropped on 5 channel clock nets); stopped",global route,,,,,,,route_f.rst
+f2,"as f1 with setup margin 1.0 ns: first global route 114 gcells over, 4,383,619 um; stopped in the repair at global route",global route,,,,114,,,route_f.rst
+xr,"experiment, 4 threads: e1 plus column selects per pair only; first global route not converged after 25 minutes; stopped",global route,,,,,,,route_f.rst
+xl,"experiment, 4 threads: e1 plus clock leaves at their sinks only; first global route 0 over; after the repair at global route, no congestion",global route,-0.148,-0.312,0.024,0,,,route_f.rst
+xm,"experiment, 4 threads: e1 plus 40% slew and capacitance margins only; incremental global routes with congestion (GRT-0115)",global route,-0.141,-0.206,-0.042,0,,,route_f.rst
+f4,"make signoff from an empty build folder at 6fdb537 (clock leaves at their sinks, setup margin 1.0 ns), 8 threads: GR setup -0.019, hold -0.042, 0 gcells over; routing to 0; no antenna net after the rounds; SIGNOFF OPEN, recorded",sign-off,-0.766,-4.911,-0.002,0,0,756764,route_f.rst

@@ -10,9 +10,9 @@ AXI4-Stream. Each of the four dose lanes reads its factor from its own
 256x16 SRAM table. All 12 macros have March SS memory BIST, and the block has
 16 scan chains shifted by four staggered clocks.
 
-![Routed layout](runs/route_e1_layout.png)
+![Routed layout](runs/route_f4_layout.png)
 
-The picture is the routed run e1: the eight stripe-buffer macros in four
+The picture is the routed run f4: the eight stripe-buffer macros in four
 facing pairs on the east edge, the four dose tables beside their lanes on
 the west edge, the streams' pins on the west edge and the test pins on the
 south edge.
@@ -22,110 +22,110 @@ south edge.
 The block is **not signed off**, and release 1.0 is not made. The RTL was
 frozen at 1912ba4 and changed once after the freeze, at 808d5fc, for the
 reason named in that commit (the sign-off's setup misses of runs c3 and d1
-on the stripe buffer's column registers).
+on the stripe buffer's column registers). A second change after the freeze
+(column selects per pair, 544a087) was tried in runs f1, f2 and xr,
+congested the first global route, and is not on main (branch
+`rtl-pairs`, runs/route_f.rst).
 
-The figures below come from run e1: `make signoff` from an empty build
-folder in a clean clone of 57bb604, the flow at 8 threads. The sign-off
-run inside that target read the pending list of 57bb604, which still
-listed the antennas and the capture-mode hold that e1 no longer misses, so
-its verdict was SIGNOFF FAIL on those two stale rows alone. The pending
-list was then brought to e1's figures (the change of 57bb604's successor on main, a
-change of that list alone), and `signoff run signoff/piave_pec.toml
---record` was run once more in the same clone on the same files; that run
-is the one recorded in runs/signoff.csv:
+The figures below come from run f4: `make signoff` from an empty build
+folder in a clean clone of 6fdb537, the flow at 8 threads. The sign-off run
+inside that target read the pending list of 6fdb537 (e1's rows), each of
+which had a failing item under it, and gave the verdict recorded in
+runs/signoff.csv:
 
     SIGNOFF OPEN piave_pec-peak (not signed off): 26 passed; open: slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
 
-The shift workload's power and IR passed in the target's run of them. Of the target's own steps only `clock-report` failed (the clk_pix skew above); every other step passed.
-Every project check, simulation and view of the hand-off ran in the same
-target on e1's files; their results are in the table and under "What is
-closed and what is open".
+The pending list was then brought to f4's figures (the next commit, a
+change of the rows' reasons only). The shift workload's power and IR
+passed in the target (21.57 mW). Of the target's own steps `clock-report`
+failed (the clk_pix skew below), and so did
+`test-bad-inputs-final`: its generator of a netlist with one chain
+bypassed (tests/cases/scan_flush_bypass.tcl) followed the first buffer on
+a flop's output, which on f4's database was a hold buffer on a functional
+branch, and stopped without writing the netlist. The generator now
+searches every buffer branch (the commit after 6fdb537, a test input only),
+and the step, run again in the same clone with that file, caught all nine
+bad inputs. Every other step passed.
 
-The flow and RTL at the head differ from run c3's (7305c22) in these
-changes (runs/route_d.rst, runs d1, d2, e1, e2):
+The flow at 6fdb537 differs from run e1's (57bb604) in two changes
+(runs/route_f.rst):
 
-- The flow's parasitic estimates use the sign-off's corner scales
-  (86eae16): the sign-off times the slow corner with the extracted
-  capacitance times 1.12 and the fast corner times 0.88, the flow had used
-  the nominal value at both; on c3's database the flow's own timing read
-  -0.853 ns where the sign-off read -1.595. flow/layer_rc.tcl now scales
-  every estimate per corner, with the kit's cut resistances, and the
-  flow's extraction writes a copy per corner with the same scale
-  (7443852), which the clock report, the views, the routed-delay flush and
-  the ECO read. On c3's database the flow's timing on those copies equals
-  the sign-off's (setup -1.595, TNS -18.980, hold -0.028 ns).
-- Antennas are repaired after detailed routing too, in up to three stock
-  rounds (7c43a4c): d1 went from 34 antenna nets to none.
-- Slew and capacitance are repaired with 30% to spare, and setup with
-  0.5 ns, at placement, the tree and global route (8951489,
-  57bb604), since long nets route 1.13 to 1.30 times longer than
-  their estimates.
-- RTL after the freeze (808d5fc): the stripe buffer's column selects
-  (`stage_odd[4]`, `stage_macro[4]`) are copied per column group, since
-  the single registers reached their 32 multiplexer bits through five
-  placement buffers in series (3.6 ns) and missed setup by 1.6 ns (c3) and
-  1.4 ns (d1).
+- The clock tree's leaf buffers move to the middle of their sinks when
+  these all lie in one channel of the stripe-buffer column (140aa68). On
+  e1 the write-data registers' leaf buffers stood at the channels' west
+  mouths, up to 500 um from their registers. Clock slew at the typical
+  corner went from 371 ps on 16 pins (e1) to 150.59 ps on 2 pins (f4),
+  and the first global route stays without overflow.
+- Setup is repaired with 1.0 ns to spare at the tree and at global route
+  (6fdb537), against e1's 0.5 ns. It did not hold after routing: the
+  column registers' paths still lose about 0.8 to 1 ns between global
+  route and the extracted wires (f4: -0.766 ns on 11 endpoints, TNS
+  -4.911 ns; e1: -0.841 ns on 5, TNS -1.902 ns).
 
+Tried and not taken in this round: column selects per pair (congested
+global route), slew and capacitance margins of 40% (congestion on the
+incremental global routes and worse hold); runs/route_f.rst has the
+figures.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clock | clk_pix 8.695 ns, setup slack 0 | -0.841 ns func/mbist at the slow corner, 5 endpoints (stripe-buffer column registers and one read_pending), TNS -1.902 ns; shift and capture pass | e1, 57bb604 |
-| hold | 0 at every corner | -0.019 ns func/mbist at the slow corner (one write-data input of u_sram0); fast and typical corners pass; shift and capture pass | e1, 57bb604 |
-| skew | 0.6 ns per clock | sign-off clocks check passes (clock skew figure 0.514 ns); the own clock report fails: clk_pix 0.759 ns at the slow corner in func and mbist (0.524 typical, 0.389 fast), shift clocks within 0.470 ns (make clock-report) | e1, 57bb604 |
-| macro clocks | no later than their read registers | not read from e1's clock report (make clock-report) | e1, 57bb604 |
-| slew, capacitance | Liberty limits | 2 slew pins at the slow corner (none at typical and fast); 6 capacitance pins at the slow corner, 3 at typical | e1, 57bb604 |
-| clock slew | 150 ps at the typical corner | 371.05 ps on 16 clock pins | e1, 57bb604 |
-| antennas | none | none (three rounds after routing: 29 nets, then 2, 1, 0) | e1, 57bb604 |
-| DRC, LVS | clean | both pass (the kit's decks; the SRAMs are black boxes) | e1, 57bb604 |
-| IR drop, peak workload | 1.6% per rail | VDD 0.474%, VSS 0.648% (7 mV), at 28.5 mW | e1, 57bb604 |
-| IR drop, shift workload | 1.6% per rail | VDD 0.360%, VSS 0.505%, at 21.6 mW | e1, 57bb604 |
-| outline | 3,880,000 to 3,960,000 um2 | 3,934,604 um2 (1,583.52 x 2,484.72 um) | e1, 57bb604 |
-| stripe period | at most 8,228 cycles (8,192 + 20 + C) | 8,220 | bench workload, 808d5fc |
-| turnaround | at most 36 cycles (C + 20) | 29 | bench workload, 808d5fc |
-| size | about 30,000 cells (ceiling 60,000) | 29,467 cells as sign-off counts them | e1, 57bb604 |
-| global-route overflow | none | none at the first global route; the incremental routes after the repairs ended with congestion (GRT-0115), whose gcells the flow does not report (runs d1, d2 and e2 had none after the repairs) | e1, 57bb604 |
-| router DRC | none | 0 markers | e1, 57bb604 |
-| scan chains | 16, lengths within 2% | ran in the target and passed; figures not read into this table (make check-scan-chains) | e1, 57bb604 |
-| scan groups per region | 15% to 35% of every region of 100 flops | ran in the target and passed; figures not read into this table (make check-scan-regions-final) | e1, 57bb604 |
-| scan flush | every chain returns its pattern, tester's common pin timing | ran in the target and passed (make test-scan-flush, test-scan-flush-sdf) | e1, 57bb604 |
-| memory BIST | pass, and the right macro and address on a fault | ran in the target and passed (make test-mbist-netlist) | e1, 57bb604 |
-| unknowns after reset | no control output unknown | ran in the target and passed (make test-xprop-rtl, test-xprop-netlist) | e1, 57bb604 |
-| timing models | the block's own port timing | built and checked in the target (passed) (make views) | e1, 57bb604 |
-| gate-level bench, equivalence, RTL match | pass | pass (sign-off gatesim, equiv, rtl) | e1, 57bb604 |
-| coverage, mutants | 90%; 26 of 30, 14 of 20 | coverage passes; mutants pass, with survivors 8, 18, 90 and 111 listed by sign-off (sign-off coverage, mutants) | e1, 808d5fc |
+| clock | clk_pix 8.695 ns, setup slack 0 | -0.766 ns func/mbist at the slow corner, 11 endpoints (stripe-buffer column registers of groups 1 to 3), TNS -4.911 ns; typical +2.367, fast +3.102; shift and capture pass | f4, 6fdb537 |
+| hold | 0 at every corner | -0.0016 ns func/mbist at the fast corner and -0.0006 ns at typical (one write-data input of u_sram1); slow passes (+0.005 ns); shift and capture pass (+0.027 ns worst, fast) | f4, 6fdb537 |
+| skew | 0.6 ns per clock | sign-off clocks check passes (clock skew figure 0.487 ns); the own clock report fails: clk_pix 0.787 ns at the slow corner in func and mbist (0.559 typical, 0.421 fast), the earliest pins being macro clocks; shift clocks within 0.487 ns (make clock-report) | f4, 6fdb537 |
+| macro clocks | no later than their read registers | all 12 macros clocked before their earliest read register, by 0.034 to 0.390 ns at the slow corner (make clock-report) | f4, 6fdb537 |
+| slew, capacitance | Liberty limits | 13 slew pins at the slow corner (none at typical and fast); 7 capacitance pins at the slow corner, 3 at typical, 2 at fast | f4, 6fdb537 |
+| clock slew | 150 ps at the typical corner | 150.59 ps on 2 clock pins (u_mbist) | f4, 6fdb537 |
+| antennas | none | none (rounds after routing: 62 diodes, then 7) | f4, 6fdb537 |
+| DRC, LVS | clean | both pass (the kit's decks; the SRAMs are black boxes) | f4, 6fdb537 |
+| IR drop, peak workload | 1.6% per rail | VDD 0.476%, VSS 0.648% (7 mV), at 28.48 mW | f4, 6fdb537 |
+| IR drop, shift workload | 1.6% per rail | VDD 0.361%, VSS 0.505%, at 21.57 mW | f4, 6fdb537 |
+| outline | 3,880,000 to 3,960,000 um2 | 3,934,604 um2 (1,583.52 x 2,484.72 um) | f4, 6fdb537 |
+| stripe period | at most 8,228 cycles (8,192 + 20 + C) | 8,220 | bench workload, 6fdb537 |
+| turnaround | at most 36 cycles (C + 20) | 29 | bench workload, 6fdb537 |
+| size | about 30,000 cells (ceiling 60,000) | 29,467 cells as sign-off counts them | f4, 6fdb537 |
+| global-route overflow | none | none at the first global route and none after the repairs (no GRT-0115 on f4) | f4, 6fdb537 |
+| router DRC | none | 0 markers | f4, 6fdb537 |
+| scan chains | 16, lengths within 2% | 338 to 341 flops, spread 0.89% (make check-scan-chains) | f4, 6fdb537 |
+| scan groups per region | 15% to 35% of every region of 100 flops | pass; the fullest, region 2,0 of 117 flops, has 34.2% in group 0; groups 1,355 to 1,363 flops, spread 0.59% (make check-scan-regions-final) | f4, 6fdb537 |
+| scan flush | every chain returns its pattern, tester's common pin timing | 16 of 16 chains return their 512-bit patterns at zero delay and with the routed delays (SDF) of the slow and fast corners (make test-scan-flush, test-scan-flush-sdf) | f4, 6fdb537 |
+| memory BIST | pass, and the right macro and address on a fault | pass with no fault; a fault planted in macro 5 is flagged at address 300 and one in macro 10 at address 77, each alone (make test-mbist-netlist) | f4, 6fdb537 |
+| unknowns after reset | no control output unknown | no control output unknown after reset in func, capture and shift, on the RTL and on the final netlist (make test-xprop-rtl, test-xprop-netlist) | f4, 6fdb537 |
+| timing models | the block's own port timing | the abstract loads in a fresh session and places in a dummy top (524 access points, no pin without one); each corner's models within 1.8 ps of the block's own STA, against 10 ps (make views) | f4, 6fdb537 |
+| gate-level bench, equivalence, RTL match | pass | pass (sign-off gatesim, equiv, rtl) | f4, 6fdb537 |
+| coverage, mutants | 90%; 26 of 30, 14 of 20 | lines 99.57%, branches 99.66%; mutants 28 of 30, control 18 of 20 (sign-off coverage, mutants) | f4, 6fdb537 |
 
 All figures are sign-off's, recorded in runs/signoff.csv, except those
 marked make (the project's own checks). Worst paths per mode and corner
-are in runs/route_e1_paths.txt, the clock report in
-runs/route_e1_clock.txt, the chains and groups per region in
-runs/route_e1_scan.txt, the layout in runs/route_e1_layout.png, the
+are in runs/route_f4_paths.txt, the clock report in
+runs/route_f4_clock.txt, the chains and groups per region in
+runs/route_f4_scan.txt, the layout in runs/route_f4_layout.png, the
 picture of the final database's routing congestion in
-runs/route_e1_congestion.png, the drop maps in runs/ir_e1_*.png.
+runs/route_f4_congestion.png, the drop maps in runs/ir_f4_*.png.
 
 ## What is closed and what is open
 
 Closed: the specification, model, bench (with the interface note's
 concurrent requests), coverage and mutants; the RTL, with the one change
-after the freeze named above; antennas (none on e1); the
-scan groups per region, the 16 chains and their flush at zero delay and
-with the routed delays of both corners; memory BIST on the netlist; no
+after the freeze named above; antennas (none on f4); global-route overflow
+(none on f4, first route and after the repairs); the scan groups per
+region, the 16 chains and their flush; memory BIST on the netlist; no
 unknown after reset; detailed routing with no router marker; structure,
 crossings, equivalence, RTL match and gate-level runs; power and IR drop
-for both workloads; DRC and LVS; the outline; the shift mode's false
-paths to the scan flops' D pins and to the functional clock gates'
-enables, each proved; the hand-off views and their checks; the
-integration notes.
+for both workloads; DRC and LVS; the outline; the macro clocks ahead of
+their read registers; the shift mode's false paths to the scan flops' D
+pins and to the functional clock gates' enables, each proved; the hand-off
+views and their checks; the integration notes.
 
 Open, each in signoff/pending with its figure and cause: setup in func and
-mbist (-0.841 ns, the stripe buffer's column registers: long wires across
-the column from the pair registers and the select copies), hold at the
-slow corner on one SRAM write-data input (-0.019 ns), slew (2 pins) and
-capacitance (6 pins) on long stripe-buffer nets, clock slew at the
-typical corner on 16 pins; the own clock report's clk_pix skew of 0.759 ns
-at the slow corner (make clock-report on the per-corner extraction fails,
-while the sign-off's clocks check of skew passes; the difference was not
-read); and the congestion left by the incremental
-global routes of e1, against the specification's none (not counted). The
+mbist (-0.766 ns, the stripe buffer's column registers: long routed wires
+from the pair registers with drivers sized for the global route's
+estimate, and a launch clock 0.52 ns later than the capture clock on the
+worst path), hold at the fast and typical corners on one SRAM write-data
+input (-0.0016 ns), slew (13 pins) and capacitance (7 pins) on long
+stripe-buffer nets, clock slew at the typical corner on 2 pins (150.59 ps);
+and, outside sign-off, the own clock report's clk_pix skew of 0.787 ns at
+the slow corner (the macro clocks, which the latency balance taps up to
+0.39 ns before their earliest read register where it asks 0.10 ns). The
 ECO after routing, which the closure asks to be on by default, does not
 hold its gains: four attempts (r41e, c1 and c2, c2b and r44, and a
 hold-only round on d1) are in runs/route_r37.rst and runs/route_d.rst,
