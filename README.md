@@ -43,7 +43,7 @@ failed (the clk_pix skew below), and so did
 bypassed (tests/cases/scan_flush_bypass.tcl) followed the first buffer on
 a flop's output, which on f4's database was a hold buffer on a functional
 branch, and stopped without writing the netlist. The generator now
-searches every buffer branch (the commit after 6fdb537, a test input only),
+searches every buffer branch (f6d26ce, a test input only),
 and the step, run again in the same clone with that file, caught all nine
 bad inputs. Every other step passed.
 
