@@ -35,7 +35,7 @@ runs/signoff.csv:
 
     SIGNOFF OPEN piave_pec-peak (not signed off): 26 passed; open: slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
 
-The pending list was then brought to f4's figures (the next commit, a
+The pending list was then brought to f4's figures (54cf104, a
 change of the rows' reasons only). The shift workload's power and IR
 passed in the target (21.57 mW). Of the target's own steps `clock-report`
 failed (the clk_pix skew below), and so did
