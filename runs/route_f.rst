@@ -65,7 +65,14 @@ xm     40% margins only (4 threads)   first global route none over; the incremen
                                       ns, hold -0.042 ns (RSZ-0064): worse hold than e1, and congestion
 f3     leaf buffers (140aa68),        as xl to global route (the same figures at 8 threads as at 4);
        setup margin 0.5               detailed routing 81 minutes to 0 violations, then antenna rounds
-                                      (69 diodes in the first); see below for where it stood at the stop
+                                      (69 diodes in the first); sign-off in its target SIGNOFF FAIL, not
+                                      recorded: setup -1.453 ns (14 endpoints, TNS -7.083; worst from
+                                      column_odd of group 3), func/mbist hold passes at every corner
+                                      (+0.018 ns worst, fast), capture hold -0.0074 ns at fast
+                                      (m_axis_tready to m_axis_tvalid), clock slew passes (136.1 ps), 8
+                                      slew and 4 capacitance pins at slow, 1 antenna net left
+                                      (u_stripe_buffer/net11356, ratio 244 against 200), and the pending
+                                      rows for func/mbist hold and clock slew stale
 f4     leaf buffers, setup margin     first global route none over; after the repair at global route setup
        1.0 ns (6fdb537)               -0.019 ns, TNS -0.019, hold -0.042 ns (RSZ-0062, RSZ-0064), no
                                       congestion on the incremental routes; detailed routing and two
@@ -98,6 +105,10 @@ Reading
 
 Known weakness: the leaf step's log line reuses message number FLW-0968,
 which the BIST mouth step also uses.
+
+f3 and f4 differ only in the setup margin (0.5 and 1.0 ns): f4 has the
+better setup (-0.766 against -1.453 ns) and f3 the better hold and clock
+slew, both of which pass on f3 in func and mbist. f4 is the recorded run.
 
 Run f4: the recorded sign-off
 -----------------------------

@@ -74,3 +74,4 @@ xr,"experiment, 4 threads: e1 plus column selects per pair only; first global ro
 xl,"experiment, 4 threads: e1 plus clock leaves at their sinks only; first global route 0 over; after the repair at global route, no congestion",global route,-0.148,-0.312,0.024,0,,,route_f.rst
 xm,"experiment, 4 threads: e1 plus 40% slew and capacitance margins only; incremental global routes with congestion (GRT-0115)",global route,-0.141,-0.206,-0.042,0,,,route_f.rst
 f4,"make signoff from an empty build folder at 6fdb537 (clock leaves at their sinks, setup margin 1.0 ns), 8 threads: GR setup -0.019, hold -0.042, 0 gcells over; routing to 0; no antenna net after the rounds; SIGNOFF OPEN, recorded",sign-off,-0.766,-4.911,-0.002,0,0,756764,route_f.rst
+f3,"make signoff from an empty build folder at 140aa68 (clock leaves at their sinks, setup margin 0.5 ns), 8 threads: GR setup -0.148, hold +0.024, 0 gcells over; routing to 0; 1 antenna net left; SIGNOFF FAIL (antenna, stale pending rows for func/mbist hold and clock slew), not recorded; capture hold -0.0074 ns",sign-off,-1.453,-7.083,-0.007,0,0,,route_f.rst
