@@ -238,6 +238,7 @@ proc pec_balance_clocks {stage} {
   }
 
   # MACROS
+  set macro_reads [dict create]
   # Each macro's clock gate taps the lowest level that clocks the macro
   # pec_macro_lead before its earliest read register.
   foreach macro_pin $macros {
@@ -260,6 +261,7 @@ proc pec_balance_clocks {stage} {
     }
     if {![llength $reads]} { utl::error FLW 963 "[$macro getName]: no read register found." }
     set read_min [tcl::mathfunc::min {*}$reads]
+    dict set macro_reads [$macro getName] $read_min
     set latency [pec_cb_arrival $macro_pin]
     set excess [expr {$latency - ($read_min - $::pec_macro_lead)}]
     set chosen ""
@@ -276,6 +278,28 @@ proc pec_balance_clocks {stage} {
     if {$chosen ne ""} { pec_cb_retap $gate_input $chosen }
     utl::info FLW 964 [format "%s: latency %.3f ns, earliest read %.3f ns, gate moved up by %.3f ns." \
       [$macro getName] $latency $read_min $gain]
+  }
+  estimate_parasitics -placement
+
+  # The tree levels are coarse: a gate that moved up can clock its macro well
+  # over pec_macro_lead before the earliest read (on f4's routed wires u_sram7
+  # led by 0.39 ns, and the macros set the clock's skew of 0.787 ns against
+  # 0.6). Buffers ahead of such a gate take the lead back to pec_macro_lead,
+  # to the nearest buffer delay.
+  foreach macro_pin $macros {
+    set macro [$macro_pin getInst]
+    set driver [pec_cb_driver [$macro_pin getNet]]
+    while {$driver ne "NULL" && [pec_cb_is_buffer [$driver getInst]]} {
+      set driver [pec_cb_driver [[pec_cb_input [$driver getInst]] getNet]]
+    }
+    set gate_input [pec_cb_input [$driver getInst]]
+    set read_min [dict get $macro_reads [$macro getName]]
+    set latency [pec_cb_arrival $macro_pin]
+    set spare [expr {$read_min - $::pec_macro_lead - $latency}]
+    set count [expr {min(3, int(floor($spare / $::pec_balance_buffer_delay + 0.5)))}]
+    if {$count > 0} { pec_cb_delay $gate_input $count }
+    utl::info FLW 969 [format "%s: latency %.3f ns, earliest read %.3f ns, %d delay buffers ahead of its gate." \
+      [$macro getName] $latency $read_min [expr {max(0, $count)}]]
   }
   estimate_parasitics -placement
   lassign [pec_cb_sinks] registers macros

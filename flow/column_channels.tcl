@@ -532,5 +532,5 @@ proc pec_center_clock_leaves {stage} {
     incr moved
     incr distance $step
   }
-  utl::info FLW 968 "$stage: $moved clock leaf buffers moved to the middle of their sinks in one channel, [expr {$distance / $micron}] um in all."
+  utl::info FLW 970 "$stage: $moved clock leaf buffers moved to the middle of their sinks in one channel, [expr {$distance / $micron}] um in all."
 }
