@@ -75,19 +75,18 @@ route: $(FLOW_RESULTS)/5_route.odb
 # 5_6_routed.spef for the final report and the own clock report. PEC_ECO=0 takes
 # the routed database as it is.
 #
-# The ECO is off by default. In every round so far the nets that it changed came
-# out longer than its repair had estimated them, since the round's global route
-# counts the detailed wires as blockages and sends those nets round the stripe
-# buffer's full region: setup went from -2.602 to -2.728 ns in c1's first round and
-# from -0.669 to -1.783 ns in c2's. Guides over each net's pin box instead (c2b,
-# r44) left the router at 5,178 and 6,298 violations after seven and nine passes,
-# falling by about 3% a pass, and both were stopped. The routed database as it
-# stands (r44: -0.853 ns) is better than any ECO round's output; runs/route_r37.rst
-# has the three attempts.
-PEC_ECO ?= 0
+# The ECO is on by default, with the size repair in place of setup buffering.
+# The earlier rounds, with buffering for setup, lost more than they mended: the
+# nets that they changed came out longer than their repair had estimated them,
+# since a round's global route counts the detailed wires as blockages and sends
+# those nets round the stripe buffer's full region (c1: setup -2.602 to -2.728 ns;
+# c2: -0.669 to -1.783 ns; runs/route_r37.rst). Resizing keeps each cell on its
+# nets, so only short wires at the grown cells are routed again (runs/route_g.rst).
+PEC_ECO ?= 1
 PEC_ECO_ROUNDS ?= 2
-# The repairs that each round runs, of: design (slew and capacitance), setup, hold.
-export PEC_ECO_REPAIRS ?= design setup hold
+# The repairs that each round runs, of: design (slew and capacitance), size (setup
+# by resizing and pin swaps alone), setup (with buffering), hold.
+export PEC_ECO_REPAIRS ?= design size hold
 export PEC_ECO_DRT_ITERATIONS ?= 20
 ifeq ($(PEC_ECO),1)
 $(FLOW_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/eco.sha256

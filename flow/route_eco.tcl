@@ -69,12 +69,23 @@ report_checks -path_delay min -group_path_count 5 -format end -digits 3
 # put repeaters on 534 routed wires, and routing the 5,051 nets that the round then
 # changed did not settle (run r41e). The setup margin covers the difference between
 # the nominal extraction and sign-off's slow-corner wires; the hold margin is the flow's.
-# PEC_ECO_REPAIRS names the repairs that a round runs, of: design setup hold.
+# The size repair mends setup by resizing cells and swapping pins alone, with
+# no new buffer and no cloned gate: each changed cell keeps its nets, so the
+# round routes again only the short wires at the cells that grew. On f4's routed
+# database, 10 cells resized and 4 pin swaps took the worst setup slack from
+# -0.766 to +0.103 ns on the extracted wires, ahead of the routing; the column
+# multiplexer's drivers there were placement buffers of the smallest size on
+# wires of 150 to 300 fF that the estimate had put on a side path.
+# PEC_ECO_REPAIRS names the repairs that a round runs, of: design size setup hold.
 set repairs $::env(PEC_ECO_REPAIRS)
 foreach repair $repairs {
-  if {$repair ni {design setup hold}} { utl::error FLW 936 "unknown ECO repair $repair" }
+  if {$repair ni {design size setup hold}} { utl::error FLW 936 "unknown ECO repair $repair" }
 }
 if {"design" in $repairs} { repair_design -slew_margin 10 -cap_margin 10 -verbose }
+if {"size" in $repairs} {
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100 \
+    -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
+}
 if {"setup" in $repairs} { repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose }
 if {"hold" in $repairs} { repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose }
 
