@@ -14,7 +14,7 @@ FLOORPLAN_INPUTS = flow/config.mk flow/corner_scale.tcl flow/layer_rc.tcl flow/f
 PLACE_INPUTS = flow/column_channels.tcl flow/global_place_done.tcl flow/scan_stitch.tcl flow/repair_place.tcl
 CTS_INPUTS = flow/clock_balance.tcl flow/column_channels.tcl flow/clock_tree_done.tcl $(SDC_INPUTS)
 ROUTE_INPUTS = flow/column_channels.tcl flow/route_layers.tcl flow/global_route.tcl flow/global_route_done.tcl flow/detail_route.tcl $(SDC_INPUTS)
-ECO_INPUTS = flow/corner_scale.tcl flow/route_eco.tcl flow/column_channels.tcl flow/extract.tcl flow/eco_report.tcl $(SDC_INPUTS)
+ECO_INPUTS = flow/corner_scale.tcl flow/route_eco.tcl flow/eco_drive.tcl flow/column_channels.tcl flow/extract.tcl flow/eco_report.tcl $(SDC_INPUTS)
 
 .PHONY: synth floorplan place cts route eco final check-scan-groups check-floorplan FORCE
 
@@ -84,9 +84,12 @@ route: $(FLOW_RESULTS)/5_route.odb
 # nets, so only short wires at the grown cells are routed again (runs/route_g.rst).
 PEC_ECO ?= 1
 PEC_ECO_ROUNDS ?= 2
-# The repairs that each round runs, of: design (slew and capacitance), size (setup
-# by resizing and pin swaps alone), setup (with buffering), hold.
-export PEC_ECO_REPAIRS ?= design size hold
+# The repairs that each round runs, of: clock (a second buffer on clock leaves
+# longer than 600 um), drive (slew and capacitance by resizing the drivers),
+# design (slew and capacitance with buffering), size (setup by resizing and pin
+# swaps alone), setup (with buffering), hold. design is left out: on f4's
+# database its fanout buffers took setup from +0.308 to -9.597 ns (runs/route_g.rst).
+export PEC_ECO_REPAIRS ?= clock drive size hold
 export PEC_ECO_DRT_ITERATIONS ?= 20
 ifeq ($(PEC_ECO),1)
 $(FLOW_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/eco.sha256

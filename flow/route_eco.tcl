@@ -64,6 +64,81 @@ utl::info FLW 934 "ECO round $round, on the extracted wires: setup WNS, TNS, hol
 report_checks -path_delay max -group_path_count 5 -format end -digits 3
 report_checks -path_delay min -group_path_count 5 -format end -digits 3
 
+# LONG CLOCK LEAVES
+# A leaf net of the clock tree whose sinks spread over more than
+# pec_leaf_span um (half perimeter) gets a second leaf buffer: the sinks are
+# sorted along the net's longer side and split into two halves, each driven
+# by one buffer of the leaf's own size at the middle of its half, both fed by
+# the leaf's input net. On g2's routed database the leaf of
+# g_write_group[3].high_clock carried four registers spread over 743 um from
+# a buffer in their middle, and its far register's clock slew was 178 ps at the
+# typical corner, against 150. The tree builder clusters a gate's registers by
+# count, and the write-data registers of one gate sit under the pins of
+# macros along a whole channel.
+set ::pec_leaf_span 600.0
+
+proc pec_split_long_leaves {} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver NULL
+    set sinks {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] || [regexp {^sg13g2_(buf|inv)_} [$master getName]]} {
+        set leaf 0
+        break
+      }
+      set box [[$iterm getInst] getBBox]
+      lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    if {!$leaf || $driver eq "NULL" || [llength $sinks] < 2} continue
+    set buffer [$driver getInst]
+    if {![regexp {^sg13g2_buf_} [[$buffer getMaster] getName]]} continue
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$dx + $dy <= $::pec_leaf_span * $micron} continue
+    set sorted [lsort -integer -index [expr {$dx >= $dy ? 1 : 2}] $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    set first [lrange $sorted 0 [expr {$half - 1}]]
+    set second [lrange $sorted $half end]
+    set input_net [[$buffer findITerm A] getNet]
+    set name "eco_clock_split_$split"
+    set new_buffer [odb::dbInst_create $block [$buffer getMaster] $name]
+    set new_net [odb::dbNet_create $block ${name}_net]
+    $new_net setSigType CLOCK
+    [$new_buffer findITerm A] connect $input_net
+    [$new_buffer findITerm X] connect $new_net
+    foreach sink $second {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $new_net
+    }
+    foreach {inst group} [list $buffer $first $new_buffer $second] {
+      set gx [lmap sink $group {lindex $sink 1}]
+      set gy [lmap sink $group {lindex $sink 2}]
+      set x [expr {([tcl::mathfunc::min {*}$gx] + [tcl::mathfunc::max {*}$gx]) / 2}]
+      set y [expr {([tcl::mathfunc::min {*}$gy] + [tcl::mathfunc::max {*}$gy]) / 2}]
+      set box [$inst getBBox]
+      $inst setLocation [expr {$x - [$box getDX] / 2}] [expr {$y - [$box getDY] / 2}]
+      $inst setPlacementStatus PLACED
+    }
+    utl::info FLW 971 [format "ECO: clock leaf %s, %d sinks over %.0f um, split in two." \
+      [$net getName] [llength $sinks] [expr {($dx + $dy) / double($micron)}]]
+    incr split
+  }
+  return $split
+}
+
 # REPAIR
 # Slew and capacitance only, with no rule on wire length: on r41 a limit of 600 um
 # put repeaters on 534 routed wires, and routing the 5,051 nets that the round then
@@ -76,10 +151,27 @@ report_checks -path_delay min -group_path_count 5 -format end -digits 3
 # -0.766 to +0.103 ns on the extracted wires, ahead of the routing; the column
 # multiplexer's drivers there were placement buffers of the smallest size on
 # wires of 150 to 300 fF that the estimate had put on a side path.
-# PEC_ECO_REPAIRS names the repairs that a round runs, of: design size setup hold.
+# The drive repair sizes the drivers of pins over their slew or capacitance
+# limits (flow/eco_drive.tcl), in place of the design repair, which buffers.
+# PEC_ECO_REPAIRS names the repairs that a round runs, of: clock (long clock
+# leaves, above), drive, design, size, setup, hold.
+source [file join [file dirname [info script]] eco_drive.tcl]
 set repairs $::env(PEC_ECO_REPAIRS)
 foreach repair $repairs {
-  if {$repair ni {design size setup hold}} { utl::error FLW 936 "unknown ECO repair $repair" }
+  if {$repair ni {clock drive design size setup hold}} { utl::error FLW 936 "unknown ECO repair $repair" }
+}
+if {"clock" in $repairs} {
+  set leaves_split [pec_split_long_leaves]
+  utl::info FLW 972 "ECO round $round: $leaves_split clock leaves split."
+  # The split nets lose their extracted parasitics; the placement estimate
+  # stands in for them until the next round's extraction.
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/[file rootname $::env(ECO_SPEF)]_$corner.spef
+  }
+}
+if {"drive" in $repairs} {
+  utl::info FLW 976 "ECO round $round: [pec_size_drivers] drivers resized or buffered for slew and capacitance."
 }
 if {"design" in $repairs} { repair_design -slew_margin 10 -cap_margin 10 -verbose }
 if {"size" in $repairs} {
