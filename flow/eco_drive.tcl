@@ -6,35 +6,11 @@
 # pec_size_drivers mends slew and capacitance by resizing alone: the driver of
 # each pin over its limit at either corner takes the next larger size of its
 # own cell family (sg13g2_NAME_N), up to pec_drive_steps sizes, and keeps its
-# nets. A driver with no larger size gets one pec_drive_buffer beside it,
-# which takes over the driver's loads.
+# nets. A driver with no larger size is named in the log and left: a buffer
+# put in by insert_buffer or by the database, once the round's incremental
+# route had started, stopped the repair that followed with EST-0104
+# (inconsistent parasitics state), on g2's database.
 set ::pec_drive_steps 2
-set ::pec_drive_buffer sg13g2_buf_8
-set ::pec_drive_serial 0
-
-proc pec_buffer_driver {inst_name} {
-  set block [ord::get_db_block]
-  set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
-  if {$inst eq "NULL"} {
-    utl::error FLW 975 "ECO: instance $inst_name not found in the database."
-  }
-  set output NULL
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set output $iterm }
-  }
-  set net [$output getNet]
-  set name "eco_drive_buffer_$::pec_drive_serial"
-  incr ::pec_drive_serial
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::pec_drive_buffer] $name]
-  lassign [$inst getLocation] x y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  set short [odb::dbNet_create $block ${name}_net]
-  $output disconnect
-  $output connect $short
-  [$buffer findITerm A] connect $short
-  [$buffer findITerm X] connect $net
-}
 
 proc pec_eco_violators {} {
   sta::redirect_string_begin
@@ -87,9 +63,7 @@ proc pec_size_drivers {} {
       set master [get_property [get_lib_cells -of_objects $inst] name]
       set larger [pec_next_size $master]
       if {$larger eq ""} {
-        utl::info FLW 974 "ECO: $name ($master) drives a pin over its limit and has no larger size; a $::pec_drive_buffer takes its loads."
-        pec_buffer_driver $name
-        incr changed
+        utl::info FLW 974 "ECO: $name ($master) drives a pin over its limit and has no larger size; left."
         continue
       }
       replace_cell $inst $larger

@@ -89,7 +89,7 @@ PEC_ECO_ROUNDS ?= 2
 # design (slew and capacitance with buffering), size (setup by resizing and pin
 # swaps alone), setup (with buffering), hold. design is left out: on f4's
 # database its fanout buffers took setup from +0.308 to -9.597 ns (runs/route_g.rst).
-export PEC_ECO_REPAIRS ?= clock drive size hold
+export PEC_ECO_REPAIRS ?= drive size hold
 export PEC_ECO_DRT_ITERATIONS ?= 20
 ifeq ($(PEC_ECO),1)
 $(FLOW_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/eco.sha256

@@ -34,36 +34,6 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [signature $inst]
 }
 
-global_route -start_incremental
-
-# PARASITICS
-# Extracted from the routed wires by flow/extract.tcl, in a session of its own.
-# Each corner reads its own copy, scaled as the sign-off scales it. The placement estimate underneath
-# gives the nets that the repair creates or changes their parasitics; without it
-# they had none, and the repair stopped 1.1 ns short (run r19).
-estimate_parasitics -placement
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/[file rootname $::env(ECO_SPEF)]_$corner.spef
-}
-
-# CONSTRAINTS ON THE BUILT TREE
-# Port budgets count from the mean clock arrival, which needs the parasitics.
-set ::clock_tree_built 1
-read_sdc $::env(PEC_FLOW_SDC)
-set_propagated_clock [all_clocks]
-
-# FIGURES OF A ROUND
-proc pec_eco_figures {} {
-  list [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]] \
-    [format %.3f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] \
-    [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]] \
-    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]
-}
-set figures_before [pec_eco_figures]
-utl::info FLW 934 "ECO round $round, on the extracted wires: setup WNS, TNS, hold WNS (ns), slew and capacitance violations: $figures_before."
-report_checks -path_delay max -group_path_count 5 -format end -digits 3
-report_checks -path_delay min -group_path_count 5 -format end -digits 3
-
 # LONG CLOCK LEAVES
 # A leaf net of the clock tree whose sinks spread over more than
 # pec_leaf_span um (half perimeter) gets a second leaf buffer: the sinks are
@@ -139,6 +109,44 @@ proc pec_split_long_leaves {} {
   return $split
 }
 
+# The split is an edit of the database alone, made before the incremental route
+# starts and the parasitics are read: made after, it stopped the repairs below
+# with EST-0104 (inconsistent parasitics state). The split leaves are timed on
+# the placement estimate in this round and on their extracted wires in the next.
+if {"clock" in $::env(PEC_ECO_REPAIRS)} {
+  utl::info FLW 972 "ECO round $round: [pec_split_long_leaves] clock leaves split."
+}
+
+global_route -start_incremental
+
+# PARASITICS
+# Extracted from the routed wires by flow/extract.tcl, in a session of its own.
+# Each corner reads its own copy, scaled as the sign-off scales it. The placement estimate underneath
+# gives the nets that the repair creates or changes their parasitics; without it
+# they had none, and the repair stopped 1.1 ns short (run r19).
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/[file rootname $::env(ECO_SPEF)]_$corner.spef
+}
+
+# CONSTRAINTS ON THE BUILT TREE
+# Port budgets count from the mean clock arrival, which needs the parasitics.
+set ::clock_tree_built 1
+read_sdc $::env(PEC_FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+# FIGURES OF A ROUND
+proc pec_eco_figures {} {
+  list [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]] \
+    [format %.3f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] \
+    [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]
+}
+set figures_before [pec_eco_figures]
+utl::info FLW 934 "ECO round $round, on the extracted wires: setup WNS, TNS, hold WNS (ns), slew and capacitance violations: $figures_before."
+report_checks -path_delay max -group_path_count 5 -format end -digits 3
+report_checks -path_delay min -group_path_count 5 -format end -digits 3
+
 # REPAIR
 # Slew and capacitance only, with no rule on wire length: on r41 a limit of 600 um
 # put repeaters on 534 routed wires, and routing the 5,051 nets that the round then
@@ -159,16 +167,6 @@ source [file join [file dirname [info script]] eco_drive.tcl]
 set repairs $::env(PEC_ECO_REPAIRS)
 foreach repair $repairs {
   if {$repair ni {clock drive design size setup hold}} { utl::error FLW 936 "unknown ECO repair $repair" }
-}
-if {"clock" in $repairs} {
-  set leaves_split [pec_split_long_leaves]
-  utl::info FLW 972 "ECO round $round: $leaves_split clock leaves split."
-  # The split nets lose their extracted parasitics; the placement estimate
-  # stands in for them until the next round's extraction.
-  estimate_parasitics -placement
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/[file rootname $::env(ECO_SPEF)]_$corner.spef
-  }
 }
 if {"drive" in $repairs} {
   utl::info FLW 976 "ECO round $round: [pec_size_drivers] drivers resized or buffered for slew and capacitance."
