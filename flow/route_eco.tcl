@@ -169,7 +169,14 @@ foreach repair $repairs {
   if {$repair ni {clock drive design size setup hold}} { utl::error FLW 936 "unknown ECO repair $repair" }
 }
 if {"drive" in $repairs} {
-  utl::info FLW 976 "ECO round $round: [pec_size_drivers] drivers resized or buffered for slew and capacitance."
+  utl::info FLW 976 "ECO round $round: [pec_size_drivers] drivers resized for slew and capacitance."
+  # replace_cell works outside the repairs' incremental parasitics, and leaves
+  # the nets that it touched marked invalid: the next repair then stops with
+  # EST-0104. The estimate and the extracted wires are read again, as above.
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/[file rootname $::env(ECO_SPEF)]_$corner.spef
+  }
 }
 if {"design" in $repairs} { repair_design -slew_margin 10 -cap_margin 10 -verbose }
 if {"size" in $repairs} {
