@@ -109,15 +109,18 @@ proc pec_split_long_leaves {} {
   return $split
 }
 
-# The split is an edit of the database alone, made before the incremental route
-# starts and the parasitics are read: made after, it stopped the repairs below
-# with EST-0104 (inconsistent parasitics state). The split leaves are timed on
-# the placement estimate in this round and on their extracted wires in the next.
+global_route -start_incremental
+
+# The split is an edit of the database alone, made after the incremental route
+# starts, which then routes the new nets, and before the parasitics are read.
+# Made after the parasitics, it stopped the repairs below with EST-0104
+# (inconsistent parasitics state); made before the incremental route, its new
+# nets got no route guides and stayed unrouted (run g4, FLW-0931). The split
+# leaves are timed on the placement estimate in this round and on their
+# extracted wires in the next.
 if {"clock" in $::env(PEC_ECO_REPAIRS)} {
   utl::info FLW 972 "ECO round $round: [pec_split_long_leaves] clock leaves split."
 }
-
-global_route -start_incremental
 
 # PARASITICS
 # Extracted from the routed wires by flow/extract.tcl, in a session of its own.

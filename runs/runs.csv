@@ -75,3 +75,9 @@ xl,"experiment, 4 threads: e1 plus clock leaves at their sinks only; first globa
 xm,"experiment, 4 threads: e1 plus 40% slew and capacitance margins only; incremental global routes with congestion (GRT-0115)",global route,-0.141,-0.206,-0.042,0,,,route_f.rst
 f4,"make signoff from an empty build folder at 6fdb537 (clock leaves at their sinks, setup margin 1.0 ns), 8 threads: GR setup -0.019, hold -0.042, 0 gcells over; routing to 0; no antenna net after the rounds; SIGNOFF OPEN, recorded",sign-off,-0.766,-4.911,-0.002,0,0,756764,route_f.rst
 f3,"make signoff from an empty build folder at 140aa68 (clock leaves at their sinks, setup margin 0.5 ns), 8 threads: GR setup -0.148, hold +0.024, 0 gcells over; routing to 0; 1 antenna net left; SIGNOFF FAIL (antenna, stale pending rows for func/mbist hold and clock slew), not recorded; capture hold -0.0074 ns",sign-off,-1.453,-7.083,-0.007,0,0,,route_f.rst
+gx,"experiment, 4 threads: make cts at 97e1b38 (macro clock lead): seven macros got one delay buffer ahead of their gate; latency of registers and macros 4.591 to 5.256 ns on the estimate (f4: 4.438 to 5.256); 451 hold buffers (f4: 412)",clock tree,0.494,0.000,0.028,,,,route_g.rst
+ecox,"ECO experiment, 4 threads, on f4's routed database: round 1 size and hold (76 cells changed, routed to 0, 2 antenna nets left); round 2 design, size and hold (312 cells); figures on round 2's extraction",ECO,-9.597,-339.686,0.041,,0,,route_g.rst
+ecog,"ECO experiment, 4 threads, on g2's routed database: checks of the clock-leaf split and driver resizing (EST-0104 twice, fixed in 86b5133 and 8d49ee2); round 1 routed to 0, then stopped in its antenna rounds",ECO,,,,,,,route_g.rst
+g2,"make signoff from an empty build folder at 97e1b38 (macro clock lead, ECO off), 8 threads: GR setup -0.022, hold +0.036, incremental routes with congestion (GRT-0115); routing to 0, no antenna net; SIGNOFF FAIL (stale hold rows), not recorded; own clock report passes (clk_pix 0.524 ns)",sign-off,-0.735,-2.284,,0,0,,route_g.rst
+g1,"make signoff from an empty build folder at f25b73f (ECO on with the design repair); stopped in detailed routing after ecox showed the design repair's damage",detailed route,,,,,,,route_g.rst
+g3,"make signoff from an empty build folder at 86b5133, ECO script of 8d49ee2 (drive, size, hold); as g2 to the routed database; ECO round 1 changed 104 cells, its routing stayed at 95 violations after 9 passes (35 minutes) and the run was stopped to free the cores for g4",ECO,,,,,,,route_g.rst
