@@ -47,32 +47,45 @@ searches every buffer branch (f6d26ce, a test input only),
 and the step, run again in the same clone with that file, caught all nine
 bad inputs. Every other step passed.
 
-The flow at 6fdb537 differs from run e1's (57bb604) in two changes
-(runs/route_f.rst):
+Since f4 the flow has changed in two ways (runs/route_g.rst); neither has
+yet reached a recorded sign-off:
 
-- The clock tree's leaf buffers move to the middle of their sinks when
-  these all lie in one channel of the stripe-buffer column (140aa68). On
-  e1 the write-data registers' leaf buffers stood at the channels' west
-  mouths, up to 500 um from their registers. Clock slew at the typical
-  corner went from 371 ps on 16 pins (e1) to 150.59 ps on 2 pins (f4),
-  and the first global route stays without overflow.
-- Setup is repaired with 1.0 ns to spare at the tree and at global route
-  (6fdb537), against e1's 0.5 ns. It did not hold after routing: the
-  column registers' paths still lose about 0.8 to 1 ns between global
-  route and the extracted wires (f4: -0.766 ns on 11 endpoints, TNS
-  -4.911 ns; e1: -0.841 ns on 5, TNS -1.902 ns).
-
-Tried and not taken in this round: column selects per pair (congested
-global route), slew and capacitance margins of 40% (congestion on the
-incremental global routes and worse hold); runs/route_f.rst has the
-figures.
+- **Macro clock lead** (97e1b38): buffers ahead of a macro's clock gate
+  take its lead over its earliest read register back to 0.10 ns. Run g2
+  (`make signoff` from an empty build folder at 97e1b38, ECO off) passes
+  the own clock report: clk_pix 0.524 ns at the slow corner (f4: 0.787).
+  Its sign-off, not recorded (SIGNOFF FAIL: the pending rows for func and
+  mbist hold had nothing under them), gave setup -0.735 ns (6 endpoints),
+  hold passing in every mode, 11 slew and 2 capacitance pins at the slow
+  corner, and clock slew 178.28 ps at the typical corner on 2 pins. It
+  also clocks u_lane1's table 0.022 ns after 3 of its 16 read registers
+  at the slow corner, which the plan does not allow: that macro's gate got
+  a buffer by rounding to the nearest buffer delay.
+- **The ECO after routing is on by default** (`PEC_ECO=1`, repairs
+  `drive size hold`, 8d49ee2): setup by resizing and pin swaps alone,
+  slew and capacitance by resizing each violating net's driver
+  (flow/eco_drive.tcl), hold by the stock repair, two rounds, each
+  routing only the changed nets. On f4's routed database, one round of
+  size and hold repair (experiment ecox) took setup from -0.766 to
+  +0.308 ns and hold from -0.002 to +0.048 ns on its own extraction (the
+  flow's timing, which gave f4's sign-off slack to the picosecond), and
+  routed to no violation. The stock design repair, tried as a second
+  round, put buf_1 fanout buffers on 466 to 551 fF of routed wire and
+  took setup to -9.597 ns; it is left out. No `make signoff` has yet
+  finished with the ECO on: run g3 (drive, size, hold) stalled in its
+  first round's detailed routing at 95 violations and was stopped; run g4
+  (the same with a second buffer on clock leaves longer than 600 um,
+  branch `g4-clock`) stopped once on unrouted nets of the split leaves
+  (fixed in 5f95249) and was in its ECO rounds at this commit.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | clock | clk_pix 8.695 ns, setup slack 0 | -0.766 ns func/mbist at the slow corner, 11 endpoints (stripe-buffer column registers of groups 1 to 3), TNS -4.911 ns; typical +2.367, fast +3.102; shift and capture pass | f4, 6fdb537 |
 | hold | 0 at every corner | -0.0016 ns func/mbist at the fast corner and -0.0006 ns at typical (one write-data input of u_sram1); slow passes (+0.005 ns); shift and capture pass (+0.027 ns worst, fast) | f4, 6fdb537 |
 | skew | 0.6 ns per clock | sign-off clocks check passes (clock skew figure 0.487 ns); the own clock report fails: clk_pix 0.787 ns at the slow corner in func and mbist (0.559 typical, 0.421 fast), the earliest pins being macro clocks; shift clocks within 0.487 ns (make clock-report) | f4, 6fdb537 |
+| skew, with the macro clock lead | 0.6 ns per clock | own clock report passes: clk_pix 0.524 ns at the slow corner, 0.350 typical, 0.260 fast (make clock-report; sign-off not recorded) | g2, 97e1b38 |
 | macro clocks | no later than their read registers | all 12 macros clocked before their earliest read register, by 0.034 to 0.390 ns at the slow corner (make clock-report) | f4, 6fdb537 |
+| macro clocks, with the macro clock lead | no later than their read registers | 11 macros before their earliest read register by 0.006 to 0.216 ns; u_lane1's table 0.022 ns after 3 of its 16 read registers at the slow corner (0.017 fast): open (make clock-report) | g2, 97e1b38 |
 | slew, capacitance | Liberty limits | 13 slew pins at the slow corner (none at typical and fast); 7 capacitance pins at the slow corner, 3 at typical, 2 at fast | f4, 6fdb537 |
 | clock slew | 150 ps at the typical corner | 150.59 ps on 2 clock pins (u_mbist) | f4, 6fdb537 |
 | antennas | none | none (rounds after routing: 62 diodes, then 7) | f4, 6fdb537 |
@@ -125,11 +138,14 @@ input (-0.0016 ns), slew (13 pins) and capacitance (7 pins) on long
 stripe-buffer nets, clock slew at the typical corner on 2 pins (150.59 ps);
 and, outside sign-off, the own clock report's clk_pix skew of 0.787 ns at
 the slow corner (the macro clocks, which the latency balance taps up to
-0.39 ns before their earliest read register where it asks 0.10 ns). The
-ECO after routing, which the closure asks to be on by default, does not
-hold its gains: four attempts (r41e, c1 and c2, c2b and r44, and a
-hold-only round on d1) are in runs/route_r37.rst and runs/route_d.rst,
-and it stays off (`PEC_ECO=0`).
+0.39 ns before their earliest read register where it asks 0.10 ns; g2
+passes it at 0.524 ns with the macro clock lead, but clocks u_lane1's
+table 0.022 ns after three of its read registers). The ECO after routing
+is on by default since 8d49ee2 with resizing repairs in place of
+buffering, and has not yet finished a `make signoff` (runs g3 and g4,
+above): whether it converges on a whole run is open. The earlier
+buffering rounds (r41e, c1 and c2, c2b and r44, a hold-only round on d1)
+are in runs/route_r37.rst and runs/route_d.rst.
 
 The project's own checks are no substitute for sign-off and are not
 counted as such; no item stands in for a sign-off check (there is no
@@ -140,7 +156,7 @@ counted as such; no item stands in for a sign-off check (there is no
 | command | what it does |
 |---|---|
 | `make ci` | the test command: `signoff` function checks on the RTL, synthesis through placement, the goals on the placed database, the DR-7 guard test, the four-state run of the RTL, the own checks and their bad inputs, and `signoff run --early` on the placed database |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final` | the flow stages into build/flow, each restarted when the content of its inputs changes; with `PEC_ECO=1`, `eco` runs `PEC_ECO_ROUNDS` (2) rounds of repair on the routed wires, and by default (`PEC_ECO=0`) it takes the routed database as it is |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final` | the flow stages into build/flow, each restarted when the content of its inputs changes; by default (`PEC_ECO=1`) `eco` runs `PEC_ECO_ROUNDS` (2) rounds of repair on the routed wires (`PEC_ECO_REPAIRS`, default `drive size hold`), and with `PEC_ECO=0` it takes the routed database as it is |
 | `make checks`, `make check-scan-regions`, `make check-scan-regions-final`, `make check-scan-chains` | the own floorplan, scan-group, chain and shift-proof checks, the groups per region placed and final, and the chains and clock-gate test pins of the final database |
 | `make clock-report`, `make ir-maps` | latency and skew per clock, mode and corner; drop maps from the sign-off runs |
 | `make test-bist-guard`, `make test-interface-cases`, `make test-xprop-rtl` | the DR-7 guard test, the interface cases and the four-state run, on the RTL |
