@@ -136,8 +136,11 @@ Next, by cause
 
 - Finish a ``make signoff`` with the ECO on (g4b, or g4-clock's flow from
   an empty build folder) and read each round's record in eco_rounds.txt.
-- Round the macro delay buffers down, not to the nearest, so that no
-  macro is clocked after a read register (u_lane1's table on g2).
+- Keep every macro ahead of its read registers (u_lane1's table on g2)
+  without giving back the skew: rounding the delay buffers down would
+  have put none in on g2's tree (the estimated spares were 0.055 to
+  0.092 ns against a buffer of 0.10 ns), so a smaller delay step is
+  needed, such as a weaker buffer.
 - The one driver that the resizing cannot mend (u_stripe_buffer/wire14320,
   already sg13g2_buf_16) needs its load split before routing.
 - g3's stalled routing (95 violations from its fifth pass) was not read.
