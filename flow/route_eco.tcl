@@ -82,7 +82,13 @@ proc pec_split_long_leaves {} {
     set first [lrange $sorted 0 [expr {$half - 1}]]
     set second [lrange $sorted $half end]
     set input_net [[$buffer findITerm A] getNet]
-    set name "eco_clock_split_$split"
+    # A name that no earlier round used: a second round found its name taken
+    # and stopped (run g4b).
+    set serial $split
+    while {[$block findInst "eco_clock_split_$serial"] ne "NULL" || [$block findNet "eco_clock_split_${serial}_net"] ne "NULL"} {
+      incr serial
+    }
+    set name "eco_clock_split_$serial"
     set new_buffer [odb::dbInst_create $block [$buffer getMaster] $name]
     set new_net [odb::dbNet_create $block ${name}_net]
     $new_net setSigType CLOCK
