@@ -115,8 +115,14 @@ g4     2b2fed0 (as g3, with the clock   started at 80d9396, the change to flow/r
                                         route had started, got no guides and were never routed
 g4b    db02b75 (the split after the     ``make signoff`` in g4's clone and build folder at db02b75: every
        incremental route starts)        stage before the ECO up to date by its inputs' content; ECO round 1
-                                        as g4's, routed to 0 in 7 passes, 8 antenna nets into its antenna
-                                        rounds; still running when these records were written
+                                        as g4's, routed to 0 in 7 passes, two antenna rounds (8, then 2
+                                        nets) to 0 router violations and no antenna net; on its extraction
+                                        (the flow's timing, read in an analysis session) setup -4.539 ns
+                                        (TNS -5.085; g_column_group[3].g_bit[31].column_bit), hold -0.372 ns
+                                        (write-group registers under the split leaf of
+                                        g_write_group[1].high_clock), 13 slew and 2 capacitance
+                                        violations; the second round then stopped at once: the split's
+                                        buffer name of round 1 was taken (fixed in d7ea2a6)
 =====  ===============================  ==================================================================
 
 Macro clocks on g2 (make clock-report, slow corner): the latency balance
@@ -134,8 +140,14 @@ that macro's buffer out.
 Next, by cause
 --------------
 
-- Finish a ``make signoff`` with the ECO on (g4b, or g4-clock's flow from
-  an empty build folder) and read each round's record in eco_rounds.txt.
+- The clock-leaf split as written moves half a leaf's registers to a new
+  buffer without any balance against the other half or the launching
+  registers: on g4b it gave hold -0.372 ns and setup -4.539 ns after one
+  round (the setup path not read). It is not taken on main; it stays on
+  branch g4-clock. A split at the tree stage, ahead of the latency
+  balance, is the place for it.
+- Finish a ``make signoff`` with main's ECO (drive, size, hold) and read
+  each round's record in eco_rounds.txt; g3's stall was not read.
 - Keep every macro ahead of its read registers (u_lane1's table on g2)
   without giving back the skew: rounding the delay buffers down would
   have put none in on g2's tree (the estimated spares were 0.055 to
@@ -143,4 +155,3 @@ Next, by cause
   needed, such as a weaker buffer.
 - The one driver that the resizing cannot mend (u_stripe_buffer/wire14320,
   already sg13g2_buf_16) needs its load split before routing.
-- g3's stalled routing (95 violations from its fifth pass) was not read.

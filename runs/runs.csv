@@ -82,4 +82,4 @@ g2,"make signoff from an empty build folder at 97e1b38 (macro clock lead, ECO of
 g1,"make signoff from an empty build folder at f25b73f (ECO on with the design repair); stopped in detailed routing after ecox showed the design repair's damage",detailed route,,,,,,,route_g.rst
 g3,"make signoff from an empty build folder at 86b5133, ECO script of 8d49ee2 (drive, size, hold); as g2 to the routed database; ECO round 1 changed 104 cells, its routing stayed at 95 violations after 9 passes (35 minutes) and the run was stopped to free the cores for g4",ECO,,,,,,,route_g.rst
 g4,"make signoff from an empty build folder at 80d9396, ECO script of 2b2fed0 (clock, drive, size, hold): as g2 to the routed database; ECO round 1 routed to 0 with two antenna rounds, then FLW-0931 (the split leaves unrouted); stopped by the error",ECO,,,,,0,,route_g.rst
-g4b,"make signoff in g4's clone and build folder at db02b75 (clock-leaf split after the incremental route starts): stages before the ECO up to date; in its ECO rounds at the time of these records",ECO,,,,,,,route_g.rst
+g4b,"make signoff in g4's clone and build folder at db02b75 (clock-leaf split after the incremental route starts): stages before the ECO up to date; round 1 routed to 0, no antenna net; on its extraction setup -4.539, hold -0.372, 13 slew, 2 cap; round 2 stopped on a taken buffer name (fixed in d7ea2a6)",ECO,-4.539,-5.085,-0.372,,0,,route_g.rst

@@ -73,10 +73,13 @@ yet reached a recorded sign-off:
   round, put buf_1 fanout buffers on 466 to 551 fF of routed wire and
   took setup to -9.597 ns; it is left out. No `make signoff` has yet
   finished with the ECO on: run g3 (drive, size, hold) stalled in its
-  first round's detailed routing at 95 violations and was stopped; run g4
-  (the same with a second buffer on clock leaves longer than 600 um,
-  branch `g4-clock`) stopped once on unrouted nets of the split leaves
-  (fixed in 5f95249) and was in its ECO rounds at this commit.
+  first round's detailed routing at 95 violations and was stopped. Run
+  g4 added a second buffer on clock leaves longer than 600 um (branch
+  `g4-clock`, not on main): after its first round, routed to no
+  violation and no antenna net, setup read -4.539 ns and hold -0.372 ns on
+  the extracted wires (the split moves registers to new buffers without
+  any balance), and its second round stopped on a buffer name that the
+  first had taken.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
