@@ -12,9 +12,9 @@ SDC_INPUTS = constraints/flow.sdc constraints/pixel_ports.tcl
 FLOORPLAN_INPUTS = flow/config.mk flow/corner_scale.tcl flow/layer_rc.tcl flow/floorplan.tcl flow/scan_replace.tcl flow/tracks.tcl flow/route_layers.tcl flow/pins.tcl \
 	flow/macros.tcl flow/pdn.tcl flow/supply_taps.tcl
 PLACE_INPUTS = flow/column_channels.tcl flow/global_place_done.tcl flow/scan_stitch.tcl flow/repair_place.tcl
-CTS_INPUTS = flow/clock_balance.tcl flow/column_channels.tcl flow/clock_tree_done.tcl $(SDC_INPUTS)
+CTS_INPUTS = flow/clock_balance.tcl flow/column_channels.tcl flow/clock_leaf_span.tcl flow/clock_tree_done.tcl $(SDC_INPUTS)
 ROUTE_INPUTS = flow/column_channels.tcl flow/route_layers.tcl flow/global_route.tcl flow/global_route_done.tcl flow/detail_route.tcl $(SDC_INPUTS)
-ECO_INPUTS = flow/corner_scale.tcl flow/route_eco.tcl flow/eco_drive.tcl flow/column_channels.tcl flow/extract.tcl flow/eco_report.tcl $(SDC_INPUTS)
+ECO_INPUTS = flow/corner_scale.tcl flow/route_eco.tcl flow/eco_drive.tcl flow/eco_macro_clock.tcl flow/column_channels.tcl flow/extract.tcl flow/eco_report.tcl $(SDC_INPUTS)
 
 .PHONY: synth floorplan place cts route eco final check-scan-groups check-floorplan FORCE
 
@@ -85,11 +85,13 @@ route: $(FLOW_RESULTS)/5_route.odb
 PEC_ECO ?= 1
 PEC_ECO_ROUNDS ?= 2
 # The repairs that each round runs, of: clock (a second buffer on clock leaves
-# longer than 600 um), drive (slew and capacitance by resizing the drivers),
+# longer than 600 um), macro (clock buffers ahead of the gate of a macro that
+# is clocked less than 0.05 ns before its earliest read register), drive (slew
+# and capacitance by resizing the drivers),
 # design (slew and capacitance with buffering), size (setup by resizing and pin
 # swaps alone), setup (with buffering), hold. design is left out: on f4's
 # database its fanout buffers took setup from +0.308 to -9.597 ns (runs/route_g.rst).
-export PEC_ECO_REPAIRS ?= drive size hold
+export PEC_ECO_REPAIRS ?= macro drive size hold
 export PEC_ECO_DRT_ITERATIONS ?= 20
 ifeq ($(PEC_ECO),1)
 $(FLOW_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/eco.sha256

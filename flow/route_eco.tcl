@@ -36,7 +36,7 @@ foreach inst [$block getInsts] {
 
 # LONG CLOCK LEAVES
 # A leaf net of the clock tree whose sinks spread over more than
-# pec_leaf_span um (half perimeter) gets a second leaf buffer: the sinks are
+# pec_eco_leaf_span um (half perimeter) gets a second leaf buffer: the sinks are
 # sorted along the net's longer side and split into two halves, each driven
 # by one buffer of the leaf's own size at the middle of its half, both fed by
 # the leaf's input net. On g2's routed database the leaf of
@@ -45,9 +45,9 @@ foreach inst [$block getInsts] {
 # typical corner, against 150. The tree builder clusters a gate's registers by
 # count, and the write-data registers of one gate sit under the pins of
 # macros along a whole channel.
-set ::pec_leaf_span 600.0
+set ::pec_eco_leaf_span 600.0
 
-proc pec_split_long_leaves {} {
+proc pec_eco_split_long_leaves {} {
   set block [ord::get_db_block]
   set micron [$block getDbUnitsPerMicron]
   set split 0
@@ -76,7 +76,7 @@ proc pec_split_long_leaves {} {
     set ys [lmap sink $sinks {lindex $sink 2}]
     set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {$dx + $dy <= $::pec_leaf_span * $micron} continue
+    if {$dx + $dy <= $::pec_eco_leaf_span * $micron} continue
     set sorted [lsort -integer -index [expr {$dx >= $dy ? 1 : 2}] $sinks]
     set half [expr {[llength $sorted] / 2}]
     set first [lrange $sorted 0 [expr {$half - 1}]]
@@ -125,7 +125,7 @@ global_route -start_incremental
 # leaves are timed on the placement estimate in this round and on their
 # extracted wires in the next.
 if {"clock" in $::env(PEC_ECO_REPAIRS)} {
-  utl::info FLW 972 "ECO round $round: [pec_split_long_leaves] clock leaves split."
+  utl::info FLW 972 "ECO round $round: [pec_eco_split_long_leaves] clock leaves split."
 }
 
 # PARASITICS
@@ -171,11 +171,26 @@ report_checks -path_delay min -group_path_count 5 -format end -digits 3
 # The drive repair sizes the drivers of pins over their slew or capacitance
 # limits (flow/eco_drive.tcl), in place of the design repair, which buffers.
 # PEC_ECO_REPAIRS names the repairs that a round runs, of: clock (long clock
-# leaves, above), drive, design, size, setup, hold.
+# leaves, above), macro (macro clock lead), drive, design, size, setup, hold.
 source [file join [file dirname [info script]] eco_drive.tcl]
+source [file join [file dirname [info script]] eco_macro_clock.tcl]
 set repairs $::env(PEC_ECO_REPAIRS)
 foreach repair $repairs {
-  if {$repair ni {clock drive design size setup hold}} { utl::error FLW 936 "unknown ECO repair $repair" }
+  if {$repair ni {clock macro drive design size setup hold}} { utl::error FLW 936 "unknown ECO repair $repair" }
+}
+# The macro repair puts clock buffers ahead of the gates of macros clocked
+# after their read registers (flow/eco_macro_clock.tcl). The new nets get the
+# placement estimate, and the extracted wires are read again, as after the
+# drive repair below.
+if {"macro" in $repairs} {
+  set added [pec_eco_macro_clocks $round]
+  utl::info FLW 982 "ECO round $round: $added clock buffers ahead of macro clock gates."
+  if {$added > 0} {
+    estimate_parasitics -placement
+    foreach corner {slow fast} {
+      read_spef -corner $corner $::env(RESULTS_DIR)/[file rootname $::env(ECO_SPEF)]_$corner.spef
+    }
+  }
 }
 if {"drive" in $repairs} {
   utl::info FLW 976 "ECO round $round: [pec_size_drivers] drivers resized for slew and capacitance."
