@@ -15,7 +15,13 @@
 # figure, at most three. The round's hold repair then sees the later macro
 # clock at the macro's inputs. Leads are only ever increased: a macro clocked
 # early costs its read paths time, which the setup figures show.
-set ::pec_eco_macro_lead 0.05
+#
+# The figure of 0.01 ns covers the difference between the flow's extraction
+# and sign-off's: on g2's routed database the flow read u_lane1's lead as
+# -0.023 ns and u_sram7's as 0.227 ns, where the own clock report on
+# sign-off's parasitics read -0.022 and 0.216 ns. Every buffer put in delays
+# its macro's read paths by its own delay, so the margin is kept small.
+set ::pec_eco_macro_lead 0.01
 set ::pec_eco_macro_buffer sg13g2_buf_4
 set ::pec_eco_macro_buffer_delay 0.10
 set ::pec_eco_macro_gates {sg13g2_lgcp_1 sg13g2_slgcp_1}

@@ -86,7 +86,7 @@ PEC_ECO ?= 1
 PEC_ECO_ROUNDS ?= 2
 # The repairs that each round runs, of: clock (a second buffer on clock leaves
 # longer than 600 um), macro (clock buffers ahead of the gate of a macro that
-# is clocked less than 0.05 ns before its earliest read register), drive (slew
+# is clocked less than 0.01 ns before its earliest read register), drive (slew
 # and capacitance by resizing the drivers),
 # design (slew and capacitance with buffering), size (setup by resizing and pin
 # swaps alone), setup (with buffering), hold. design is left out: on f4's
