@@ -74,3 +74,85 @@ proc pec_size_drivers {} {
   }
   return $resized
 }
+
+# BUFFERS WHERE NO LARGER SIZE IS LEFT
+# A driver at its family's largest size keeps its violation after the resizing:
+# on g2's routed wires the repeater u_stripe_buffer/wire14320, a buf_16, drove
+# a stripe-buffer macro's data input at 0.685 ns against the macro pin's limit
+# of 0.595 ns; on f4's, a write-group scan flop (sdfrbpq_2) drove 660 fF
+# against 300. pec_buffer_pins gives each such pin a buffer of its own:
+# - a load pin gets a buffer at the pin, which drives that pin alone, so the
+#   long wire ends on the buffer's input, whose limit is the library's;
+# - a driver's own pin gets a buffer beside the driver, which takes all of
+#   the net's loads, so the driver sees one short wire.
+# The buffers are made in the database, and the caller estimates their nets
+# and reads the extracted wires again, as after the resizing.
+set ::pec_pin_buffer sg13g2_buf_4
+set ::pec_driver_buffer sg13g2_buf_8
+set ::pec_pin_buffer_limit 20
+
+proc pec_eco_new_name {} {
+  set block [ord::get_db_block]
+  set serial 0
+  while {[$block findInst "eco_drive_buffer_$serial"] ne "NULL" || [$block findNet "eco_drive_net_$serial"] ne "NULL"} {
+    incr serial
+  }
+  return $serial
+}
+
+proc pec_eco_insert {master_name x y old_net iterms} {
+  set block [ord::get_db_block]
+  set serial [pec_eco_new_name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] "eco_drive_buffer_$serial"]
+  set box [$buffer getBBox]
+  $buffer setLocation [expr {$x - [$box getDX] / 2}] [expr {$y - [$box getDY] / 2}]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block "eco_drive_net_$serial"]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm A] connect $old_net
+  [$buffer findITerm X] connect $net
+  return "eco_drive_buffer_$serial"
+}
+
+proc pec_buffer_pins {} {
+  set added 0
+  set done [dict create]
+  foreach name [pec_eco_violators] {
+    if {$added >= $::pec_pin_buffer_limit} {
+      utl::warn FLW 983 "ECO: more than $::pec_pin_buffer_limit pins need a buffer; the rest are left."
+      break
+    }
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [dict exists $done [$net getName]]} continue
+    set driver NULL
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} { set driver $other }
+    }
+    if {$driver eq "NULL"} continue
+    set driver_master [[[$driver getInst] getMaster] getName]
+    if {[pec_next_size $driver_master] ne ""} continue
+    if {[$iterm isOutputSignal]} {
+      set loads {}
+      foreach other [$net getITerms] {
+        if {![$other isOutputSignal]} { lappend loads $other }
+      }
+      set box [[$iterm getInst] getBBox]
+      set buffer [pec_eco_insert $::pec_driver_buffer [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $net $loads]
+      dict set done [$net getName] 1
+      utl::info FLW 984 "ECO: $name ($driver_master) over its limit: $buffer beside it takes its [llength $loads] loads."
+    } else {
+      set box [$iterm getBBox]
+      set buffer [pec_eco_insert $::pec_pin_buffer [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $net [list $iterm]]
+      utl::info FLW 984 "ECO: $name over its limit, driven by [[$driver getInst] getName] ($driver_master): $buffer at the pin drives it alone."
+    }
+    incr added
+  }
+  return $added
+}

@@ -201,6 +201,15 @@ if {"drive" in $repairs} {
   foreach corner {slow fast} {
     read_spef -corner $corner $::env(RESULTS_DIR)/[file rootname $::env(ECO_SPEF)]_$corner.spef
   }
+  # Pins whose driver has no larger size get a buffer (flow/eco_drive.tcl).
+  set buffered [pec_buffer_pins]
+  utl::info FLW 985 "ECO round $round: $buffered buffers for pins whose driver has no larger size."
+  if {$buffered > 0} {
+    estimate_parasitics -placement
+    foreach corner {slow fast} {
+      read_spef -corner $corner $::env(RESULTS_DIR)/[file rootname $::env(ECO_SPEF)]_$corner.spef
+    }
+  }
 }
 if {"design" in $repairs} { repair_design -slew_margin 10 -cap_margin 10 -verbose }
 if {"size" in $repairs} {
