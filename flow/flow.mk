@@ -85,10 +85,10 @@ route: $(FLOW_RESULTS)/5_route.odb
 PEC_ECO ?= 1
 PEC_ECO_ROUNDS ?= 2
 # The repairs that each round runs, of: clock (a second buffer on clock leaves
-# longer than 600 um), macro (clock buffers ahead of the gate of a macro that
-# is clocked less than 0.01 ns before its earliest read register), drive (slew
-# and capacitance by resizing the drivers, and a buffer where a driver has
-# no larger size),
+# longer than 600 um), macro (delay buffers taken out ahead of the gate of a
+# macro that is clocked less than 0.01 ns before its earliest read register),
+# drive (slew and capacitance by resizing the drivers, and a buffer where a
+# driver has no larger size),
 # design (slew and capacitance with buffering), size (setup by resizing and pin
 # swaps alone), setup (with buffering), hold. design is left out: on f4's
 # database its fanout buffers took setup from +0.308 to -9.597 ns (runs/route_g.rst).

@@ -178,14 +178,14 @@ set repairs $::env(PEC_ECO_REPAIRS)
 foreach repair $repairs {
   if {$repair ni {clock macro drive design size setup hold}} { utl::error FLW 936 "unknown ECO repair $repair" }
 }
-# The macro repair puts clock buffers ahead of the gates of macros clocked
-# after their read registers (flow/eco_macro_clock.tcl). The new nets get the
-# placement estimate, and the extracted wires are read again, as after the
-# drive repair below.
+# The macro repair takes delay buffers out ahead of the gates of macros
+# clocked less than 0.01 ns before their read registers
+# (flow/eco_macro_clock.tcl). The changed nets get the placement estimate,
+# and the extracted wires are read again, as after the drive repair below.
 if {"macro" in $repairs} {
-  set added [pec_eco_macro_clocks $round]
-  utl::info FLW 982 "ECO round $round: $added clock buffers ahead of macro clock gates."
-  if {$added > 0} {
+  set removed [pec_eco_macro_clocks $round]
+  utl::info FLW 982 "ECO round $round: $removed delay buffers taken out ahead of macro clock gates."
+  if {$removed > 0} {
     estimate_parasitics -placement
     foreach corner {slow fast} {
       read_spef -corner $corner $::env(RESULTS_DIR)/[file rootname $::env(ECO_SPEF)]_$corner.spef
