@@ -75,14 +75,18 @@ route: $(FLOW_RESULTS)/5_route.odb
 # 5_6_routed.spef for the final report and the own clock report. PEC_ECO=0 takes
 # the routed database as it is.
 #
-# The ECO is on by default, with the size repair in place of setup buffering.
-# The earlier rounds, with buffering for setup, lost more than they mended: the
-# nets that they changed came out longer than their repair had estimated them,
-# since a round's global route counts the detailed wires as blockages and sends
-# those nets round the stripe buffer's full region (c1: setup -2.602 to -2.728 ns;
-# c2: -0.669 to -1.783 ns; runs/route_r37.rst). Resizing keeps each cell on its
-# nets, so only short wires at the grown cells are routed again (runs/route_g.rst).
-PEC_ECO ?= 1
+# The ECO is off by default (PEC_ECO=1 turns it on). Each round removes the
+# wires of every net on a changed cell and routes those nets again, long ones
+# included, and the round's global route sends them round the detailed wires
+# that stand. The earlier rounds buffered for setup and lost more than they
+# mended (c1: setup -2.602 to -2.728 ns; c2: -0.669 to -1.783 ns;
+# runs/route_r37.rst). Resizing does no better where a resized cell sits on a
+# long net: on run h1 the size repair upsized u_stripe_buffer/_1412_ for a
+# column register path, its 490 um input net came back from the round's
+# routing at 565 fF (160 fF before) with a slew of 7.6 ns, and setup went from -0.837 to
+# -7.803 ns on the round's extraction; another rerouted long net kept a short
+# to a supply via stack that two reroutes did not remove (runs/route_h.rst).
+PEC_ECO ?= 0
 PEC_ECO_ROUNDS ?= 2
 # The repairs that each round runs, of: clock (a second buffer on clock leaves
 # longer than 600 um), macro (delay buffers taken out ahead of the gate of a

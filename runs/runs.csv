@@ -83,3 +83,7 @@ g1,"make signoff from an empty build folder at f25b73f (ECO on with the design r
 g3,"make signoff from an empty build folder at 86b5133, ECO script of 8d49ee2 (drive, size, hold); as g2 to the routed database; ECO round 1 changed 104 cells, its routing stayed at 95 violations after 9 passes (35 minutes) and the run was stopped to free the cores for g4",ECO,,,,,,,route_g.rst
 g4,"make signoff from an empty build folder at 80d9396, ECO script of 2b2fed0 (clock, drive, size, hold): as g2 to the routed database; ECO round 1 routed to 0 with two antenna rounds, then FLW-0931 (the split leaves unrouted); stopped by the error",ECO,,,,,0,,route_g.rst
 g4b,"make signoff in g4's clone and build folder at db02b75 (clock-leaf split after the incremental route starts): stages before the ECO up to date; round 1 routed to 0, no antenna net; on its extraction setup -4.539, hold -0.372, 13 slew, 2 cap; round 2 stopped on a taken buffer name (fixed in d7ea2a6)",ECO,-4.539,-5.085,-0.372,,0,,route_g.rst
+diag,"experiment, 8 threads: g3's first ECO round again on a copy of g3's build folder, router passes limited to 9: repeated g3 exactly; passes 7 to 9 took 7, 7 and 15 minutes, and the ninth left 1 violation (a Metal2 short to VSS): g3 had not stalled",ECO,,,,,1,,route_h.rst
+t1,"experiment, 4 threads: the clock tree stage at c22b8b0 (leaves over 500 um split, 32 leaves) on g2's placement, then global route; figures at global route (tree stage: setup +0.521, hold +0.048)",global route,-0.022,-0.022,0.036,,,,route_h.rst
+mtest,"experiment, 4 threads, on g2's routed database and extraction, no routing: macro leads read by the flow (u_lane1 -0.023, u_sram7 +0.227 ns; own clock report -0.022, +0.216); driver resizing and a pin buffer took slew and capacitance from 11 and 2 to 0 and 0",ECO,-0.735,-2.284,0.001,,,,route_h.rst
+e2,"experiment, 4 threads, ECO at e111449 (macro, drive, size, hold) on g2's routed database: round 1 changed 114 cells, routing left 1 short to VSS after 20 passes; on round 1's extraction setup -0.390, hold -0.255 ns, slew 0, cap 2, and the first macro repair (buffers in) had made u_lane1 and u_sram1 later (-0.154, -0.565 ns); stopped",ECO,-0.390,-0.390,-0.255,,1,,route_h.rst
