@@ -293,26 +293,6 @@ proc pec_drc_count {file} {
   close $channel
   return $count
 }
-# A violation that the router's passes leave is mended by routing its signal
-# nets again from scratch: their wires are removed, the incremental global
-# route gives them new guides, and the router runs once more. On g3's routed
-# database the first round's routing kept one short between a signal net and
-# VSS through its last passes (runs diag and e2, runs/route_h.rst).
-proc pec_drc_nets {file} {
-  set block [ord::get_db_block]
-  set nets [dict create]
-  if {![file exists $file]} { return {} }
-  set channel [open $file]
-  foreach line [split [read $channel] "\n"] {
-    if {![regexp {^\s*srcs:} $line]} continue
-    foreach token [regexp -all -inline {net:\S+} $line] {
-      set net [$block findNet [string range $token 4 end]]
-      if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
-    }
-  }
-  close $channel
-  return [dict values $nets]
-}
 # The router writes its report at the end, empty when nothing is left; a
 # report missing after a route stops the round.
 proc pec_detailed_route {drc_report} {
@@ -321,24 +301,9 @@ proc pec_detailed_route {drc_report} {
     -droute_end_iter $::env(PEC_ECO_DRT_ITERATIONS)
   if {![file exists $drc_report]} { utl::error FLW 987 "ECO: the router wrote no report $drc_report." }
 }
-proc pec_route_and_mend {drc_report} {
-  pec_detailed_route $drc_report
-  for {set attempt 1} {$attempt <= 2} {incr attempt} {
-    set nets [pec_drc_nets $drc_report]
-    if {![llength $nets]} break
-    global_route -start_incremental
-    foreach net $nets {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
-    utl::info FLW 986 "ECO: [llength $nets] nets with router violations routed again: [lmap net $nets {$net getName}]."
-    global_route -end_incremental -allow_congestion
-    pec_detailed_route $drc_report
-  }
-  return [pec_drc_count $drc_report]
-}
 set drc_report $::env(REPORTS_DIR)/eco${round}_drc.rpt
-set router_violations [pec_route_and_mend $drc_report]
+pec_detailed_route $drc_report
+set router_violations [pec_drc_count $drc_report]
 
 # ANTENNAS
 # Long nets, rerouted or not, can break the antenna rule: diodes, then the router
@@ -376,7 +341,8 @@ while {$antennas > 0 && $antenna_rounds < 2} {
   pec_lock_placed
   repair_antennas -allow_congestion
   pec_unlock $::pec_locked_cells
-  set router_violations [pec_route_and_mend $drc_report]
+  pec_detailed_route $drc_report
+  set router_violations [pec_drc_count $drc_report]
   set antennas [check_antennas -report_file $::env(REPORTS_DIR)/eco${round}_antennas.log]
 }
 
