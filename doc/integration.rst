@@ -110,12 +110,11 @@ of them fails. Each is seen to fail on its bad input in tests/cases by
        constraints
      - a constraint file that sources a file under /opt
 
-The figures below are from the views of run r21. The views of run f4
-were built and checked the same way by its ``make signoff`` (the abstract
-with 90 signal pins west and 41 south, 524 access points and no pin
-without one; each compared figure within 1.8 ps of the block's, against a
-tolerance of 10 ps), but the table in this section was not read again
-from them. The abstract measures 1,583.52 x 2,484.72 um with 90 signal
+The figures below are from the views of run r21. The views of run h1
+were built and checked the same way by its ``make signoff`` (524 access
+points and no pin without one; each compared figure within 1.9 ps of the
+block's, against a tolerance of 10 ps), as were those of run f4 (1.8 ps),
+but the table in this section was not read again from them. The abstract measures 1,583.52 x 2,484.72 um with 90 signal
 pins on the west edge and 41 on the south edge, and the router found 524
 access points and no pin without one. At every corner each compared figure
 was within 2 ps of the block's. The early models move the clock to output
@@ -422,7 +421,7 @@ six must be connected.
 The block takes 2% of the supply as static drop at 1.25 times the power of
 each workload, which is 1.6% per rail at the workload power, at the slow
 corner. The chip's own share, from its pads to these pins, comes on top of
-that. Run f4 measured:
+that. Run h1 measured:
 
 .. list-table::
    :header-rows: 1
@@ -432,16 +431,16 @@ that. Run f4 measured:
      - VDD drop
      - VSS drop
    * - functional peak (full coverage, every lane clamping)
-     - 28.48
-     - 0.476%
+     - 28.89
+     - 0.480%
      - 0.648%
    * - shift, at the scan simulation's activity
-     - 21.57
-     - 0.361%
-     - 0.505%
+     - 21.86
+     - 0.365%
+     - 0.503%
 
-The drop maps of run f4 are runs/ir_f4_peak_VDD.png, ir_f4_peak_VSS.png,
-ir_f4_shift_VDD.png and ir_f4_shift_VSS.png; the worst drop is 7.0 mV on
+The drop maps of run h1 are runs/ir_h1_peak_VDD.png, ir_h1_peak_VSS.png,
+ir_h1_shift_VDD.png and ir_h1_shift_VSS.png; the worst drop is 7.0 mV on
 VSS at (360.0, 850.5) um under the peak workload (make ir-maps).
 
 Reset and test
@@ -618,7 +617,7 @@ first beat of the stripe that should use them.
 Open items
 ----------
 
-The views come from run f4, which is not signed off. These items stay open
+The views come from run h1, which is not signed off. These items stay open
 on it, each listed in the pending list of the sign-off configuration or in
 the README.
 
@@ -629,27 +628,30 @@ the README.
      - figure
      - run
    * - setup slack, func and mbist, slow corner (0)
-     - -0.766 ns, 11 endpoints (the stripe buffer's column registers of
-       groups 1 to 3), TNS -4.911 ns
-     - f4
-   * - hold slack, func and mbist (0)
-     - -0.0016 ns at the fast corner and -0.0006 ns at typical on one
-       write-data input of u_sram1; the slow corner passes
-     - f4
+     - -0.837 ns, 9 endpoints (the stripe buffer's column registers),
+       TNS -2.594 ns
+     - h1
    * - slew (Liberty limits)
-     - 13 pins over at the slow corner, worst 2.649 ns against 2.507 ns
-     - f4
+     - 8 pins over at the slow corner, worst 2.803 ns against 2.507 ns
+     - h1
    * - capacitance (Liberty limits)
-     - 7 pins over at the slow corner, 3 at typical and 2 at fast, worst
-       414.9 fF against 300 fF
-     - f4
+     - 3 pins over at the slow corner and 1 at typical, worst 338.1 fF
+       against 300 fF
+     - h1
    * - clock slew, typical corner (150 ps)
-     - 150.59 ps on 2 clock pins
-     - f4
+     - 158.87 ps on 4 clock pins
+     - h1
+   * - antenna ratio (200)
+     - 387.28 on one net at u_stripe_buffer/u_sram6's A_ADDR[1]
+     - h1
+   * - macro clocks no later than their read registers (project's own
+       clock report)
+     - u_stripe_buffer/u_sram1 0.031 ns after 30 of its 64 read registers
+       at the slow corner
+     - h1
 
-On f4 the sign-off's clocks check passes skew in every mode (its figure
-0.487 ns), but the project's own clock report over all registers and macro
-clock pins reads 0.787 ns for ``clk_pix`` at the slow corner in func and
-mbist, against 0.6 ns (open): its earliest pins are the stripe-buffer
-macros' clocks, which the latency balance taps up to 0.39 ns ahead of
-their earliest read register. Shift and capture setup and hold pass.
+On h1 hold passes in every mode at every corner. The sign-off's port skew
+passes in every mode (clk_pix 0.114 ns at the slow corner, against 0.5),
+and the project's own clock report over all registers and macro clock pins
+reads 0.523 ns for ``clk_pix`` at the slow corner in func and mbist,
+against 0.6 ns. Shift and capture setup and hold pass.

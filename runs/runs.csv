@@ -87,3 +87,5 @@ diag,"experiment, 8 threads: g3's first ECO round again on a copy of g3's build 
 t1,"experiment, 4 threads: the clock tree stage at c22b8b0 (leaves over 500 um split, 32 leaves) on g2's placement, then global route; figures at global route (tree stage: setup +0.521, hold +0.048)",global route,-0.022,-0.022,0.036,,,,route_h.rst
 mtest,"experiment, 4 threads, on g2's routed database and extraction, no routing: macro leads read by the flow (u_lane1 -0.023, u_sram7 +0.227 ns; own clock report -0.022, +0.216); driver resizing and a pin buffer took slew and capacitance from 11 and 2 to 0 and 0",ECO,-0.735,-2.284,0.001,,,,route_h.rst
 e2,"experiment, 4 threads, ECO at e111449 (macro, drive, size, hold) on g2's routed database: round 1 changed 114 cells, routing left 1 short to VSS after 20 passes; on round 1's extraction setup -0.390, hold -0.255 ns, slew 0, cap 2, and the first macro repair (buffers in) had made u_lane1 and u_sram1 later (-0.154, -0.565 ns); stopped",ECO,-0.390,-0.390,-0.255,,1,,route_h.rst
+h1,"make signoff in a clean clone: stages to detailed routing from an empty build folder at c22b8b0 (leaves over 500 um split), 8 threads; ECO tried at 5d7e260 and a370f28 (round 1 setup -0.837 to -7.803 ns on its extraction, stopped); sign-off at ecba8b6 with the ECO off: SIGNOFF FAIL in the target (antenna, stale hold rows), then OPEN with the pending list of h1 (recorded); own clock report passes skew (0.523 ns), u_sram1 0.031 ns late",sign-off,-0.837,-2.594,0.003,0,0,,route_h.rst
+e3,"experiment, 4 threads, on h1's ECO input: the ECO of a370f28 with cells resized in place keeping their wires (4 of the resized cells); round 1 routed to 0 and no antenna net; on its extraction setup -0.466, TNS -1.019, hold -0.161 ns, slew 0, cap 1; u_sram1 later after its delay buffer was taken out (-0.032 to -0.175 ns)",ECO,-0.466,-1.019,-0.161,,0,,route_h.rst
