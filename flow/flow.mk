@@ -96,7 +96,10 @@ PEC_ECO_ROUNDS ?= 2
 # design (slew and capacitance with buffering), size (setup by resizing and pin
 # swaps alone), setup (with buffering), hold. design is left out: on f4's
 # database its fanout buffers took setup from +0.308 to -9.597 ns (runs/route_g.rst).
-export PEC_ECO_REPAIRS ?= macro drive size hold
+# macro is left out: taking out u_sram1's delay buffer made it later, not
+# earlier (experiment e3, lead -0.032 to -0.175 ns), since the gate's new
+# input net was routed again too (runs/route_h.rst).
+export PEC_ECO_REPAIRS ?= drive size hold
 export PEC_ECO_DRT_ITERATIONS ?= 20
 ifeq ($(PEC_ECO),1)
 $(FLOW_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/eco.sha256

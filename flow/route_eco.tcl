@@ -243,14 +243,24 @@ foreach inst $locked {
 check_placement -verbose
 
 # CHANGED NETS
-# Every signal net on a new, resized, moved or reconnected cell loses its wires
-# and is routed again, globally and then in detail.
+# Every signal net on a new, moved or reconnected cell loses its wires and is
+# routed again, globally and then in detail. A cell that was only resized, in
+# its place and on its nets, keeps its nets' wires and guides, which the
+# detailed router mends at the new pins: routed again from scratch, a long
+# net on such a cell came back round the standing wires (run h1: 160 to 565
+# fF), and with this rule two rounds routed to no violation (experiment e3,
+# runs/route_h.rst).
 set changed_nets [dict create]
 set changed_cells 0
+set kept_resized 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq [signature $inst]} continue
   incr changed_cells
+  if {[dict exists $before $name] && [lrange [dict get $before $name] 1 end] eq [lrange [signature $inst] 1 end]} {
+    incr kept_resized
+    continue
+  }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} { dict set changed_nets [$net getName] $net }
@@ -280,6 +290,7 @@ dict for {name net} $changed_nets {
     incr removed
   }
 }
+utl::info FLW 989 "ECO round $round: $kept_resized cells resized in place keep their nets' wires."
 utl::info FLW 930 "ECO round $round: $changed_cells new, resized or moved cells, [dict size $changed_nets] nets on them, $removed wires removed."
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco$round.rpt
 

@@ -171,15 +171,24 @@ On its extraction: setup -0.466 ns (TNS -1.019 ns), hold -0.161 ns on
 u_sram1's data inputs, slew 0, capacitance 1. u_sram1, whose delay buffer
 the round had taken out, was clocked later, not earlier: its lead went
 from -0.032 to -0.175 ns. Its gate now hangs on the buffer's input net,
-which the round routed again. Round 2 of e3 was running when these
-records were written.
+which the round routed again. Round 2 of e3 (no delay buffer left
+to take out ahead of u_sram1, which stayed late; one pin buffer; 19 hold
+buffers; 50 cells changed, 80 nets routed again) routed to no violation
+and no antenna net. On its extraction: setup -0.460 ns (TNS -0.618 ns,
+three column registers, worst g_column_group[3].g_bit[11], which the
+round's size repair had read as +0.102 ns on its estimate), hold +0.050
+ns, 5 slew and 1 capacitance pins. Against h1's routed database as it
+went to sign-off (flow timing -0.837 ns, +0.003 ns, 8 and 3), the two
+rounds gained on every class, but setup and slew did not converge and
+u_sram1 stayed late; e3 did not go through a sign-off.
 
 Next steps, by cause:
 
-1. ECO: a round must not route long nets again. Hold the resized cells in
-   place (resize only where the larger cell fits in the free sites beside
-   it, or let the legalizer move only new cells), keep the wires of nets
-   whose pins did not move, and judge each round on its extraction.
+1. ECO: a round must not route long nets again. e3's rule (a cell
+   resized in place keeps its wires) is the first step; next, hold the
+   resized cells in place (resize only where the larger cell fits in the
+   free sites beside it), leave the macro repair out until it retaps on
+   timing, and judge each round on its extraction.
 2. Setup on the column registers: the 27 root delay buffers of clk_pix
    (the tree builder's balance of the macro and register trees) cost
    every path 5% of 2.7 ns under the derate; a shallower root is the

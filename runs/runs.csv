@@ -89,3 +89,4 @@ mtest,"experiment, 4 threads, on g2's routed database and extraction, no routing
 e2,"experiment, 4 threads, ECO at e111449 (macro, drive, size, hold) on g2's routed database: round 1 changed 114 cells, routing left 1 short to VSS after 20 passes; on round 1's extraction setup -0.390, hold -0.255 ns, slew 0, cap 2, and the first macro repair (buffers in) had made u_lane1 and u_sram1 later (-0.154, -0.565 ns); stopped",ECO,-0.390,-0.390,-0.255,,1,,route_h.rst
 h1,"make signoff in a clean clone: stages to detailed routing from an empty build folder at c22b8b0 (leaves over 500 um split), 8 threads; ECO tried at 5d7e260 and a370f28 (round 1 setup -0.837 to -7.803 ns on its extraction, stopped); sign-off at ecba8b6 with the ECO off: SIGNOFF FAIL in the target (antenna, stale hold rows), then OPEN with the pending list of h1 (recorded); own clock report passes skew (0.523 ns), u_sram1 0.031 ns late",sign-off,-0.837,-2.594,0.003,0,0,,route_h.rst
 e3,"experiment, 4 threads, on h1's ECO input: the ECO of a370f28 with cells resized in place keeping their wires (4 of the resized cells); round 1 routed to 0 and no antenna net; on its extraction setup -0.466, TNS -1.019, hold -0.161 ns, slew 0, cap 1; u_sram1 later after its delay buffer was taken out (-0.032 to -0.175 ns)",ECO,-0.466,-1.019,-0.161,,0,,route_h.rst
+e3b,"experiment, 4 threads: e3's round 2 (50 cells, 80 nets), routed to 0 and no antenna net; on its extraction setup -0.460, TNS -0.618, hold +0.050 ns, slew 5, cap 1; u_sram1 still late, no delay buffer left to take out",ECO,-0.460,-0.618,0.050,,0,,route_h.rst

@@ -33,8 +33,9 @@ ran from an empty build folder at c22b8b0; their inputs have not changed
 since. The ECO after routing was tried in that folder (at 5d7e260 and
 a370f28) and stopped, and `make signoff` then ran again in the same folder
 at ecba8b6 with the ECO off, the default since that commit, so the routed
-database went to the final stage as it was. The heads after ecba8b6
-change only the ECO's script, which the default flow does not run, and
+database went to the final stage as it was. The commits after ecba8b6
+change only the ECO's script and default repairs, which the default flow
+does not run, and
 the records. The sign-off run inside that target read the pending list of
 ecba8b6 (f4's rows) and gave SIGNOFF FAIL (a new antenna net, and the hold
 rows had nothing under them). The pending list was then brought to h1's
@@ -81,12 +82,16 @@ runs/route_h.rst):
   round the standing wires (160 to 565 fF, slew 7.6 ns), and setup went
   from -0.837 to -7.803 ns on its extraction; one rerouted long net also
   kept a short to a supply via stack. An experiment (e3) that kept the
-  wires of cells resized in place routed to no violation and read -0.466
-  ns setup and -0.161 ns hold after one round: not yet a converging
-  stage, so not on main. In that experiment the macro clock repair,
-  which took out the delay buffer ahead of u_sram1's gate, made u_sram1
-  later (lead -0.032 to -0.175 ns), since the gate's new input net was
-  routed again too.
+  wires of cells resized in place routed to no violation in both rounds
+  and read, after two rounds, setup -0.460 ns, hold +0.050 ns, 5 slew and
+  1 capacitance pins on its extraction (h1 as it went to sign-off: -0.837,
+  +0.003, 8 and 3): better on every class, but not converging and not
+  through a sign-off. In that experiment the macro clock repair, which
+  took out the delay buffer ahead of u_sram1's gate, made u_sram1 later
+  (lead -0.032 to -0.175 ns), since the gate's new input net was routed
+  again too. The rule of e3 is now in the ECO's script, and the macro
+  repair is left out of its default repairs; the ECO stays off by
+  default.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
