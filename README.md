@@ -35,8 +35,7 @@ a370f28) and stopped, and `make signoff` then ran again in the same folder
 at ecba8b6 with the ECO off, the default since that commit, so the routed
 database went to the final stage as it was. The commits after ecba8b6
 change only the ECO's script and default repairs, which the default flow
-does not run, and
-the records. The sign-off run inside that target read the pending list of
+does not run, and the records. The sign-off run inside that target read the pending list of
 ecba8b6 (f4's rows) and gave SIGNOFF FAIL (a new antenna net, and the hold
 rows had nothing under them). The pending list was then brought to h1's
 figures, and `signoff run signoff/piave_pec.toml --record` ran again in
