@@ -7,7 +7,7 @@ pec_split_clock_leaves "clock tree"
 # Leaves that spread over more than 500 um get a second buffer (flow/clock_leaf_span.tcl).
 source [file join [file dirname [info script]] clock_leaf_span.tcl]
 pec_split_long_leaves "clock tree"
-# Leaf buffers go to the middle of their sinks in a channel (flow/column_channels.tcl).
+# Leaf buffers go to the middle of their sinks (flow/column_channels.tcl).
 pec_center_clock_leaves "clock tree"
 
 # CONSTRAINTS ON THE BUILT TREE

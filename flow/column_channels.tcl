@@ -483,13 +483,40 @@ proc pec_split_clock_leaves {stage} {
 # up to 500 um into the channel; on run e1 such leaf wires carried up to 395 fF
 # at the slow corner, and their 16 registers were the block's latest clock pins
 # (3.87 ns, skew 0.76 ns over clk_pix) with a clock slew of 371 ps at the typical
-# corner against 150. pec_center_clock_leaves moves each leaf buffer whose sinks
-# lie in one channel, and more than pec_leaf_distance from the buffer, to the
-# middle of those sinks; the next legalization puts it on a row there. Its input
-# wire grows by as much as its output wire shrinks, but carries one buffer input
-# instead of the sinks' clock pins. The latency balance that follows evens out
+# corner against 150. West of the column the tree builder leaves leaf buffers
+# far from their sinks too: on run h1's final database 227 leaf buffers stood
+# more than 60 um from the middle of their sinks, up to 575 um, and the leaf
+# clknet_5_4_0_clk_group[2]_regs, whose buf_16 stood 311 um from the middle of
+# its five registers, gave them a clock slew of 158.87 ps at the typical corner
+# against 150. pec_center_clock_leaves moves each leaf buffer whose sinks lie
+# more than pec_leaf_distance from it to the middle of those sinks, in a channel
+# or not; the next legalization puts it on a row there. Its input wire grows by
+# as much as its output wire shrinks, but carries one buffer input instead of
+# the sinks' clock pins. A leaf whose sinks lie in two regions (a channel and
+# the column's west side near its mouth, which the split before this step
+# leaves on one buffer) keeps its buffer, and so does a leaf whose middle lies
+# over a macro: on experiment xb, which moved those too, a leaf buffer of
+# g_write_group[1].high_clock landed across a macro from its driver, its input
+# wire carried 0.376 pF on the global routes against 0.166 estimated, and hold
+# at global route read -0.416 ns. The latency balance that follows evens out
 # the change.
 set ::pec_leaf_distance 60
+
+# A point over a macro, or within pec_leaf_macro_clearance of one.
+set ::pec_leaf_macro_clearance 5.0
+proc pec_over_macro {x y} {
+  set block [ord::get_db_block]
+  set clearance [expr {round($::pec_leaf_macro_clearance * [$block getDbUnitsPerMicron])}]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {$x >= [$box xMin] - $clearance && $x <= [$box xMax] + $clearance
+        && $y >= [$box yMin] - $clearance && $y <= [$box yMax] + $clearance} {
+      return 1
+    }
+  }
+  return 0
+}
 
 proc pec_center_clock_leaves {stage} {
   set block [ord::get_db_block]
@@ -519,11 +546,12 @@ proc pec_center_clock_leaves {stage} {
     set inst [$driver getInst]
     if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} continue
     set regions [lsort -unique [lmap sink $sinks {pec_clock_region {*}$sink}]]
-    if {[llength $regions] != 1 || [lindex $regions 0] < 0} continue
+    if {[llength $regions] != 1} continue
     set xs [lmap sink $sinks {lindex $sink 0}]
     set ys [lmap sink $sinks {lindex $sink 1}]
     set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
     set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    if {[pec_over_macro $x $y]} continue
     set box [$inst getBBox]
     set step [expr {abs($x - ([$box xMin] + [$box xMax]) / 2) + abs($y - ([$box yMin] + [$box yMax]) / 2)}]
     if {$step <= $::pec_leaf_distance * $micron} continue
@@ -532,5 +560,5 @@ proc pec_center_clock_leaves {stage} {
     incr moved
     incr distance $step
   }
-  utl::info FLW 970 "$stage: $moved clock leaf buffers moved to the middle of their sinks in one channel, [expr {$distance / $micron}] um in all."
+  utl::info FLW 970 "$stage: $moved clock leaf buffers moved to the middle of their sinks, [expr {$distance / $micron}] um in all."
 }

@@ -14,7 +14,7 @@ FLOORPLAN_INPUTS = flow/config.mk flow/corner_scale.tcl flow/layer_rc.tcl flow/f
 PLACE_INPUTS = flow/column_channels.tcl flow/global_place_done.tcl flow/scan_stitch.tcl flow/repair_place.tcl
 CTS_INPUTS = flow/clock_balance.tcl flow/column_channels.tcl flow/clock_leaf_span.tcl flow/clock_tree_done.tcl $(SDC_INPUTS)
 ROUTE_INPUTS = flow/column_channels.tcl flow/route_layers.tcl flow/global_route.tcl flow/global_route_done.tcl flow/detail_route.tcl $(SDC_INPUTS)
-ECO_INPUTS = flow/corner_scale.tcl flow/route_eco.tcl flow/eco_drive.tcl flow/eco_macro_clock.tcl flow/column_channels.tcl flow/extract.tcl flow/eco_report.tcl $(SDC_INPUTS)
+ECO_INPUTS = flow/corner_scale.tcl flow/route_eco.tcl flow/eco_select.tcl flow/eco_drive.tcl flow/eco_macro_clock.tcl flow/column_channels.tcl flow/extract.tcl flow/eco_report.tcl $(SDC_INPUTS)
 
 .PHONY: synth floorplan place cts route eco final check-scan-groups check-floorplan FORCE
 
@@ -68,25 +68,29 @@ route: $(FLOW_RESULTS)/5_route.odb
 
 # ECO ON THE ROUTED DATABASE
 # Rounds of repair on parasitics extracted from the routed wires (flow/route_eco.tcl):
-# slew, capacitance, setup and hold at both corners, legalization of the changed
-# cells with the channel rule, and routing of the changed nets only. Each round
-# appends its figures to eco_rounds.txt in the reports folder; the last round's
-# database stands in for the fill step's, and its wires are extracted into
-# 5_6_routed.spef for the final report and the own clock report. PEC_ECO=0 takes
-# the routed database as it is.
+# slew and capacitance by resizing drivers, setup by resizing and pin swaps,
+# hold, at both corners; legalization of the changed cells with the channel
+# rule, and routing of the changed nets only. Each round appends its figures to
+# eco_rounds.txt in the reports folder, and the last round's output is measured
+# on its own extraction. The ECO's result is the best of the routed database
+# and the rounds' outputs, by router and antenna violations, then failing
+# figures, then setup slack (flow/eco_select.tcl, written to eco_choice.txt),
+# so that the stage never leaves a database worse than the routed one on those
+# figures; a round whose session fails is recorded and ends the rounds. The
+# chosen database stands in for the fill step's, and its wires are extracted
+# into 5_6_routed.spef for the final report and the own clock report.
+# PEC_ECO=0 takes the routed database as it is.
 #
-# The ECO is off by default (PEC_ECO=1 turns it on). Each round removes the
-# wires of every net on a changed cell and routes those nets again, long ones
-# included, and the round's global route sends them round the detailed wires
-# that stand. The earlier rounds buffered for setup and lost more than they
+# History: the earlier rounds buffered for setup and lost more than they
 # mended (c1: setup -2.602 to -2.728 ns; c2: -0.669 to -1.783 ns;
-# runs/route_r37.rst). Resizing does no better where a resized cell sits on a
-# long net: on run h1 the size repair upsized u_stripe_buffer/_1412_ for a
-# column register path, its 490 um input net came back from the round's
-# routing at 565 fF (160 fF before) with a slew of 7.6 ns, and setup went from -0.837 to
-# -7.803 ns on the round's extraction; another rerouted long net kept a short
-# to a supply via stack that two reroutes did not remove (runs/route_h.rst).
-PEC_ECO ?= 0
+# runs/route_r37.rst). On run h1 a round that routed a resized cell's nets
+# again brought its 490 um input net back at 565 fF (160 fF before), and setup
+# went from -0.837 to -7.803 ns (runs/route_h.rst). Since a cell resized in
+# place keeps its nets' wires, two rounds on h1's routed database routed to no
+# violation and took setup from -0.837 to -0.460 ns, hold from +0.003 to +0.050
+# ns and the antenna nets from 1 to 0 (experiment e3); the first round alone
+# read hold -0.161 ns, which the choice among the rounds guards against.
+PEC_ECO ?= 1
 PEC_ECO_ROUNDS ?= 2
 # The repairs that each round runs, of: clock (a second buffer on clock leaves
 # longer than 600 um), macro (delay buffers taken out ahead of the gate of a
@@ -102,22 +106,39 @@ PEC_ECO_ROUNDS ?= 2
 export PEC_ECO_REPAIRS ?= drive size hold
 export PEC_ECO_DRT_ITERATIONS ?= 20
 ifeq ($(PEC_ECO),1)
+ECO_RECORD = $(FLOW_WORK)/reports/ihp-sg13g2/piave_pec/base/eco_rounds.txt
+ECO_CHOICE = $(FLOW_WORK)/reports/ihp-sg13g2/piave_pec/base/eco_choice.txt
 $(FLOW_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/eco.sha256
-	rm -f $(FLOW_WORK)/reports/ihp-sg13g2/piave_pec/base/eco_rounds.txt
+	rm -f $(ECO_RECORD) $(ECO_CHOICE)
 	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_4_eco0.odb
+	rounds=0; \
 	for round in $$(seq 1 $(PEC_ECO_ROUNDS)); do \
 	  previous=$$((round - 1)); \
 	  EXTRACT_DB=5_4_eco$$previous.odb EXTRACT_SPEF=5_4_eco$$previous.spef \
 	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_4_extract$$previous || exit 1; \
-	  ECO_INPUT=5_4_eco$$previous.odb ECO_SPEF=5_4_eco$$previous.spef ECO_OUTPUT=5_4_eco$$round.odb ECO_ROUND=$$round \
-	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_5_eco$$round || exit 1; \
-	done
-	cp $(FLOW_RESULTS)/5_4_eco$(PEC_ECO_ROUNDS).odb $@
+	  if ECO_INPUT=5_4_eco$$previous.odb ECO_SPEF=5_4_eco$$previous.spef ECO_OUTPUT=5_4_eco$$round.odb ECO_ROUND=$$round \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_5_eco$$round; then \
+	    rounds=$$round; \
+	  else \
+	    echo "$$round failed" >> $(ECO_RECORD); \
+	    echo "ECO round $$round failed (log 5_5_eco$$round.log); it and later rounds do not count."; \
+	    break; \
+	  fi; \
+	done; \
+	if [ $$rounds -eq $(PEC_ECO_ROUNDS) ]; then \
+	  EXTRACT_DB=5_4_eco$$rounds.odb EXTRACT_SPEF=5_4_eco$$rounds.spef \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_4_extract$$rounds || exit 1; \
+	  ECO_MEASURE=1 ECO_INPUT=5_4_eco$$rounds.odb ECO_SPEF=5_4_eco$$rounds.spef ECO_OUTPUT=5_4_eco_unused.odb \
+	    ECO_ROUND=$$((rounds + 1)) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_5_eco_last || exit 1; \
+	fi
+	cat $(ECO_RECORD)
+	tclsh flow/eco_select.tcl $(ECO_RECORD) > $(ECO_CHOICE)
+	cat $(ECO_CHOICE)
+	cp $(FLOW_RESULTS)/5_4_eco$$(tail -n 1 $(ECO_CHOICE)).odb $@
 	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/6_1_fill.sdc
 	EXTRACT_DB=6_1_fill.odb EXTRACT_SPEF=5_6_routed.spef \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_6_extract
 	SPEF=$(FLOW_RESULTS)/5_6_routed.spef $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_report.tcl RUN_LOG_NAME_STEM=5_7_eco_report
-	cat $(FLOW_WORK)/reports/ihp-sg13g2/piave_pec/base/eco_rounds.txt
 else
 $(FLOW_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/5_route.odb
 	cp $(FLOW_RESULTS)/5_route.odb $@

@@ -156,6 +156,40 @@ utl::info FLW 934 "ECO round $round, on the extracted wires: setup WNS, TNS, hol
 report_checks -path_delay max -group_path_count 5 -format end -digits 3
 report_checks -path_delay min -group_path_count 5 -format end -digits 3
 
+proc pec_eco_header {channel} {
+  puts $channel "# ECO rounds: figures on the extracted wires of each round's input (setup WNS and TNS, hold WNS in ns; slew and capacitance violations), cells changed, nets routed again, router violations and antenna violations left. The row '0' holds the routed database's figures and violations, the row 'last' the figures of the last round's output. Written by flow/route_eco.tcl."
+  puts $channel [format "%-5s %8s %9s %8s %5s %5s %7s %6s %6s %6s" round wns tns hold slew cap cells nets drc antenna]
+}
+
+# THE ROUTED DATABASE
+# The first round records the routed database's own router and antenna
+# violations in the row '0', for the choice among the rounds: the router's
+# report of detailed routing, and the antenna check on its wires.
+if {$round == 1} {
+  set routed_drc $::env(REPORTS_DIR)/5_route_drc.rpt
+  if {![file exists $routed_drc]} { utl::error FLW 992 "ECO: no report $routed_drc of detailed routing." }
+  set channel [open $routed_drc]
+  set routed_violations [regexp -all -line {^violation type:} [read $channel]]
+  close $channel
+  set routed_antennas [check_antennas]
+  set channel [open $record a]
+  if {[file size $record] == 0} { pec_eco_header $channel }
+  puts $channel [format "%-5s %8s %9s %8s %5s %5s %7s %6s %6d %6d" 0 {*}$figures_before - - $routed_violations $routed_antennas]
+  close $channel
+}
+
+# MEASUREMENT ONLY
+# With ECO_MEASURE=1 the session records the figures of its input, the last
+# round's output, and changes nothing: the choice among the rounds
+# (flow/eco_select.tcl) needs every database's figures on its own extraction.
+if {[info exists ::env(ECO_MEASURE)] && $::env(ECO_MEASURE) eq "1"} {
+  set channel [open $record a]
+  if {[file size $record] == 0} { pec_eco_header $channel }
+  puts $channel [format "%-5s %8s %9s %8s %5s %5s %7s %6s %6s %6s" last {*}$figures_before - - - -]
+  close $channel
+  exit
+}
+
 # REPAIR
 # Slew and capacitance only, with no rule on wire length: on r41 a limit of 600 um
 # put repeaters on 534 routed wires, and routing the 5,051 nets that the round then
@@ -276,6 +310,7 @@ foreach net [$block getNets] {
 if {$changed_cells == 0} {
   utl::info FLW 933 "ECO round $round: nothing to change; the input database stands."
   set channel [open $record a]
+  if {[file size $record] == 0} { pec_eco_header $channel }
   puts $channel [format "%-5s %8s %9s %8s %5s %5s %7s %6s %6s %6s" $round {*}$figures_before 0 0 0 0]
   close $channel
   file copy -force $::env(RESULTS_DIR)/$::env(ECO_INPUT) $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
@@ -368,10 +403,7 @@ if {![design_is_routed]} {
 # RECORD
 # The figures on the round's input, and what the round changed and left.
 set channel [open $record a]
-if {[file size $record] == 0} {
-  puts $channel "# ECO rounds: figures on the extracted wires of each round's input (setup WNS and TNS, hold WNS in ns; slew and capacitance violations), cells changed, nets routed again, router violations and antenna violations left. Written by flow/route_eco.tcl."
-  puts $channel [format "%-5s %8s %9s %8s %5s %5s %7s %6s %6s %6s" round wns tns hold slew cap cells nets drc antenna]
-}
+if {[file size $record] == 0} { pec_eco_header $channel }
 puts $channel [format "%-5s %8s %9s %8s %5s %5s %7d %6d %6d %6d" $round {*}$figures_before $changed_cells [dict size $changed_nets] $router_violations $antennas]
 close $channel
 utl::info FLW 935 "ECO round $round: $router_violations router violations and $antennas antenna violations left."

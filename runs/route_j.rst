@@ -1,0 +1,69 @@
+Run j1 and its experiments: clock leaves centered everywhere, the ECO on with a choice among its rounds
+=====================================================================================================
+
+Run h1 (runs/route_h.rst) left, on its routed wires: setup -0.837 ns on
+nine stripe-buffer column registers, 8 slew and 3 capacitance pins at the
+slow corner, a clock slew of 158.87 ps at the typical corner on the leaf
+clknet_5_4_0_clk_group[2]_regs, and one antenna net at u_sram6/A_ADDR[1].
+This record takes those causes in turn, then the whole run j1.
+
+Experiments
+-----------
+
+Each ran on a copy of h1's build folder from its placement (3_place.odb),
+with the flow's stages run by hand at 4 threads; figures are the flow's
+timing at global route unless named otherwise. h1 at global route: setup
+-0.003 ns, hold +0.017 ns, no gcell over capacity.
+
+Clock leaves. On h1's final database 227 leaf buffers of the clock tree
+stood more than 60 um from the middle of their sinks, up to 575 um; the
+leaf whose four registers had the 158.87 ps clock slew had its buf_16 311 um
+from the middle of its five sinks, west of the column, where the
+centering step did not act (it moved only leaves whose sinks lay in one
+channel). The step now centers every leaf buffer.
+
+xa and xb, the clock stage with every leaf centered (293 leaves moved, 41
+mm in all), and sg13g2_antennanp diodes beside the 292 address and
+control pins of the macros before global routing (an attempt at h1's
+antenna net); xa also with repair_design -max_wire_length 600 at global
+route:
+
+- xb (no length limit): setup -0.122 ns, hold -0.416 ns. The hold repair
+  stopped at u_stripe_buffer/g_write_group[1].g_bit[13].high_bit/SCD: the
+  net of clkbuf_0_u_stripe_buffer/g_write_group[1].high_clock carried
+  0.376 pF on the global routes (h1: 0.196 pF, with its buffers in the
+  same places in both), and the leaf buffer after it took 0.759 ns at the
+  fast corner (h1: 0.160). The channel where that net runs held the new
+  diodes, one row from the macros' pin edge. The diodes were taken out:
+  the ECO's antenna step mended h1's antenna net in experiment e3.
+- xa (length limit 600 um): repair_design put 1,229 buffers on 816 nets
+  (+1.3% area; RSZ-0065 warns below 1,388 um) and took 570 s; setup
+  -0.185 ns, hold +0.019 ns. To judge whether the limit makes setup
+  robust against the extraction's heavier long wires, h1's and xa's
+  global routes were timed again with every wire's capacitance times
+  1.3: h1 -1.140 ns (TNS -56.2, 36 slew pins), xa -1.023 ns (TNS -49.8,
+  24 slew pins). The gain is small for the buffers and the setup it
+  costs at global route; the limit was not taken.
+
+xc and xd, the clock stage with the rule of flow/column_channels.tcl as
+committed: a leaf whose sinks lie in two regions (a channel and the west
+side at its mouth) keeps its buffer, and so does a leaf whose middle lies
+over a macro (within 5 um); no diodes. 248 leaves moved (34 mm); after
+the tree setup +0.621 ns and hold +0.048 ns (h1 +0.521 and +0.048). The
+leaf of h1's clock slew was moved; 62 leaves stay more than 60 um from
+their middle, most of them tree-builder delay buffers ahead of a gate, or
+leaves whose middle lies over a lane's table. xc (with the length limit)
+was stopped. xd at global route: setup -0.020 ns, hold -0.065 ns (macro
+address inputs of u_sram2 and u_sram3), 15 slew and 2 capacitance pins
+on the global routes (h1: 6 and 0), no gcell over capacity. The hold and
+electrical misses at global route are the kind that the ECO mends on the
+extracted wires (e3); xd's flow was taken.
+
+The ECO's choice. Its rounds are not monotone (e3: round 1 took hold from
++0.003 to -0.161 ns, round 2 back to +0.050 ns with 5 slew pins from 0).
+Each round now records its input's figures, round 1 also the routed
+database's router and antenna violations (row 0), and the last round's
+output is measured on its own extraction (row 'last'); flow/eco_select.tcl
+then chooses the database with the fewest router and antenna violations,
+then the fewest failing figures, then the best setup slack. The ECO is on
+by default again.

@@ -73,24 +73,30 @@ runs/route_h.rst):
   of the column whose buffer stands up to 350 um from its sinks.
 - **Global route**: h1 had no gcell over capacity and, unlike g2, no
   congestion on the incremental routes after the repair (no GRT-0115).
-- **The ECO after routing is off by default** (ecba8b6). Its repairs
-  (macro clocks, drivers for slew and capacitance, setup by resizing, hold)
-  each work on the routed database's extraction, but a round removes the
-  wires of every net on a changed cell and routes them again, long ones
-  included. On h1, round 1 sent a 490 um net, whose load had been upsized,
-  round the standing wires (160 to 565 fF, slew 7.6 ns), and setup went
-  from -0.837 to -7.803 ns on its extraction; one rerouted long net also
-  kept a short to a supply via stack. An experiment (e3) that kept the
-  wires of cells resized in place routed to no violation in both rounds
-  and read, after two rounds, setup -0.460 ns, hold +0.050 ns, 5 slew and
-  1 capacitance pins on its extraction (h1 as it went to sign-off: -0.837,
-  +0.003, 8 and 3): better on every class, but not converging and not
-  through a sign-off. In that experiment the macro clock repair, which
-  took out the delay buffer ahead of u_sram1's gate, made u_sram1 later
-  (lead -0.032 to -0.175 ns), since the gate's new input net was routed
-  again too. The rule of e3 is now in the ECO's script, and the macro
-  repair is left out of its default repairs; the ECO stays off by
-  default.
+- **The ECO after routing was off by default** from ecba8b6 to the commit
+  that turned it on again with a choice among its rounds. Its repairs
+  (drivers for slew and capacitance, setup by resizing, hold) each work on
+  the routed database's extraction. On h1, round 1 sent a 490 um net,
+  whose load had been upsized, round the standing wires (160 to 565 fF,
+  slew 7.6 ns), and setup went from -0.837 to -7.803 ns on its
+  extraction. An experiment (e3) that kept the wires of cells resized in
+  place routed to no violation in both rounds and read, after two rounds,
+  setup -0.460 ns, hold +0.050 ns, 5 slew and 1 capacitance pins and no
+  antenna net on its extraction (h1 as it went to sign-off: -0.837,
+  +0.003, 8, 3 and 1); its first round alone read hold -0.161 ns. The
+  rule of e3 is in the ECO's script (4736172), and the ECO now ends by
+  choosing the best of the routed database and each round's output on
+  their own extractions (router and antenna violations first, then
+  failing figures, then setup slack; flow/eco_select.tcl), so that it
+  never leaves a database worse than the routed one on those figures.
+  The macro clock repair is left out of its default repairs (in e3 it
+  made u_sram1 later, lead -0.032 to -0.175 ns).
+- **Clock leaves centered on their sinks** everywhere, not only in the
+  channels: on h1's final database 227 leaf buffers stood more than 60 um
+  from the middle of their sinks, one of them 311 um from five registers
+  whose clock slew was 158.87 ps. A leaf whose sinks lie in two regions,
+  or whose middle lies over a macro, keeps its buffer (runs/route_j.rst).
+  The figures below are h1's, made before these two changes.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -167,7 +173,7 @@ counted as such; no item stands in for a sign-off check (there is no
 | command | what it does |
 |---|---|
 | `make ci` | the test command: `signoff` function checks on the RTL, synthesis through placement, the goals on the placed database, the DR-7 guard test, the four-state run of the RTL, the own checks and their bad inputs, and `signoff run --early` on the placed database |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final` | the flow stages into build/flow, each restarted when the content of its inputs changes; by default (`PEC_ECO=1`) `eco` runs `PEC_ECO_ROUNDS` (2) rounds of repair on the routed wires (`PEC_ECO_REPAIRS`, default `drive size hold`), and with `PEC_ECO=0` it takes the routed database as it is |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final` | the flow stages into build/flow, each restarted when the content of its inputs changes; by default (`PEC_ECO=1`) `eco` runs `PEC_ECO_ROUNDS` (2) rounds of repair on the routed wires (`PEC_ECO_REPAIRS`, default `drive size hold`) and keeps the best of the routed database and the rounds' outputs (eco_choice.txt in the reports folder), and with `PEC_ECO=0` it takes the routed database as it is |
 | `make checks`, `make check-scan-regions`, `make check-scan-regions-final`, `make check-scan-chains` | the own floorplan, scan-group, chain and shift-proof checks, the groups per region placed and final, and the chains and clock-gate test pins of the final database |
 | `make clock-report`, `make ir-maps` | latency and skew per clock, mode and corner; drop maps from the sign-off runs |
 | `make test-bist-guard`, `make test-interface-cases`, `make test-xprop-rtl` | the DR-7 guard test, the interface cases and the four-state run, on the RTL |
