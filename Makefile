@@ -145,7 +145,7 @@ SHIFT_VARIANT = -D variant=shift -D power_mode=shift -D workload=test=shift
 # runs/signoff.csv (--record).
 SIGNOFF_STEPS = ir-maps checks check-scan-regions check-scan-regions-final check-scan-chains clock-report test-bist-guard \
 	test-scan-flush test-scan-flush-sdf-slow test-scan-flush-sdf-fast test-mbist-netlist test-xprop-rtl \
-	test-xprop-netlist test-interface-cases test-bad-inputs-final views
+	test-xprop-netlist test-interface-cases test-bad-inputs-final views integration-tables
 
 signoff: $(FLOW_RESULTS)/6_final.gds
 	failed=""; \
@@ -218,9 +218,22 @@ views: $(FLOW_RESULTS)/6_final.gds
 	  SIDE=block DESIGN=$(VIEWS_DESIGN) SPEF=$(VIEWS_SPEF_STEM)_$$corner.spef CORNER=$$corner WORK=$(VIEWS_CHECK)/model_$$corner \
 	    openroad -no_splash -exit scripts/compare_model.tcl || exit 1; \
 	  SIDE=model LIBERTY=$(VIEWS)/piave_pec_$$corner.lib LIBERTY_EARLY=$(VIEWS)/piave_pec_$${corner}_early.lib \
-	    CORNER=$$corner WORK=$(VIEWS_CHECK)/model_$$corner sta -no_init -no_splash -exit scripts/compare_model.tcl || exit 1; \
+	    CORNER=$$corner WORK=$(VIEWS_CHECK)/model_$$corner sta -no_init -no_splash -exit scripts/compare_model.tcl \
+	    > $(VIEWS_CHECK)/model_$$corner/compare.txt 2>&1 || { cat $(VIEWS_CHECK)/model_$$corner/compare.txt; exit 1; }; \
+	  cat $(VIEWS_CHECK)/model_$$corner/compare.txt; \
 	done
 	ls -l $(VIEWS)
+
+# Tables of the integration notes (pins, the models' port timing, scan chains),
+# written from the views and the final database's chain table into
+# doc/generated, which doc/integration.rst includes. INTEGRATION_RUN names the
+# run in each table's header; by default the commit that the run was made at.
+INTEGRATION_RUN ?= at $(shell git rev-parse --short HEAD)
+integration-tables: $(FLOW_RESULTS)/6_final.gds
+	python3 scripts/integration_tables.py --run "$(INTEGRATION_RUN)" --lef $(VIEWS)/piave_pec.lef \
+	  --chains $(SCAN_CHAIN_TABLE) --compare $(VIEWS_CHECK) --out doc/generated
+
+.PHONY: integration-tables
 
 # The written constraints must read on another machine
 check-views-sdc:

@@ -110,110 +110,13 @@ of them fails. Each is seen to fail on its bad input in tests/cases by
        constraints
      - a constraint file that sources a file under /opt
 
-The figures below are from the views of run r21. The views of run h1
-were built and checked the same way by its ``make signoff`` (524 access
-points and no pin without one; each compared figure within 1.9 ps of the
-block's, against a tolerance of 10 ps), as were those of run f4 (1.8 ps),
-but the table in this section was not read again from them. The abstract measures 1,583.52 x 2,484.72 um with 90 signal
-pins on the west edge and 41 on the south edge, and the router found 524
-access points and no pin without one. At every corner each compared figure
-was within 2 ps of the block's. The early models move the clock to output
-arcs by up to 71, 43 and 25 ps at the slow, typical and fast corners. The
+The table below is written by ``make integration-tables`` (scripts/
+integration_tables.py) from the views that ``make views`` built and
+compared, and names its run in its first line. The router's access check of
+the abstract and the model comparison ran in the same ``make signoff``. The
 worst port of each group:
 
-.. list-table::
-   :header-rows: 1
-
-   * - corner
-     - group
-     - figure
-     - model (ns)
-     - block (ns)
-     - block with 5% derates (ns)
-   * - slow
-     - ``s_axis_tdata``
-     - setup / hold
-     - -1.809 / 2.527
-     - -1.809 / 2.527
-     - -1.601 / 2.733
-   * - slow
-     - ``s_axis_tuser``, ``tlast``, ``tvalid``
-     - setup / hold
-     - -0.888 / 2.029
-     - -0.888 / 2.029
-     - -0.635 / 2.252
-   * - slow
-     - ``m_axis_tready``
-     - setup / hold
-     - -0.039 / 2.628
-     - -0.039 / 2.628
-     - 0.168 / 2.826
-   * - slow
-     - ``m_axis_tdata``
-     - clock to output, latest / earliest
-     - 4.690 / 3.792
-     - 4.690 / 3.792
-     - 4.912 / 3.600
-   * - slow
-     - ``m_axis_tuser``, ``tlast``, ``tvalid``
-     - clock to output, latest / earliest
-     - 5.096 / 3.853
-     - 5.098 / 3.853
-     - 5.339 / 3.658
-   * - slow
-     - ``s_axis_tready``
-     - clock to output, latest / earliest
-     - 6.158 / 5.534
-     - 6.159 / 5.533
-     - 6.454 / 5.254
-   * - typ
-     - ``s_axis_tdata``
-     - setup / hold
-     - -1.125 / 1.685
-     - -1.125 / 1.685
-     - -0.991 / 1.819
-   * - typ
-     - ``m_axis_tdata``
-     - clock to output, latest / earliest
-     - 3.201 / 2.461
-     - 3.201 / 2.461
-     - 3.348 / 2.336
-   * - fast
-     - ``s_axis_tdata``
-     - setup / hold
-     - -0.741 / 1.218
-     - -0.741 / 1.218
-     - -0.648 / 1.312
-   * - fast
-     - ``s_axis_tuser``, ``tlast``, ``tvalid``
-     - setup / hold
-     - -0.360 / 1.020
-     - -0.360 / 1.020
-     - -0.248 / 1.119
-   * - fast
-     - ``m_axis_tready``
-     - setup / hold
-     - 0.002 / 1.244
-     - 0.002 / 1.244
-     - 0.096 / 1.333
-   * - fast
-     - ``m_axis_tdata``
-     - clock to output, latest / earliest
-     - 2.341 / 1.691
-     - 2.341 / 1.691
-     - 2.445 / 1.604
-   * - fast
-     - ``m_axis_tuser``, ``tlast``, ``tvalid``
-     - clock to output, latest / earliest
-     - 2.372 / 1.726
-     - 2.373 / 1.727
-     - 2.479 / 1.638
-   * - fast
-     - ``s_axis_tready``
-     - clock to output, latest / earliest
-     - 2.890 / 2.453
-     - 2.890 / 2.453
-     - 3.022 / 2.328
+.. include:: generated/port_models.rst
 
 The setup and hold figures include the 0.261 ns and 0.050 ns clock
 uncertainty of the functional constraints, on both sides. The test pins,
@@ -224,54 +127,17 @@ README): the timing models carry its violations.
 Pins
 ----
 
-The die measures 1,583.52 x 2,484.72 um. Both streams stand on the long west
-edge and every other signal pin on the south edge. West pins are Metal3
-rectangles of 0.80 x 0.30 um and south pins Metal2 rectangles of 0.30 x
-0.80 um, each on the die edge. The positions below were read from the final
-database of run r21, pin by pin.
+Both streams stand on the long west edge and every other signal pin on the
+south edge. West pins are Metal3 rectangles of 0.80 x 0.30 um and south pins
+Metal2 rectangles of 0.30 x 0.80 um, each on the die edge. The west edge holds
+the pins in the neighbours' order, north to south: the pixel input, then the
+doses pixel by pixel (dose 0 in bits 11:0 of ``m_axis_tdata`` first, dose 3
+last), then the sideband. On the south edge the two clocks stand on either
+side of the core's middle, below the clock mux at the centre of the die, and
+the other pins run outward from them. The positions below are read from the
+abstract LEF of the run that the table names (``make integration-tables``):
 
-The west edge holds 90 pins, north to south, in the neighbours' order: the
-pixel input, then the doses pixel by pixel, then the sideband.
-
-.. list-table::
-   :header-rows: 1
-
-   * - group, north to south
-     - centre y (um)
-     - pitch (um)
-   * - ``s_axis_tdata[0]`` to ``s_axis_tdata[31]``
-     - 2311.68 to 1683.78
-     - about 20.3
-   * - ``m_axis_tdata[0]`` to ``m_axis_tdata[47]`` (dose 0 in bits 11:0
-       first, dose 3 last)
-     - 1517.88 to 389.76
-     - about 24.0
-   * - ``s_axis_tuser[0]``, ``s_axis_tuser[1]``, ``s_axis_tlast``,
-       ``s_axis_tvalid``, ``s_axis_tready``, ``m_axis_tuser[0]``,
-       ``m_axis_tuser[1]``, ``m_axis_tlast``, ``m_axis_tvalid``,
-       ``m_axis_tready``
-     - 298.62 to 168.84
-     - about 14.4
-
-The south edge holds 41 pins at a pitch of about 20 um. The two clocks stand
-on either side of the core's middle (x = 791.76 um), below the clock mux at
-the centre of the die, and the other pins run outward from them.
-
-.. list-table::
-   :header-rows: 1
-
-   * - side of the middle
-     - pins, from the middle outward
-     - centre x (um)
-   * - west
-     - ``clk_pix``, ``test_mode``, ``rst_n``, ``mbist_en``, ``mbist_done``,
-       ``mbist_fail``, ``scan_in[0]`` to ``scan_in[7]``, ``scan_out[0]`` to
-       ``scan_out[7]``
-     - 781.92 down to 361.92
-   * - east
-     - ``scan_clk``, ``scan_en``, ``scan_phase``, ``scan_in[8]`` to
-       ``scan_in[15]``, ``scan_out[8]`` to ``scan_out[15]``
-     - 801.60 up to 1161.60
+.. include:: generated/pins.rst
 
 Clocks and modes
 ----------------
@@ -518,34 +384,12 @@ cycle ``c + L``. ``L`` is the chain's length plus two for chains of group 0
 and plus one for groups 1 to 3, whose input boundary flop hands over to the
 chain within the same cycle (Piave-PEC specification, section Scan). The chain
 lengths change with every stitch, so the tester takes them from the chain
-table written with the final database. Those of run r21 are:
+table written with the final database (``make check-scan-chains``). The
+table below is written from it by ``make integration-tables``:
 
-.. list-table::
-   :header-rows: 1
+.. include:: generated/chains.rst
 
-   * - chains
-     - clock
-     - flops
-     - ``L`` (shift cycles)
-   * - 0, 1, 2, 3
-     - ``shift_clk0``
-     - 340, 341, 341, 341
-     - 342, 343, 343, 343
-   * - 4, 5, 6, 7
-     - ``shift_clk1``
-     - 339, 339, 340, 340
-     - 340, 340, 341, 341
-   * - 8, 9, 10, 11
-     - ``shift_clk2``
-     - 339, 339, 338, 338
-     - 340, 340, 339, 339
-   * - 12, 13, 14, 15
-     - ``shift_clk3``
-     - 339, 339, 339, 338
-     - 340, 340, 340, 339
-
-All 16 chains shift at once, so a flush takes the longest ``L``, 343 shift
-cycles (13.72 us) at run r21. In capture all registers see every
+In capture all registers see every
 ``scan_clk`` pulse, and every pin is timed against ``scan_clk`` with the
 16 ns budget. While ``test_mode`` and ``scan_en`` are high,
 ``s_axis_tready``, ``m_axis_tvalid``, ``mbist_done`` and ``mbist_fail`` are
