@@ -257,10 +257,11 @@ if {"hold" in $repairs} { repair_timing -hold -hold_margin $::env(HOLD_SLACK_MAR
 # The channel rule of the stripe-buffer column first (flow/column_channels.tcl):
 # a new buffer that joins two channels goes to the column's west side, and a net
 # that the repair made to feed macros in two channels gets a buffer per channel.
-# Then cells that the repair left alone are locked, so that only new, resized and
-# moved cells find a place.
+# Only new, resized and moved cells find a place. The cells that the repair
+# left alone are locked first, so that the channel rule moves only new and
+# changed cells: in e3's first round two cells that the repair had not
+# changed were moved (26 and 663 um), and their nets were routed again.
 source [file join [file dirname [info script]] column_channels.tcl]
-pec_clear_channels "ECO round $round"
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -270,6 +271,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+pec_clear_channels "ECO round $round"
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -283,7 +285,14 @@ check_placement -verbose
 # detailed router mends at the new pins: routed again from scratch, a long
 # net on such a cell came back round the standing wires (run h1: 160 to 565
 # fF), and with this rule two rounds routed to no violation (experiment e3,
-# runs/route_h.rst).
+# runs/route_h.rst). A cell whose pins were swapped, in its place and on the
+# same nets, keeps them too: in e3's second round the size repair's one pin
+# swap took the worst setup slack from -0.466 to +0.102 ns on the estimate,
+# the swapped cell's nets were routed again, and the round's extraction read
+# -0.460 ns.
+proc pec_same_place_and_nets {old new} {
+  expr {[lrange $old 1 3] eq [lrange $new 1 3] && [lsort [lindex $old 4]] eq [lsort [lindex $new 4]]}
+}
 set changed_nets [dict create]
 set changed_cells 0
 set kept_resized 0
@@ -291,7 +300,7 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq [signature $inst]} continue
   incr changed_cells
-  if {[dict exists $before $name] && [lrange [dict get $before $name] 1 end] eq [lrange [signature $inst] 1 end]} {
+  if {[dict exists $before $name] && [pec_same_place_and_nets [dict get $before $name] [signature $inst]]} {
     incr kept_resized
     continue
   }
@@ -325,7 +334,7 @@ dict for {name net} $changed_nets {
     incr removed
   }
 }
-utl::info FLW 989 "ECO round $round: $kept_resized cells resized in place keep their nets' wires."
+utl::info FLW 989 "ECO round $round: $kept_resized cells resized or with swapped pins in place keep their nets' wires."
 utl::info FLW 930 "ECO round $round: $changed_cells new, resized or moved cells, [dict size $changed_nets] nets on them, $removed wires removed."
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco$round.rpt
 

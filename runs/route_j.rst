@@ -67,3 +67,29 @@ output is measured on its own extraction (row 'last'); flow/eco_select.tcl
 then chooses the database with the fewest router and antenna violations,
 then the fewest failing figures, then the best setup slack. The ECO is on
 by default again.
+
+ecot, the ECO of 5db7481 (drive, size and hold repairs, the choice among
+rounds) for one round on a copy of h1's routed database, 4 threads: round 1
+changed 92 cells (4 resized in place kept their wires) and routed 224
+nets again, to no router violation and no antenna net; its extraction read
+setup -0.354 ns, TNS -0.736 ns, hold +0.044 ns, no slew pin and 1
+capacitance pin (h1's routed database: -0.837, -2.594, +0.003, 8 and 3,
+1 antenna net). The choice took round 1 (2 failing figures against 3).
+The channel rule of that round also moved 5 BIST cells out of a mouth and
+1 cell that joins two channels (FLW-0968, FLW-0952); cells that the repair
+had left alone are now locked before that rule runs.
+
+ecot2, as ecot with the cells that the repair left alone locked before
+the channel rule, and cells whose pins were swapped in their place kept
+with their nets' wires, as resized ones are: round 1 moved no BIST cell
+and 2 cells that join two channels, changed 90 cells (7 kept their wires)
+and routed 209 nets again; the router reached 0 violations, the antenna
+check then found nets, and after the diodes' routing 1 violation was left:
+a Metal3 short between VSS and u_stripe_buffer/net11411 at (1551.74,
+1243.52) um, the same place as in h1's first ECO round (runs/route_h.rst)
+and near e2's (1553.18, 1243.52), where the rail via stacks of the east
+margin stand. Its extraction read setup -0.305 ns, TNS -0.486 ns, hold
++0.040 ns, no slew pin, 1 capacitance pin and no antenna net; the choice
+took round 1 (one router violation against the routed database's one
+antenna net, and 2 failing figures against 3). Taken into the ECO of run
+j1 before its ECO stage began.

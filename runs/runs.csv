@@ -90,3 +90,8 @@ e2,"experiment, 4 threads, ECO at e111449 (macro, drive, size, hold) on g2's rou
 h1,"make signoff in a clean clone: stages to detailed routing from an empty build folder at c22b8b0 (leaves over 500 um split), 8 threads; ECO tried at 5d7e260 and a370f28 (round 1 setup -0.837 to -7.803 ns on its extraction, stopped); sign-off at ecba8b6 with the ECO off: SIGNOFF FAIL in the target (antenna, stale hold rows), then OPEN with the pending list of h1 (recorded); own clock report passes skew (0.523 ns), u_sram1 0.031 ns late",sign-off,-0.837,-2.594,0.003,0,0,,route_h.rst
 e3,"experiment, 4 threads, on h1's ECO input: the ECO of a370f28 with cells resized in place keeping their wires (4 of the resized cells); round 1 routed to 0 and no antenna net; on its extraction setup -0.466, TNS -1.019, hold -0.161 ns, slew 0, cap 1; u_sram1 later after its delay buffer was taken out (-0.032 to -0.175 ns)",ECO,-0.466,-1.019,-0.161,,0,,route_h.rst
 e3b,"experiment, 4 threads: e3's round 2 (50 cells, 80 nets), routed to 0 and no antenna net; on its extraction setup -0.460, TNS -0.618, hold +0.050 ns, slew 5, cap 1; u_sram1 still late, no delay buffer left to take out",ECO,-0.460,-0.618,0.050,,0,,route_h.rst
+ecot,"experiment, 4 threads: the ECO of 5db7481 for one round on a copy of h1's routed database; 92 cells changed, 224 nets routed again to 0 router violations and 0 antenna nets; chosen over the routed database",ECO,-0.354,-0.736,0.044,,0,,route_j.rst
+xa,"experiment, 4 threads, from h1's placement: every clock leaf centered (293), diodes at 292 macro address and control pins, repair_design -max_wire_length 600 at global route (1,229 buffers); with wire capacitance times 1.3: -1.023 ns (h1 -1.140)",global route,-0.185,-0.402,0.019,0,,,route_j.rst
+xb,"experiment, 4 threads, from h1's placement: xa without the length limit; hold repair stopped on a write-group scan path behind a clock net at 0.376 pF (h1 0.196)",global route,-0.122,-0.256,-0.416,0,,,route_j.rst
+xd,"experiment, 4 threads, from h1's placement: clock leaves centered where their sinks lie in one region and their middle is off the macros (248), no diodes, no length limit; the flow of 5db7481",global route,-0.020,-0.020,-0.065,0,,,route_j.rst
+ecot2,"experiment, 4 threads: as ecot with unchanged cells locked before the channel rule and cells with swapped pins keeping their wires; 90 cells, 209 nets; 1 router violation left after the antenna round (VSS short at the east margin, as in h1's first ECO round); chosen over the routed database",ECO,-0.305,-0.486,0.040,,1,,route_j.rst
