@@ -287,7 +287,7 @@ six must be connected.
 The block takes 2% of the supply as static drop at 1.25 times the power of
 each workload, which is 1.6% per rail at the workload power, at the slow
 corner. The chip's own share, from its pads to these pins, comes on top of
-that. Run h1 measured:
+that. Run j1 measured:
 
 .. list-table::
    :header-rows: 1
@@ -297,16 +297,16 @@ that. Run h1 measured:
      - VDD drop
      - VSS drop
    * - functional peak (full coverage, every lane clamping)
-     - 28.89
-     - 0.480%
-     - 0.648%
+     - 29.10
+     - 0.484%
+     - 0.643%
    * - shift, at the scan simulation's activity
-     - 21.86
-     - 0.365%
-     - 0.503%
+     - 22.09
+     - 0.371%
+     - 0.500%
 
-The drop maps of run h1 are runs/ir_h1_peak_VDD.png, ir_h1_peak_VSS.png,
-ir_h1_shift_VDD.png and ir_h1_shift_VSS.png; the worst drop is 7.0 mV on
+The drop maps of run j1 are runs/ir_j1_peak_VDD.png, ir_j1_peak_VSS.png,
+ir_j1_shift_VDD.png and ir_j1_shift_VSS.png; the worst drop is 6.9 mV on
 VSS at (360.0, 850.5) um under the peak workload (make ir-maps).
 
 Reset and test
@@ -362,9 +362,9 @@ against ``shift_clk0`` alone:
   and 40 ns after each ``shift_clk0`` edge.
 
 These times are counted from ``shift_clk0`` at the registers. Its mean
-latency from the ``scan_clk`` pin was 4.075 ns at the slow corner, 2.634 ns
-at the typical corner and 1.807 ns at the fast corner (``make clock-report``
-on run r21).
+latency from the ``scan_clk`` pin was 4.388 ns at the slow corner, 2.706 ns
+at the typical corner and 1.753 ns at the fast corner (``make clock-report``
+on run j1).
 
 The ring that divides ``scan_clk`` starts at group 0 after reset, so the
 first ``scan_clk`` edge in shift is a ``shift_clk0`` edge, and so is every
@@ -461,9 +461,9 @@ first beat of the stripe that should use them.
 Open items
 ----------
 
-The views come from run h1, which is not signed off. These items stay open
-on it, each listed in the pending list of the sign-off configuration or in
-the README.
+The views come from run j1, which is not signed off (release 1.0, see the
+README). These items stay open on it, each listed in the pending list of
+the sign-off configuration or in the README.
 
 .. list-table::
    :header-rows: 1
@@ -471,31 +471,21 @@ the README.
    * - item (limit)
      - figure
      - run
-   * - setup slack, func and mbist, slow corner (0)
-     - -0.837 ns, 9 endpoints (the stripe buffer's column registers),
-       TNS -2.594 ns
-     - h1
-   * - slew (Liberty limits)
-     - 8 pins over at the slow corner, worst 2.803 ns against 2.507 ns
-     - h1
-   * - capacitance (Liberty limits)
-     - 3 pins over at the slow corner and 1 at typical, worst 338.1 fF
-       against 300 fF
-     - h1
    * - clock slew, typical corner (150 ps)
-     - 158.87 ps on 4 clock pins
-     - h1
-   * - antenna ratio (200)
-     - 387.28 on one net at u_stripe_buffer/u_sram6's A_ADDR[1]
-     - h1
+     - 166.93 ps on 1 of 5,478 clock pins (u_mbist/mbist_fail)
+     - j1
+   * - clock skew over all registers and macro clock pins (project's own
+       clock report, 0.6 ns)
+     - clk_pix 0.605 ns at the slow corner in func and mbist
+     - j1
    * - macro clocks no later than their read registers (project's own
        clock report)
-     - u_stripe_buffer/u_sram1 0.031 ns after 30 of its 64 read registers
-       at the slow corner
-     - h1
+     - u_stripe_buffer/u_sram5 0.005 ns after 11 and u_sram2 0.023 ns
+       after 13 of their 64 read registers at the slow corner (0.036 and
+       0.018 ns at the fast corner)
+     - j1
 
-On h1 hold passes in every mode at every corner. The sign-off's port skew
-passes in every mode (clk_pix 0.114 ns at the slow corner, against 0.5),
-and the project's own clock report over all registers and macro clock pins
-reads 0.523 ns for ``clk_pix`` at the slow corner in func and mbist,
-against 0.6 ns. Shift and capture setup and hold pass.
+On j1 setup and hold pass in every mode at every corner (worst setup +0.074
+ns in func and mbist at the slow corner, worst hold +0.037 ns at the fast
+corner), as do slew, capacitance and the antenna rule. The sign-off's port
+skew passes in every mode (0.121 ns, against 0.5).

@@ -1,5 +1,5 @@
 Run j1 and its experiments: clock leaves centered everywhere, the ECO on with a choice among its rounds
-=====================================================================================================
+=======================================================================================================
 
 Run h1 (runs/route_h.rst) left, on its routed wires: setup -0.837 ns on
 nine stripe-buffer column registers, 8 slew and 3 capacitance pins at the
@@ -93,3 +93,68 @@ margin stand. Its extraction read setup -0.305 ns, TNS -0.486 ns, hold
 took round 1 (one router violation against the routed database's one
 antenna net, and 2 failing figures against 3). Taken into the ECO of run
 j1 before its ECO stage began.
+
+Run j1
+------
+
+``make signoff`` in a clean clone of 5db7481, the flow at 8 threads, from
+an empty build folder. Before its ECO stage began, the clone was brought
+to def8f59 (the ECO rules of ecot2); the stages up to detailed routing
+ran at 5db7481, whose route-stage inputs equal def8f59's.
+
+- Clock tree: 248 leaf buffers centered (34 mm), the same as xd; after the
+  tree setup +0.621 ns and hold +0.048 ns on the estimate.
+- Global route: no gcell over capacity at the first route; the incremental
+  routes after the repairs ended with congestion (GRT-0115, three times,
+  not counted by the router). Setup -0.020 ns and hold -0.065 ns on the
+  global routes, as in xd.
+- Detailed routing: 0 violations after 52 minutes; the flow's antenna
+  rounds then put in 53, 2 and 2 diodes and routed them, and left no
+  antenna net.
+- ECO: round 1 resized 5 drivers for slew and capacitance and 10 cells for
+  setup, swapped the pins of one, and put in 29 hold buffers; 6 cells kept
+  their wires. Round 2 changed 8 cells. Round 1 was chosen. The flow's
+  eco_rounds.txt and eco_choice.txt:
+
+  ::
+
+      # ECO rounds: figures on the extracted wires of each round's input (setup WNS and TNS, hold WNS in ns; slew and capacitance violations), cells changed, nets routed again, router violations and antenna violations left. The row '0' holds the routed database's figures and violations, the row 'last' the figures of the last round's output. Written by flow/route_eco.tcl.
+      round      wns       tns     hold  slew   cap   cells   nets    drc antenna
+      0       -0.482    -1.937    0.012     6     3       -      -      0      0
+      1       -0.482    -1.937    0.012     6     3     106    284      0      0
+      2        0.074     0.000    0.037     0     0       8     30      0      0
+      last     0.073     0.000    0.036     0     0       -      -      -      -
+      round 0: setup -0.482 ns, TNS -1.937 ns, hold 0.012 ns, slew 6, capacitance 3, router 0, antenna 0, failing figures 3
+      round 1: setup 0.074 ns, TNS 0.000 ns, hold 0.037 ns, slew 0, capacitance 0, router 0, antenna 0, failing figures 0
+      round 2: setup 0.073 ns, TNS 0.000 ns, hold 0.036 ns, slew 0, capacitance 0, router 0, antenna 0, failing figures 0
+      chosen: round 1
+      1
+- Sign-off inside the target: SIGNOFF FAIL, since setup, slew,
+  capacitance and antennas passed and their pending rows had nothing under
+  them; clock slew open. With the pending list brought to j1 (49d6a2c),
+  the sign-off was recorded again in the same clone on the same database
+  (runs/signoff.csv). Figures: setup +0.074 ns (func and mbist, slow
+  corner), hold +0.037 ns (fast corner), port skew 0.121 ns, clock slew
+  166.93 ps on u_mbist/mbist_fail at the typical corner, DRC and LVS pass,
+  IR drop 0.484% on VDD and 0.643% on VSS at 29.10 mW; the shift workload
+  22.09 mW, 0.371% and 0.500%.
+- Own steps: all passed except the own clock report (clk_pix skew 0.605
+  ns at the slow corner in func and mbist; u_sram5 and u_sram2 clocked
+  0.005 and 0.023 ns after some of their read registers). Views: 524
+  access points, the models within 3.8 ps of the block's STA.
+
+Causes of what is left:
+
+- Clock slew on u_mbist/mbist_fail: its leaf clknet_4_5_0_clk_group[3]_regs
+  (buf_16 at 697, 885 um) drives four BIST registers 190 to 460 um away and
+  the channel buffer u_stripe_buffer/clock_split_015465 430 um east, which
+  the channel split gave it. Because one of its sinks is a buffer, neither
+  the leaf centering nor the long-leaf split treats it as a leaf.
+- clk_pix skew 0.605 ns: between u_sram7's clock pin at 3.145 ns (the
+  macro clock lead clocks the macros ahead of their read registers on
+  purpose) and u_sram0's read registers of group 1 at 3.749 ns; h1 read
+  0.523 ns with leaves centered only in the channels.
+- Macro order: u_sram5 and u_sram2 are later than their earliest read
+  registers by 5 and 23 ps at the slow corner, after the leaf centering
+  moved those registers' leaves; the lead that the tree stage gives each
+  macro is measured on the placement estimate.

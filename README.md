@@ -10,163 +10,164 @@ AXI4-Stream. Each of the four dose lanes reads its factor from its own
 256x16 SRAM table. All 12 macros have March SS memory BIST, and the block has
 16 scan chains shifted by four staggered clocks.
 
-![Routed layout](runs/route_h1_layout.png)
+![Routed layout](runs/route_j1_layout.png)
 
-The picture is the routed run h1: the eight stripe-buffer macros in four
+The picture is the routed run j1: the eight stripe-buffer macros in four
 facing pairs on the east edge, the four dose tables beside their lanes on
 the west edge, the streams' pins on the west edge and the test pins on the
 south edge.
 
 ## Status
 
-The block is **not signed off**, and release 1.0 is not made. The RTL was
-frozen at 1912ba4 and changed once after the freeze, at 808d5fc, for the
-reason named in that commit (the sign-off's setup misses of runs c3 and d1
-on the stripe buffer's column registers). A second change after the freeze
-(column selects per pair, 544a087) was tried in runs f1, f2 and xr,
-congested the first global route, and is not on main (branch
-`rtl-pairs`, runs/route_f.rst).
+The block is **not signed off**. Release 1.0 is made from run j1's database
+with its open items listed below (section Release 1.0); it is not a
+signed-off release. The RTL was frozen at 1912ba4 and changed once after
+the freeze, at 808d5fc, for the reason named in that commit (the
+sign-off's setup misses of runs c3 and d1 on the stripe buffer's column
+registers). A second change after the freeze (column selects per pair,
+544a087) was tried in runs f1, f2 and xr, congested the first global
+route, and is not on main (branch `rtl-pairs`, runs/route_f.rst).
 
-The figures below come from run h1 (runs/route_h.rst): `make signoff` in
-a clean clone, the flow at 8 threads. Its stages up to detailed routing
-ran from an empty build folder at c22b8b0; their inputs have not changed
-since. The ECO after routing was tried in that folder (at 5d7e260 and
-a370f28) and stopped, and `make signoff` then ran again in the same folder
-at ecba8b6 with the ECO off, the default since that commit, so the routed
-database went to the final stage as it was. The commits after ecba8b6
-change only the ECO's script and default repairs, which the default flow
-does not run, and the records. The sign-off run inside that target read the pending list of
-ecba8b6 (f4's rows) and gave SIGNOFF FAIL (a new antenna net, and the hold
-rows had nothing under them). The pending list was then brought to h1's
-figures, and `signoff run signoff/piave_pec.toml --record` ran again in
-the same clone on the same database, giving the verdict recorded in
+The figures below come from run j1 (runs/route_j.rst): `make signoff` in a
+clean clone, the flow at 8 threads. Its stages up to detailed routing ran
+from an empty build folder at 5db7481. The clone was brought to def8f59
+before its ECO stage began, so the ECO and every later stage ran at
+def8f59; between the two commits only the ECO's script, the Makefile's
+views and integration tables, the docs and the records changed. The
+sign-off run inside that target read the pending list of h1 and gave
+SIGNOFF FAIL: setup, slew, capacitance and antennas all passed on j1, so
+their rows had nothing under them. The pending list was then brought to
+j1 (49d6a2c), and `signoff run signoff/piave_pec.toml --record` ran again
+in the same clone on the same database, giving the verdict recorded in
 runs/signoff.csv:
 
-    SIGNOFF OPEN piave_pec-peak (not signed off): 25 passed; open: antenna, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF OPEN piave_pec-peak (not signed off): 28 passed; open: clocks; not applicable: frozen, rebuilt, levels, faults, record
 
-The clock slew row's reason was then extended with the leaf that causes
-it, a change of text only. The shift workload's power and IR passed
-(21.86 mW). Of the target's own
-steps, every one passed: the IR maps, the placement checks, the scan
-groups per region on the placed and final databases, the chains, the own
-clock report, the BIST guard, the scan flush at zero delay and with the
-slow and fast SDF, memory BIST on the netlist, the four-state runs on the
-RTL and the netlist, the interface cases, the 9 bad inputs, and the views
-with their checks.
+The shift workload's power and IR passed (22.09 mW). Of the target's own
+steps every one passed except the own clock report: the IR maps, the
+placement checks, the scan groups per region on the placed and final
+databases, the chains, the BIST guard, the scan flush at zero delay and
+with the slow and fast SDF, memory BIST on the netlist, the four-state runs
+on the RTL and the netlist, the interface cases, the 9 bad inputs, and the
+views with their checks. The own clock report fails: clk_pix's skew over
+all registers and macro clock pins is 0.605 ns at the slow corner in func
+and mbist, 5 ps over 0.6 ns.
 
-Since f4 the flow has changed in these ways (runs/route_g.rst,
-runs/route_h.rst):
+Since h1 the flow has changed in these ways (runs/route_j.rst):
 
-- **Macro clock lead** (97e1b38): buffers ahead of a macro's clock gate
-  take its lead over its earliest read register back to 0.10 ns on the
-  placement estimate, to the nearest buffer delay. On h1 the own clock
-  report passes skew in every mode (clk_pix 0.523 ns at the slow corner;
-  f4 0.787), and 11 of 12 macros are clocked before their earliest read
-  register; u_stripe_buffer/u_sram1 is clocked 0.031 ns after 30 of its
-  64 read registers at the slow corner (0.019 and 0.044 ns before them at
-  the typical and fast corners).
-- **Long clock leaves split** (c22b8b0): at the clock tree stage, a leaf
-  whose sinks spread over more than 500 um gets a second buffer, fed from
-  the same net, ahead of the latency balance (32 leaves on h1). g2's clock
-  slew of 178.28 ps on a 743 um write-group leaf is gone; h1 has 158.87 ps
-  on 4 other clock pins (u_axis_out/skid_valid the worst), on a leaf west
-  of the column whose buffer stands up to 350 um from its sinks.
-- **Global route**: h1 had no gcell over capacity and, unlike g2, no
-  congestion on the incremental routes after the repair (no GRT-0115).
-- **The ECO after routing was off by default** from ecba8b6 to the commit
-  that turned it on again with a choice among its rounds. Its repairs
-  (drivers for slew and capacitance, setup by resizing, hold) each work on
-  the routed database's extraction. On h1, round 1 sent a 490 um net,
-  whose load had been upsized, round the standing wires (160 to 565 fF,
-  slew 7.6 ns), and setup went from -0.837 to -7.803 ns on its
-  extraction. An experiment (e3) that kept the wires of cells resized in
-  place routed to no violation in both rounds and read, after two rounds,
-  setup -0.460 ns, hold +0.050 ns, 5 slew and 1 capacitance pins and no
-  antenna net on its extraction (h1 as it went to sign-off: -0.837,
-  +0.003, 8, 3 and 1); its first round alone read hold -0.161 ns. The
-  rule of e3 is in the ECO's script (4736172), and the ECO now ends by
-  choosing the best of the routed database and each round's output on
-  their own extractions (router and antenna violations first, then
-  failing figures, then setup slack; flow/eco_select.tcl), so that it
-  never leaves a database worse than the routed one on those figures.
-  The macro clock repair is left out of its default repairs (in e3 it
-  made u_sram1 later, lead -0.032 to -0.175 ns).
 - **Clock leaves centered on their sinks** everywhere, not only in the
-  channels: on h1's final database 227 leaf buffers stood more than 60 um
-  from the middle of their sinks, one of them 311 um from five registers
-  whose clock slew was 158.87 ps. A leaf whose sinks lie in two regions,
-  or whose middle lies over a macro, keeps its buffer (runs/route_j.rst).
-  The figures below are h1's, made before these two changes.
+  channels (5db7481): 248 leaf buffers moved at the clock tree stage. A
+  leaf whose sinks lie in two regions, or whose middle lies over a macro,
+  keeps its buffer. h1's clock slew of 158.87 ps is gone; j1 has 166.93
+  ps on one other pin (below).
+- **The ECO after routing is on by default** and ends by choosing the best
+  of the routed database and each round's output on their own extractions
+  (router and antenna violations first, then failing figures, then setup
+  slack; flow/eco_select.tcl). Cells resized in place or with swapped
+  pins keep their nets' wires, and cells that the repair left alone are
+  locked before the channel rule (def8f59). On j1 the routed database
+  read setup -0.482 ns, TNS -1.937 ns, hold +0.012 ns, 6 slew and 3
+  capacitance pins on its extraction; round 1 (106 cells changed, 284
+  nets routed again, to no router violation and no antenna net) read
+  +0.074 ns, 0, +0.037 ns, 0 and 0, and round 2 +0.073 ns; round 1 was
+  chosen (reports/eco_rounds.txt and eco_choice.txt in the flow's build
+  folder, copied in runs/route_j.rst).
+- Tried and not taken (runs/route_j.rst): diodes beside the macros'
+  address and control pins before global routing (a clock net in their
+  channel came out of global routing at twice its capacitance, and hold
+  at global route read -0.416 ns), and a wire length limit of 600 um in
+  the repair at global route (1,229 buffers; setup -0.185 ns at global
+  route, and little gain with the wires' capacitance times 1.3).
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clock | clk_pix 8.695 ns, setup slack 0 | -0.837 ns func/mbist at the slow corner, 9 endpoints (stripe-buffer column registers), TNS -2.594 ns; shift and capture pass | h1, ecba8b6 |
-| hold | 0 at every corner | passes in every mode at every corner (worst +0.003 ns) | h1, ecba8b6 |
-| skew | 0.6 ns per clock | sign-off's port skew passes (clk_pix 0.114 ns at the slow corner, at most 0.5); the own clock report over all registers and macro clock pins passes: clk_pix 0.523 ns at the slow corner, 0.360 typical, 0.278 fast; shift clocks within 0.383 ns (make clock-report) | h1, ecba8b6 |
-| macro clocks | no later than their read registers | 11 of 12 macros clocked 0.024 to 0.235 ns before their earliest read register at the slow corner; u_sram1 0.031 ns after 30 of its 64 read registers at the slow corner: open (make clock-report) | h1, ecba8b6 |
-| slew, capacitance | Liberty limits | 8 slew pins at the slow corner (none at typical and fast); 3 capacitance pins at the slow corner, 1 at typical | h1, ecba8b6 |
-| clock slew | 150 ps at the typical corner | 158.87 ps on 4 clock pins (u_axis_out) | h1, ecba8b6 |
-| antennas | none | 1 net (u_stripe_buffer/net16236 at u_sram6's A_ADDR[1], ratio 387 against 200), which the flow's antenna rounds also found and left | h1, ecba8b6 |
-| DRC, LVS | clean | both pass (the kit's decks; the SRAMs are black boxes) | h1, ecba8b6 |
-| IR drop, peak workload | 1.6% per rail | VDD 0.480%, VSS 0.648% (7.0 mV), at 28.89 mW | h1, ecba8b6 |
-| IR drop, shift workload | 1.6% per rail | VDD 0.365%, VSS 0.503%, at 21.86 mW | h1, ecba8b6 |
-| outline | 3,880,000 to 3,960,000 um2 | 3,934,604 um2 (1,583.52 x 2,484.72 um) | h1, ecba8b6 |
-| stripe period | at most 8,228 cycles (8,192 + 20 + C) | 8,220 | bench workload, ecba8b6 |
-| turnaround | at most 36 cycles (C + 20) | 29 | bench workload, ecba8b6 |
-| size | about 30,000 cells (ceiling 60,000) | 29,467 cells as sign-off counts them (buffers and ties aside) | h1, ecba8b6 |
-| global-route overflow | none | none at the first global route and none on the incremental routes after the repairs | h1, ecba8b6 |
-| router DRC | none | 0 markers | h1, ecba8b6 |
-| scan chains | 16, lengths within 2% | 338 to 341 flops, spread 0.89% (make check-scan-chains) | h1, ecba8b6 |
-| scan groups per region | 15% to 35% of every region of 100 flops | pass; the fullest, region 2,0 of 117 flops, has 34.2% in group 0; groups 1,355 to 1,363 flops, spread 0.59% (make check-scan-regions-final) | h1, ecba8b6 |
-| scan flush | every chain returns its pattern, tester's common pin timing | 16 of 16 chains return their 512-bit patterns at zero delay and with the routed delays (SDF) of the slow and fast corners (make test-scan-flush, test-scan-flush-sdf) | h1, ecba8b6 |
-| memory BIST | pass, and the right macro and address on a fault | pass with no fault; a fault planted in macro 5 is flagged at address 300 and one in macro 10 at address 77, each alone (make test-mbist-netlist) | h1, ecba8b6 |
-| unknowns after reset | no control output unknown | no control output unknown after reset in func, capture and shift, on the RTL and on the final netlist (make test-xprop-rtl, test-xprop-netlist) | h1, ecba8b6 |
-| timing models | the block's own port timing | the abstract loads in a fresh session and places in a dummy top (524 access points, no pin without one); each corner's models within 1.9 ps of the block's own STA, against 10 ps (make views) | h1, ecba8b6 |
-| gate-level bench, equivalence, RTL match | pass | pass (sign-off gatesim, equiv, rtl) | h1, ecba8b6 |
-| coverage, mutants | 90%; 26 of 30, 14 of 20 | lines 99.57%, branches 99.66%; mutants 28 of 30, control 18 of 20 (sign-off coverage, mutants) | h1, ecba8b6 |
+| clock | clk_pix 8.695 ns, setup slack 0 | +0.074 ns func/mbist at the slow corner; shift and capture pass | j1, def8f59 |
+| hold | 0 at every corner | passes in every mode at every corner (worst +0.037 ns, func/mbist at the fast corner) | j1, def8f59 |
+| skew | 0.6 ns per clock | sign-off's port skew passes (0.121 ns); the own clock report over all registers and macro clock pins: clk_pix 0.605 ns at the slow corner (fails by 5 ps), 0.443 typical, 0.338 fast; shift clocks within 0.394 ns, capture 0.457 ns (make clock-report) | j1, def8f59 |
+| macro clocks | no later than their read registers | 10 of 12 macros clocked 0.019 to 0.247 ns before their earliest read register at the slow corner; u_sram5 0.005 ns after 11 and u_sram2 0.023 ns after 13 of their 64 read registers (0.036 and 0.018 ns at the fast corner): open (make clock-report) | j1, def8f59 |
+| slew, capacitance | Liberty limits | pass at every corner | j1, def8f59 |
+| clock slew | 150 ps at the typical corner | 166.93 ps on 1 of 5,478 clock pins (u_mbist/mbist_fail), in every mode: open | j1, def8f59 |
+| antennas | none | none | j1, def8f59 |
+| DRC, LVS | clean | both pass (the kit's decks; the SRAMs are black boxes) | j1, def8f59 |
+| IR drop, peak workload | 1.6% per rail | VDD 0.484%, VSS 0.643% (6.9 mV), at 29.10 mW | j1, def8f59 |
+| IR drop, shift workload | 1.6% per rail | VDD 0.371%, VSS 0.500%, at 22.09 mW | j1, def8f59 |
+| outline | 3,880,000 to 3,960,000 um2 | 3,934,604 um2 (1,583.52 x 2,484.72 um) | j1, def8f59 |
+| stripe period | at most 8,228 cycles (8,192 + 20 + C) | 8,220 | bench workload, def8f59 |
+| turnaround | at most 36 cycles (C + 20) | 29 | bench workload, def8f59 |
+| size | about 30,000 cells (ceiling 60,000) | 29,467 cells as sign-off counts them (buffers and ties aside) | j1, def8f59 |
+| global-route overflow | none | none at the first global route; the incremental routes after the repairs at global route ended with congestion (GRT-0115), which the router does not count | j1, 5db7481 |
+| router DRC | none | 0 markers | j1, def8f59 |
+| scan chains | 16, lengths within 2% | 338 to 341 flops, spread 0.89% (make check-scan-chains) | j1, def8f59 |
+| scan groups per region | 15% to 35% of every region of 100 flops | pass; the fullest, region 2,0 of 117 flops, has 34.2% in group 0; groups 1,355 to 1,363 flops, spread 0.59% (make check-scan-regions-final) | j1, def8f59 |
+| scan flush | every chain returns its pattern, tester's common pin timing | 16 of 16 chains return their 512-bit patterns at zero delay and with the routed delays (SDF) of the slow and fast corners (make test-scan-flush, test-scan-flush-sdf) | j1, def8f59 |
+| memory BIST | pass, and the right macro and address on a fault | pass with no fault; a fault planted in macro 5 is flagged at address 300 and one in macro 10 at address 77, each alone (make test-mbist-netlist) | j1, def8f59 |
+| unknowns after reset | no control output unknown | no control output unknown after reset in func, capture and shift, on the RTL and on the final netlist (make test-xprop-rtl, test-xprop-netlist) | j1, def8f59 |
+| timing models | the block's own port timing | the abstract loads in a fresh session and places in a dummy top (524 access points, no pin without one); each corner's models within 3.8 ps of the block's own STA, against 10 ps (make views) | j1, def8f59 |
+| gate-level bench, equivalence, RTL match | pass | pass (sign-off gatesim, equiv, rtl) | j1, def8f59 |
+| coverage, mutants | 90%; 26 of 30, 14 of 20 | lines 99.57%, branches 99.66%; mutants 28 of 30, control 18 of 20 (sign-off coverage, mutants) | j1, def8f59 |
 
 All figures are sign-off's, recorded in runs/signoff.csv, except those
 marked make (the project's own checks). Worst paths per mode and corner
-are in runs/route_h1_paths.txt, the clock report in
-runs/route_h1_clock.txt, the chains and groups per region in
-runs/route_h1_scan.txt, the layout in runs/route_h1_layout.png, the
+are in runs/route_j1_paths.txt, the clock report in
+runs/route_j1_clock.txt, the chains and groups per region in
+runs/route_j1_scan.txt, the layout in runs/route_j1_layout.png, the
 picture of the final database's routing congestion in
-runs/route_h1_congestion.png, the drop maps in runs/ir_h1_*.png. Run f4's
-records (runs/route_f4_*, runs/ir_f4_*) stay for comparison.
+runs/route_j1_congestion.png, the drop maps in runs/ir_j1_*.png. Run h1's
+records (runs/route_h1_*, runs/ir_h1_*) stay for comparison.
 
 ## What is closed and what is open
 
 Closed: the specification, model, bench (with the interface note's
 concurrent requests), coverage and mutants; the RTL, with the one change
-after the freeze named above; global-route overflow (none on h1, first
-route and the incremental routes after the repairs); the scan groups per
-region, the 16 chains and their flush; memory BIST on the netlist; no
-unknown after reset; hold in every mode at every corner; detailed routing
-with no router marker; structure, crossings, equivalence, RTL match and
-gate-level runs; power and IR drop for both workloads; DRC and LVS; the
-outline; clock skew within 0.6 ns in every mode by the own clock report,
-and sign-off's port skew; the shift mode's false paths to the scan flops' D pins
-and to the functional clock gates' enables, each proved; the hand-off
-views and their checks; the integration notes.
+after the freeze named above; setup and hold in every mode at every
+corner; slew and capacitance; antennas; global-route overflow at the first
+global route; detailed routing with no router marker; the ECO after
+routing as a converging stage, on by default; the scan groups per region,
+the 16 chains and their flush; memory BIST on the netlist; no unknown
+after reset; structure, crossings, equivalence, RTL match and gate-level
+runs; power and IR drop for both workloads; DRC and LVS; the outline;
+sign-off's port skew; the shift mode's false paths to the scan flops' D
+pins and to the functional clock gates' enables, each proved; the
+hand-off views and their checks; the integration notes.
 
-Open, each in signoff/pending with its figure and cause: setup in func and
-mbist (-0.837 ns, the stripe buffer's column registers: long routed wires
-from the pair registers with drivers sized for the global route's
-estimate, under a clock root of 27 delay buffers that the tree builder
-put in), slew (8 pins) and capacitance (3 pins) on long stripe-buffer
-nets, clock slew at the typical corner on 4 pins (158.87 ps), and one
-antenna net at an SRAM address pin; and, outside sign-off, u_sram1
-clocked 0.031 ns after its earliest read registers at the slow corner.
-The ECO after routing, which mends slew and capacitance on the routed
-wires in the experiments but made u_sram1's clock later, not earlier, is
-off by default until its rounds stop rerouting long nets round the
-standing wires (above). The
-earlier buffering rounds (r41e, c1 and c2, c2b and r44, a hold-only round
-on d1) are in runs/route_r37.rst and runs/route_d.rst.
+Open:
+
+- Clock slew (signoff/pending): 166.93 ps at the typical corner on
+  u_mbist/mbist_fail's clock pin, against 150. Its leaf buffer drives four
+  BIST registers 190 to 460 um from it and a channel buffer 430 um east,
+  which the split of leaves across channels gave it; the leaf centering
+  and the long-leaf split act only on leaves whose sinks are all
+  registers. Attempts: the long-leaf split (c22b8b0, mended g2's 178.28
+  ps), the leaf centering (5db7481, mended h1's 158.87 ps); the next is to
+  give such a leaf's far registers their own buffer at the clock tree
+  stage.
+- Clock skew by the own clock report (outside sign-off): clk_pix 0.605 ns
+  at the slow corner in func and mbist, 5 ps over 0.6 ns, between
+  u_sram7's clock pin (3.145 ns, clocked early on purpose ahead of its read
+  registers) and u_sram0's read registers (3.749 ns).
+- Macro clock order (outside sign-off): u_sram5 and u_sram2 clocked 0.005
+  and 0.023 ns after some of their read registers at the slow corner.
+  Attempts: buffers ahead of a macro's gate at the tree stage (97e1b38),
+  one more buffer ahead of a late macro's gate in the ECO (e2: made u_lane1
+  later), a delay buffer taken out in the ECO (e3: made u_sram1 later);
+  each moved which macro is late.
+- The incremental global routes after the repair at global route end
+  with congestion (GRT-0115), which the router does not count; detailed
+  routing clears it.
 
 The project's own checks are no substitute for sign-off and are not
 counted as such; no item stands in for a sign-off check (there is no
 'tool:' row).
+
+## Release 1.0
+
+Release 1.0 is tagged v1.0, with run j1's database (make signoff in a
+clean clone, above); its commit is the one that first carries this
+section. It is **not signed off**:
+the sign-off verdict is SIGNOFF OPEN with the clock slew row, and the own
+clock report fails by 5 ps of skew; `signoff run --release` was not run,
+since it requires that nothing is open. The hand-off views (make views)
+are those of j1, and doc/integration.rst lists the open items.
 
 ## Use
 
@@ -182,6 +183,7 @@ counted as such; no item stands in for a sign-off check (there is no
 | `make vectors` | regenerates tb/vectors from the reference model |
 | `make signoff` | the flow to GDS, the whole sign-off run, the shift workload's power and IR, and every own check, report and simulation; each step runs, and the target names the steps that failed |
 | `make views` | the hand-off views into build/views (GDS, LEF, early and late timing models per corner, netlist, SPEF, each mode's SDC) and their checks |
+| `make integration-tables` | the integration notes' tables of pins, the models' port timing and the scan chains, written from the views and the chain table into doc/generated (`INTEGRATION_RUN` names the run) |
 
 The project needs the installed `signoff` command, which is its sign-off,
 OpenROAD-flow-scripts at `$FLOW_HOME` with OpenROAD and Yosys (read_slang
