@@ -161,9 +161,8 @@ counted as such; no item stands in for a sign-off check (there is no
 
 ## Release 1.0
 
-Release 1.0 is tagged v1.0, with run j1's database (make signoff in a
-clean clone, above); its commit is the one that first carries this
-section. It is **not signed off**:
+Release 1.0 is commit d8ce62d (tag v1.0), with run j1's database (make
+signoff in a clean clone, above). It is **not signed off**:
 the sign-off verdict is SIGNOFF OPEN with the clock slew row, and the own
 clock report fails by 5 ps of skew; `signoff run --release` was not run,
 since it requires that nothing is open. The hand-off views (make views)
