@@ -158,3 +158,22 @@ Causes of what is left:
   registers by 5 and 23 ps at the slow corner, after the leaf centering
   moved those registers' leaves; the lead that the tree stage gives each
   macro is measured on the placement estimate.
+
+Next step, experiment xe
+------------------------
+
+xe, on j1's placement (4 threads), the clock tree stage with one more
+step after the centering: every register more than 250 um from its leaf
+buffer, on any clock net driven by a buffer, moves to a new buffer of the
+leaf's cell at the middle of the far registers near it, fed from the leaf
+buffer's input net (a draft in the experiment's copy, not committed). It
+put in 171 buffers. On the placement estimate at the slow corner,
+u_mbist/mbist_fail's clock slew went from 0.336 ns (j1's tree; 7 clock
+pins over 0.25 ns) to 0.028 ns, and the worst clock pin to 0.234 ns (none
+over 0.25 ns); the latency range became 4.703 to 5.283 ns (j1: 4.591 to
+5.255), setup after the tree +0.573 ns, and hold after the tree's repair
+-0.190 ns (j1: +0.048). The rule mends the leaf of j1's clock slew, but
+as drafted it reaches too many leaves and costs hold at the tree stage; a
+narrower rule (the leaves that the centering and the long-leaf split
+leave, or a longer reach) is the next attempt, judged at global route
+and then through a whole run.
