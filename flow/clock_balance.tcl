@@ -284,8 +284,11 @@ proc pec_balance_clocks {stage} {
   # The tree levels are coarse: a gate that moved up can clock its macro well
   # over pec_macro_lead before the earliest read (on f4's routed wires u_sram7
   # led by 0.39 ns, and the macros set the clock's skew of 0.787 ns against
-  # 0.6). Buffers ahead of such a gate take the lead back to pec_macro_lead,
-  # to the nearest buffer delay.
+  # 0.6). Buffers ahead of such a gate take the lead back towards
+  # pec_macro_lead, but never below it: rounded to the nearest buffer delay,
+  # as before run j1, u_sram2 and u_sram5 kept leads of 0.056 and 0.090 ns on
+  # the estimate and were clocked 0.023 and 0.005 ns after some of their read
+  # registers on j1's routed wires.
   foreach macro_pin $macros {
     set macro [$macro_pin getInst]
     set driver [pec_cb_driver [$macro_pin getNet]]
@@ -296,7 +299,7 @@ proc pec_balance_clocks {stage} {
     set read_min [dict get $macro_reads [$macro getName]]
     set latency [pec_cb_arrival $macro_pin]
     set spare [expr {$read_min - $::pec_macro_lead - $latency}]
-    set count [expr {min(3, int(floor($spare / $::pec_balance_buffer_delay + 0.5)))}]
+    set count [expr {min(3, int(floor($spare / $::pec_balance_buffer_delay)))}]
     if {$count > 0} { pec_cb_delay $gate_input $count }
     utl::info FLW 969 [format "%s: latency %.3f ns, earliest read %.3f ns, %d delay buffers ahead of its gate." \
       [$macro getName] $latency $read_min [expr {max(0, $count)}]]

@@ -28,12 +28,33 @@ global_connect
 read_sdc $::env(PEC_FLOW_SDC)
 estimate_parasitics -placement
 
+# SLOW CLOCK NETS
+# A clock net whose register or clock gate pins read more than 0.22 ns of slew
+# at the slow corner gets buffers for its far sinks (flow/clock_leaf_span.tcl).
+if {[pec_buffer_slow_clock_nets "clock tree"] > 0} {
+  global_connect
+  read_sdc $::env(PEC_FLOW_SDC)
+  estimate_parasitics -placement
+  pec_report_clock_slew "clock tree, after the far-sink buffers"
+}
+
 # SETUP AND HOLD REPAIR
 # Hold is repaired at both corners, the SRAM inputs included, with HOLD_SLACK_MARGIN to spare.
 repair_timing_helper
 pec_clear_channels "timing repair"
 detailed_placement
 check_placement -verbose
+
+# The repair and the legalization move cells on clock nets too: the slew is
+# measured again on the legal placement, and new buffers are legalized.
+estimate_parasitics -placement
+if {[pec_buffer_slow_clock_nets "legal placement"] > 0} {
+  global_connect
+  detailed_placement
+  check_placement -verbose
+  estimate_parasitics -placement
+  pec_report_clock_slew "legal placement, after the far-sink buffers"
+}
 
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
