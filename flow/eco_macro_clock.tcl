@@ -112,3 +112,122 @@ proc pec_eco_macro_clocks {round} {
   }
   return $removed
 }
+
+# MACROS CLOCKED TOO EARLY
+# The clock tree stage keeps each macro's lead over its earliest read register
+# at 0.10 ns or more on the placement estimate, and the routed wires move that
+# lead by -0.10 to +0.16 ns (runs j1 and k1). On k1's routed wires u_sram6 and
+# u_sram7 led by 0.389 and 0.296 ns, at 3.076 and 3.168 ns, while u_sram1's
+# read registers were clocked at 3.795 ns: the macros alone set clk_pix's skew
+# of 0.719 ns against the plan's 0.6 (runs/route_k.rst).
+#
+# pec_eco_macro_early measures, at the slow corner on the round's extracted
+# wires, the latest clock arrival at a register and each macro's lead. A macro
+# clocked earlier than that arrival less pec_eco_macro_window gets delay
+# buffers (pec_eco_macro_delay_cell, about 0.10 ns each) ahead of its clock
+# gate, one for each 0.10 ns that it is early, but never so many that its lead
+# falls below pec_eco_macro_min_lead. The buffers stand at the gate, so the
+# long wire to the gate now ends at the first buffer, close to where it ended
+# before. The window of 0.55 ns leaves 0.05 ns of the skew limit for the
+# difference between the flow's extraction and the own clock report's.
+set ::pec_eco_macro_window 0.55
+set ::pec_eco_macro_min_lead 0.10
+set ::pec_eco_macro_delay_cell sg13g2_buf_4
+
+# The latest clock arrival at a register's clock pin, at the slow corner;
+# clock gates are not registers here, as in the own clock report.
+proc pec_eco_latest_register {} {
+  set latest 0.0
+  foreach pin [all_registers -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property [get_lib_cells -of_objects $cell] name] in $::pec_eco_macro_gates} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} continue
+    set latest [expr {max($latest, $arrival)}]
+  }
+  return $latest
+}
+
+# The round's parasitics again: the placement estimate for the changed nets and
+# the extracted wires of the round's input for the rest.
+proc pec_eco_read_parasitics {} {
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/[file rootname $::env(ECO_SPEF)]_$corner.spef
+  }
+}
+
+# One delay buffer between a clock gate's CLK pin and its net, at the gate.
+proc pec_eco_put_delay {gate} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::pec_eco_macro_delay_cell]
+  if {$master eq "NULL"} { utl::error FLW 975 "no cell $::pec_eco_macro_delay_cell" }
+  set serial 0
+  while {[$block findInst "eco_macro_delay_$serial"] ne "NULL" || [$block findNet "eco_macro_delay_${serial}_net"] ne "NULL"} {
+    incr serial
+  }
+  set input [$gate findITerm CLK]
+  set above [$input getNet]
+  set buffer [odb::dbInst_create $block $master "eco_macro_delay_$serial"]
+  set net [odb::dbNet_create $block "eco_macro_delay_${serial}_net"]
+  $net setSigType CLOCK
+  $input disconnect
+  [$buffer findITerm A] connect $above
+  [$buffer findITerm X] connect $net
+  $input connect $net
+  $buffer setLocation {*}[$gate getLocation]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# The delay buffer just put in comes out again.
+proc pec_eco_take_delay {gate buffer} {
+  set input [$gate findITerm CLK]
+  set net [$input getNet]
+  set above [[$buffer findITerm A] getNet]
+  $input disconnect
+  $input connect $above
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+}
+
+# Returns the number of buffers put in, with the round's parasitics read again.
+# Buffers go in one at a time, each measured on the parasitics read again: the
+# buffer's delay on the estimate is 0.10 to 0.13 ns, and counted in advance,
+# three buffers took u_sram6's lead on k1's routed wires from 0.408 to 0.026 ns.
+proc pec_eco_macro_early {round} {
+  set block [ord::get_db_block]
+  set latest [pec_eco_latest_register]
+  set floor [expr {$latest - $::pec_eco_macro_window}]
+  set added 0
+  foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    set clock_pin [$macro findITerm A_CLK]
+    if {$clock_pin eq "NULL"} continue
+    lassign [pec_eco_macro_lead $macro] lead latency
+    set start_latency $latency
+    set start_lead $lead
+    set count 0
+    if {$latency < $floor} {
+      set gate [pec_eco_macro_gate $clock_pin]
+      if {$gate eq "NULL"} { utl::error FLW 980 "[$macro getName]: no clock gate drives A_CLK." }
+      while {$latency < $floor && $count < 4} {
+        set buffer [pec_eco_put_delay $gate]
+        pec_eco_read_parasitics
+        lassign [pec_eco_macro_lead $macro] new_lead new_latency
+        if {$new_lead < $::pec_eco_macro_min_lead} {
+          pec_eco_take_delay $gate $buffer
+          pec_eco_read_parasitics
+          break
+        }
+        set lead $new_lead
+        set latency $new_latency
+        incr count
+      }
+    }
+    incr added $count
+    utl::info FLW 986 [format "ECO round %s: %s clock %.3f ns, lead %.3f ns, latest register %.3f ns: %d delay buffers put in ahead of its gate, clock %.3f ns, lead %.3f ns." \
+      $round [$macro getName] $start_latency $start_lead $latest $count $latency $lead]
+  }
+  return $added
+}

@@ -103,7 +103,11 @@ PEC_ECO_ROUNDS ?= 2
 # macro is left out: taking out u_sram1's delay buffer made it later, not
 # earlier (experiment e3, lead -0.032 to -0.175 ns), since the gate's new
 # input net was routed again too (runs/route_h.rst).
-export PEC_ECO_REPAIRS ?= drive size hold
+# early (delay buffers ahead of the gate of a macro clocked so early that it
+# alone would set the clock's skew, while its lead stays 0.10 ns or more;
+# flow/eco_macro_clock.tcl): on k1's routed wires u_sram6 and u_sram7 led by
+# 0.389 and 0.296 ns and set clk_pix's skew of 0.719 ns (runs/route_k.rst).
+export PEC_ECO_REPAIRS ?= early drive size hold
 export PEC_ECO_DRT_ITERATIONS ?= 20
 ifeq ($(PEC_ECO),1)
 ECO_RECORD = $(FLOW_WORK)/reports/ihp-sg13g2/piave_pec/base/eco_rounds.txt

@@ -97,3 +97,4 @@ xd,"experiment, 4 threads, from h1's placement: clock leaves centered where thei
 ecot2,"experiment, 4 threads: as ecot with unchanged cells locked before the channel rule and cells with swapped pins keeping their wires; 90 cells, 209 nets; 1 router violation left after the antenna round (VSS short at the east margin, as in h1's first ECO round); chosen over the routed database",ECO,-0.305,-0.486,0.040,,1,,route_j.rst
 j1,"make signoff in a clean clone: stages to detailed routing from an empty build folder at 5db7481 (every clock leaf centered, ECO on with a choice among rounds), ECO and later stages at def8f59, 8 threads; ECO round 1 chosen (routed -0.482 ns to +0.074 ns, slew 6 to 0, cap 3 to 0); sign-off FAIL in the target (stale pending rows), then OPEN with the pending list of j1 (recorded): clock slew 166.93 ps on one pin; own clock report skew 0.605 ns",sign-off,0.074,0.000,0.037,0,0,,route_j.rst
 xe,"experiment, 4 threads, from j1's placement: clock tree stage with a buffer for registers over 250 um from their leaf buffer (171 buffers); mbist_fail clock slew 0.336 to 0.028 ns at the slow corner on the estimate; hold after the tree -0.190 ns",clock tree,0.573,0.000,-0.190,,,,route_j.rst
+xf,"experiment, from j1's placement: clock tree stage at fe957d3 (8 buffers for far sinks of clock nets over 0.22 ns slew at the slow corner; macro delay buffers rounded down), 8 threads; global route at 4 threads: 0 overflow, hold +0.021 ns; worst clock pin slew 0.214 ns at the slow corner on the estimate after the tree",global route,-0.106,-0.169,0.021,0,,,route_k.rst
