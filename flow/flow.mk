@@ -91,7 +91,11 @@ route: $(FLOW_RESULTS)/5_route.odb
 # ns and the antenna nets from 1 to 0 (experiment e3); the first round alone
 # read hold -0.161 ns, which the choice among the rounds guards against.
 PEC_ECO ?= 1
-PEC_ECO_ROUNDS ?= 2
+# Four rounds: on run k1 each round still gained (setup -1.141, -0.511,
+# -0.177 ns after two rounds, with the one failing endpoint left), and the
+# choice among the rounds keeps the best, so a round that gains nothing costs
+# only its time (10 to 20 minutes at 8 threads).
+PEC_ECO_ROUNDS ?= 4
 # The repairs that each round runs, of: clock (a second buffer on clock leaves
 # longer than 600 um), macro (delay buffers taken out ahead of the gate of a
 # macro that is clocked less than 0.01 ns before its earliest read register),

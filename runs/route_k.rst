@@ -61,3 +61,51 @@ setup -0.106 ns, TNS -0.169 ns on three grid builder registers, hold
 misses at global route are macro address pins, as on j1, which the ECO's
 drive repair mends. Detailed routing was not run on xf; run k1 takes the
 rules through the whole flow.
+
+Run k1
+------
+
+``make signoff`` in a clean clone of fe957d3 from an empty build folder,
+8 threads. Its stages up to global route equal xf's (the placement's
+database is byte-equal to j1's; the tree and global route logs give the
+same figures). Detailed routing reached 0 violations, and the flow's
+antenna rounds left none, about 45 minutes after the start of routing.
+
+Read on k1's routed database (5_4_eco0.odb and its per-corner
+extraction, before the ECO), with the project's own scripts:
+
+- The own clock report, func mode: at the slow corner clk_pix's skew is
+  0.719 ns (3.076 to 3.795 ns), between u_sram6's clock pin and u_sram1's
+  read registers of group 3; every macro is clocked before its earliest
+  read register (leads 0.021 to 0.389 ns); at the typical corner 0.504
+  ns, which passes. u_sram6 and u_sram7 lead by 0.389 and 0.296 ns: the
+  buffer that the legal placement gave u_sram6's clock gate (above) fed
+  it from the leaf's input, after the balance had set its lead, and the
+  routed wires moved u_sram7's lead up as on j1.
+- Clock slew at the typical corner at every register clock pin, read
+  with the typical Liberty and extraction and the func constraints
+  (scripts in a scratch folder, not committed): worst 137.2 ps at
+  u_axis_out/m_axis_tvalid, none over 150 ps; the same reading on j1's
+  final database gives 166.93 ps at u_mbist/mbist_fail, sign-off's figure.
+
+The ECO's early repair
+----------------------
+
+The skew of 0.719 ns comes from macros clocked too early, which the tree
+stage cannot see precisely (its estimate moved the macro leads by -0.10
+to +0.16 ns against the routed wires on j1). The ECO now has a repair for
+it, early, on by default (flow/eco_macro_clock.tcl, ed5f5f1): at the slow
+corner on the round's extracted wires, a macro clocked earlier than the
+latest register less 0.55 ns gets delay buffers (sg13g2_buf_4) ahead of
+its clock gate, one at a time, each measured on the parasitics read
+again, and a buffer that would take the lead below 0.10 ns comes out
+again. Tried in a session of its own on k1's routed database (flow
+timing, which reads about 0.97 ns later than the clock report for every
+pin): latest register 4.801 ns; u_sram6 from 4.045 to 4.300 ns with two
+buffers (lead 0.408 to 0.153 ns), u_sram7 from 4.143 to 4.324 ns with
+two (lead 0.311 to 0.130 ns); a first form that counted the buffers in
+advance put three ahead of u_sram6 and left it a lead of 0.026 ns, since
+each buffer gave 0.128 ns, not 0.10.
+
+Run k2 takes k1's routed database through the ECO at ed5f5f1 and on to
+sign-off (below); k1 itself went on at fe957d3 alongside it.
