@@ -409,6 +409,42 @@ while {$antennas > 0 && $antenna_rounds < 2} {
   set antennas [check_antennas -report_file $::env(REPORTS_DIR)/eco${round}_antennas.log]
 }
 
+# ROUTER VIOLATIONS LEFT
+# A violation that the router leaves is most often a short between a rerouted
+# signal net and a supply's via stack at the east margin (h1's first ECO
+# round, ecot2, and round 2 of run k2, where it made the choice fall back to
+# the routed database). The signal nets named in the router's report lose
+# their wires and are routed again on their guides, at most twice.
+proc pec_violating_nets {drc_report} {
+  set block [ord::get_db_block]
+  set channel [open $drc_report]
+  set text [read $channel]
+  close $channel
+  set nets [dict create]
+  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
+    if {$net eq "NULL"} { utl::error FLW 993 "ECO: net $name of the router's report not found." }
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    dict set nets [$net getName] $net
+  }
+  return [dict values $nets]
+}
+set reroutes 0
+while {$router_violations > 0 && $reroutes < 2} {
+  incr reroutes
+  set nets [pec_violating_nets $drc_report]
+  if {![llength $nets]} break
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  utl::info FLW 994 "ECO round $round: [llength $nets] nets named in the router's report routed again: [lmap net $nets {$net getName}]."
+  pec_detailed_route $drc_report
+  set router_violations [pec_drc_count $drc_report]
+  set antennas [check_antennas -report_file $::env(REPORTS_DIR)/eco${round}_antennas.log]
+}
+
 # FILL AND SUPPLIES
 filler_placement $::env(FILL_CELLS)
 global_connect

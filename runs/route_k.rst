@@ -107,5 +107,29 @@ two (lead 0.311 to 0.130 ns); a first form that counted the buffers in
 advance put three ahead of u_sram6 and left it a lead of 0.026 ns, since
 each buffer gave 0.128 ns, not 0.10.
 
-Run k2 takes k1's routed database through the ECO at ed5f5f1 and on to
-sign-off (below); k1 itself went on at fe957d3 alongside it.
+k1's own ECO (fe957d3, two rounds of drive, size and hold repair) read,
+per round on its extracted wires (eco_rounds.txt):
+
+::
+
+    round      wns       tns     hold  slew   cap   cells   nets    drc antenna
+    0       -1.141    -3.719   -0.112    13     4       -      -      0      0
+    1       -1.141    -3.719   -0.112    13     4     102    764      0      0
+    2       -0.511    -0.511    0.050     0     0       5     13      0      0
+    last    -0.177    -0.177    0.051     0     0       -      -      -      -
+
+The routed database starts lower than j1's (-0.482 ns): the worst path,
+u_stripe_buffer/g_column_group[3].column_odd to g_bit[7].column_bit,
+has its capture register clocked 0.50 ns before its launch register at
+the slow corner (3.359 against 3.859 ns), and column_odd's output drives
+0.559 pF through a chain of placement buffers (read on round 1's output).
+Each round gained, and after two rounds one endpoint was left at -0.177
+ns. The ECO now runs four rounds by default (726246e). k1 was stopped in
+its sign-off run, which used the two-round ECO without the early repair;
+its figures above are all that it gave.
+
+Runs k2 and k3 take k1's routed database (copied with its build folder's
+flow stages, whose inputs are unchanged) through the ECO and on through
+the rest of ``make signoff``, each in a clone of its own at 8 threads: k2
+at ed5f5f1 (early repair, two rounds), k3 at 726246e (early repair, four
+rounds).
