@@ -36,8 +36,18 @@ foreach line $lines {
   if {$line eq "" || [string match "#*" $line] || [string match "round *" $line]} continue
   set fields [regexp -all -inline {\S+} $line]
   if {[llength $fields] == 2 && [lindex $fields 1] eq "failed"} {
-    if {[lindex $fields 0] != $rounds + 1} { error "eco_select.tcl: round [lindex $fields 0] out of order in $file" }
-    set failed_from [lindex $fields 0]
+    set failed [lindex $fields 0]
+    if {$failed == $rounds && $rounds > 0} {
+      # The round wrote its row and failed after it (run k3: at the end of
+      # round 1, its script was changed under the running session): its
+      # output does not count, while the figures of its input, in its row,
+      # still do.
+      dict unset violations $failed
+      set rounds [expr {$failed - 1}]
+    } elseif {$failed != $rounds + 1} {
+      error "eco_select.tcl: round $failed out of order in $file"
+    }
+    set failed_from $failed
     break
   }
   if {[llength $fields] != 10} { error "eco_select.tcl: cannot read the line '$line'" }
