@@ -133,3 +133,28 @@ flow stages, whose inputs are unchanged) through the ECO and on through
 the rest of ``make signoff``, each in a clone of its own at 8 threads: k2
 at ed5f5f1 (early repair, two rounds), k3 at 726246e (early repair, four
 rounds).
+
+k2 and the first start of k3. k2's ECO (ed5f5f1, two rounds) read:
+round 1 (early repair: two buffers each ahead of the clock gates of
+u_sram6 and u_sram7, then 6 drivers resized, 4 buffers for pins whose
+driver has no larger size, 37 hold buffers) routed to no router violation
+and left one antenna net after its two antenna rounds; its output read
+setup -0.447 ns, hold +0.020 ns, no slew or capacitance pin, and u_sram7's
+lead, 0.130 ns on the estimate when its buffers went in, read 0.018 ns on
+the routed wires. Round 2 left two Metal3 shorts between
+u_stripe_buffer/g_write_group[2].g_bit[10].high_bit and VSS at x = 1551
+to 1553 um, y = 1931.5 um, where the east margin's rail via stacks stand
+(the place of h1's first ECO round and of ecot2); its output read -0.257
+ns. Ranked by router and antenna violations first, the choice fell back
+to the routed database (setup -1.141 ns), and k2 was stopped there. From
+f145ba7 the ECO gives the signal nets that the router's report names new
+wires and routes them again, at most twice.
+
+k3's first start (726246e, four rounds) had its round 1 running when the
+clone was brought to f145ba7: the session, which had read the ECO script
+in part, stopped at the end of round 1 on a line of the new script
+(invalid command name), after writing its row. The choice then stopped on
+that row ('round 1 out of order'). Since 4e0a166 the choice drops the
+output of a round that fails after writing its row. k3 was started again
+from its routed database at 4e0a166, with no file of the clone changed
+while it ran.
