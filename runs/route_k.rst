@@ -158,3 +158,57 @@ that row ('round 1 out of order'). Since 4e0a166 the choice drops the
 output of a round that fails after writing its row. k3 was started again
 from its routed database at 4e0a166, with no file of the clone changed
 while it ran.
+
+Run k3 (stopped unfinished)
+---------------------------
+
+``make signoff`` in the clone of k3 at 4e0a166, from k1's routed
+database, 8 threads; started 00:29 UTC. Per round on its extracted wires
+(eco_rounds.txt, rows as far as the run came before the session's
+end):
+
+::
+
+K3_ROUNDS
+
+- Round 1 is k2's round 1 (the same input and rules): the early repair
+  put two buffers each ahead of the clock gates of u_sram6 and u_sram7;
+  the round routed to no router violation and left one antenna net.
+- Round 2 (7 cells changed, 64 nets routed again) left two Metal3 shorts
+  between u_stripe_buffer/g_write_group[2].g_bit[10].high_bit and VSS,
+  as on k2. The new rule routed that net again twice, from its guides,
+  and the shorts came back at the same height (y = 1931.48 to 1931.68
+  um), now four, at x = 1550.3 to 1553.9 um: the net runs from its
+  register at (727, 1958) um to u_sram1's write logic at (1305, 1954) um
+  and to two buffers south of u_sram1 at (1302, 1476) um, round the
+  macro's east end, and its guide keeps it on a Metal3 track of the east
+  margin that the rail via stacks there block. Routing again on the same
+  guides cannot mend that; the net needs new guides (an incremental
+  global route of the net), which is the next change.
+- The choice ranks router and antenna violations first, so with round 1's
+  antenna net and round 2's shorts, the routed database (setup -1.141 ns)
+  would stand unless round 3 or 4 routes clean.
+
+k3 did not reach its sign-off before this record was written; the
+figures of record stay run j1's (README).
+
+What the k runs show, by class
+------------------------------
+
+- Clock slew (the one sign-off item open on j1): the slow-clock-net rule
+  mends it at its cause. On k1's routed database, read at the typical
+  corner with the func constraints, the worst register clock pin is
+  137.2 ps (u_axis_out/m_axis_tvalid), against j1's 166.93 ps, which the
+  same reading reproduces exactly. Not yet through a sign-off run.
+- Clock skew and macro order (own clock report): on k1's routed
+  database every macro leads its read registers (0.021 to 0.389 ns), so
+  the rounded-down delay count holds the order; the skew grew to 0.719
+  ns, set by u_sram6 and u_sram7 clocked early; the ECO's early repair
+  took their leads to 0.146 and 0.018 ns on round 1's routed wires (flow
+  timing), which bounds the skew by the latest register less about 0.45
+  ns.
+- Setup: k1's routed database reads -1.141 ns (j1: -0.482 ns) on a
+  stripe-buffer column path whose capture register is clocked 0.50 ns
+  before its launch register; the ECO rounds reach -0.447 and -0.257 ns.
+- Routing after the ECO: the east margin's Metal3 short above, on a
+  write-data net that runs round u_sram1's east end.

@@ -98,3 +98,5 @@ ecot2,"experiment, 4 threads: as ecot with unchanged cells locked before the cha
 j1,"make signoff in a clean clone: stages to detailed routing from an empty build folder at 5db7481 (every clock leaf centered, ECO on with a choice among rounds), ECO and later stages at def8f59, 8 threads; ECO round 1 chosen (routed -0.482 ns to +0.074 ns, slew 6 to 0, cap 3 to 0); sign-off FAIL in the target (stale pending rows), then OPEN with the pending list of j1 (recorded): clock slew 166.93 ps on one pin; own clock report skew 0.605 ns",sign-off,0.074,0.000,0.037,0,0,,route_j.rst
 xe,"experiment, 4 threads, from j1's placement: clock tree stage with a buffer for registers over 250 um from their leaf buffer (171 buffers); mbist_fail clock slew 0.336 to 0.028 ns at the slow corner on the estimate; hold after the tree -0.190 ns",clock tree,0.573,0.000,-0.190,,,,route_j.rst
 xf,"experiment, from j1's placement: clock tree stage at fe957d3 (8 buffers for far sinks of clock nets over 0.22 ns slew at the slow corner; macro delay buffers rounded down), 8 threads; global route at 4 threads: 0 overflow, hold +0.021 ns; worst clock pin slew 0.214 ns at the slow corner on the estimate after the tree",global route,-0.106,-0.169,0.021,0,,,route_k.rst
+k1,"make signoff in a clean clone of fe957d3 from an empty build folder, 8 threads (slow clock nets buffered at the tree stage, macro delay count rounded down); stopped in its sign-off run; figures of its ECO choice (round 2 of two): setup -0.177 ns after the routed database read -1.141 ns; own clock report on the routed database: clk_pix skew 0.719 ns at the slow corner, every macro ahead of its reads; worst typical clock slew 137.2 ps by own reading",ECO,-0.177,-0.177,0.051,0,0,,route_k.rst
+k2,"k1's routed database through the ECO at ed5f5f1 (early repair, two rounds), 8 threads: round 1 -0.447 ns with 1 antenna net, round 2 output -0.257 ns with 2 router shorts at the east margin; the choice fell back to the routed database (-1.141 ns); stopped",ECO,-1.141,-3.719,-0.112,0,0,,route_k.rst

@@ -53,7 +53,44 @@ views with their checks. The own clock report fails: clk_pix's skew over
 all registers and macro clock pins is 0.605 ns at the slow corner in func
 and mbist, 5 ps over 0.6 ns.
 
-Since h1 the flow has changed in these ways (runs/route_j.rst):
+**The head's flow is not j1's.** Since j1 the clock tree stage and the
+ECO have changed (below, and runs/route_k.rst), and no whole `make
+signoff` of the head's flow has finished yet: run k1 (fe957d3) was taken
+to its routed database and ECO, runs k2 and k3 took that routed database
+through the newer ECO, and k3 stopped unfinished when this session ended.
+What those runs measured is in runs/route_k.rst; none of it is a sign-off
+figure, and the table below stays run j1's.
+
+Since j1 the flow has changed in these ways (runs/route_k.rst):
+
+- **Slow clock nets get buffers for their far sinks** at the clock tree
+  stage (fe957d3): a buffer-driven clock net whose register or clock gate
+  pins read over 0.22 ns of slew at the slow corner on the placement
+  estimate gives its far sinks a buffer of the driver's cell, fed from the
+  driver's input, once after the latency balance and again on the legal
+  placement. On k1's tree 7 nets got 8 buffers, and the worst clock pin
+  went from 0.336 to 0.214 ns at the slow corner; j1's clock slew leaf
+  (u_mbist/mbist_fail) is among them. On k1's routed database the worst
+  register clock pin reads 137.2 ps at the typical corner (the same
+  reading gives j1's 166.93 ps).
+- **Macro delay buffers keep the full lead** (fe957d3): the delay buffers
+  ahead of a macro's clock gate are counted rounded down, so that each
+  macro leads its earliest read register by 0.10 ns or more on the
+  estimate. On k1's routed database every macro leads (0.021 to 0.389 ns).
+- **The ECO puts delay buffers ahead of macros clocked too early**
+  (ed5f5f1, repair `early`): on k1's routed wires u_sram6 and u_sram7 led
+  by 0.389 and 0.296 ns and set clk_pix's skew of 0.719 ns; the repair
+  took their leads to 0.146 and 0.018 ns.
+- **The ECO runs four rounds** (726246e), routes the nets that the
+  router's report names once more (f145ba7), and its choice survives a
+  round that fails after writing its row (4e0a166).
+- Open on these runs: k1's routed setup is -1.141 ns (j1: -0.482 ns), and
+  the ECO rounds reached -0.257 ns; from the second round on, a
+  write-data net round u_sram1's east end shorts to VSS on a Metal3 track
+  of the east margin, which routing again on the same guides did not
+  mend (runs/route_k.rst).
+
+Between h1 and j1 the flow changed in these ways (runs/route_j.rst):
 
 - **Clock leaves centered on their sinks** everywhere, not only in the
   channels (5db7481): 248 leaf buffers moved at the clock tree stage. A
@@ -138,19 +175,23 @@ Open:
   which the split of leaves across channels gave it; the leaf centering
   and the long-leaf split act only on leaves whose sinks are all
   registers. Attempts: the long-leaf split (c22b8b0, mended g2's 178.28
-  ps), the leaf centering (5db7481, mended h1's 158.87 ps); the next is to
-  give such a leaf's far registers their own buffer at the clock tree
-  stage.
+  ps), the leaf centering (5db7481, mended h1's 158.87 ps), and buffers
+  for the far sinks of slow clock nets (fe957d3), which mends this leaf on
+  k1's routed database (137.2 ps worst) but has not yet been through a
+  whole run and a sign-off.
 - Clock skew by the own clock report (outside sign-off): clk_pix 0.605 ns
   at the slow corner in func and mbist, 5 ps over 0.6 ns, between
   u_sram7's clock pin (3.145 ns, clocked early on purpose ahead of its read
-  registers) and u_sram0's read registers (3.749 ns).
+  registers) and u_sram0's read registers (3.749 ns). Attempt: the ECO's
+  early repair (ed5f5f1), not yet through a whole run.
 - Macro clock order (outside sign-off): u_sram5 and u_sram2 clocked 0.005
   and 0.023 ns after some of their read registers at the slow corner.
   Attempts: buffers ahead of a macro's gate at the tree stage (97e1b38),
   one more buffer ahead of a late macro's gate in the ECO (e2: made u_lane1
   later), a delay buffer taken out in the ECO (e3: made u_sram1 later);
-  each moved which macro is late.
+  each moved which macro is late. The delay count rounded down at the
+  tree stage (fe957d3) left every macro ahead on k1's routed database,
+  not yet through a whole run.
 - The incremental global routes after the repair at global route end
   with congestion (GRT-0115), which the router does not count; detailed
   routing clears it.
