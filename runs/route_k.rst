@@ -159,17 +159,29 @@ output of a round that fails after writing its row. k3 was started again
 from its routed database at 4e0a166, with no file of the clone changed
 while it ran.
 
-Run k3 (stopped unfinished)
----------------------------
+Run k3
+------
 
 ``make signoff`` in the clone of k3 at 4e0a166, from k1's routed
-database, 8 threads; started 00:29 UTC. Per round on its extracted wires
-(eco_rounds.txt, rows as far as the run came before the session's
-end):
+database, 8 threads. Per round on its extracted wires (eco_rounds.txt)
+and the choice (eco_choice.txt):
 
 ::
 
-K3_ROUNDS
+    round      wns       tns     hold  slew   cap   cells   nets    drc antenna
+    0       -1.141    -3.719   -0.112    13     4       -      -      0      0
+    1       -1.141    -3.719   -0.112    13     4     108    774      0      1
+    2       -0.447    -0.447    0.020     0     0       7     64      4      0
+    3       -0.257    -0.257    0.051     0     0       1      2      1      0
+    4        0.083     0.000    0.051     0     0       0      0      0      0
+    last     0.083     0.000    0.051     0     0       -      -      -      -
+    round 0: setup -1.141 ns, TNS -3.719 ns, hold -0.112 ns, slew 13, capacitance 4, router 0, antenna 0, failing figures 4
+    round 1: setup -0.447 ns, TNS -0.447 ns, hold 0.020 ns, slew 0, capacitance 0, router 0, antenna 1, failing figures 1
+    round 2: setup -0.257 ns, TNS -0.257 ns, hold 0.051 ns, slew 0, capacitance 0, router 4, antenna 0, failing figures 1
+    round 3: setup 0.083 ns, TNS 0.000 ns, hold 0.051 ns, slew 0, capacitance 0, router 1, antenna 0, failing figures 0
+    round 4: setup 0.083 ns, TNS 0.000 ns, hold 0.051 ns, slew 0, capacitance 0, router 0, antenna 0, failing figures 0
+    chosen: round 4
+    4
 
 - Round 1 is k2's round 1 (the same input and rules): the early repair
   put two buffers each ahead of the clock gates of u_sram6 and u_sram7;
@@ -185,12 +197,13 @@ K3_ROUNDS
   margin that the rail via stacks there block. Routing again on the same
   guides cannot mend that; the net needs new guides (an incremental
   global route of the net), which is the next change.
-- The choice ranks router and antenna violations first, so with round 1's
-  antenna net and round 2's shorts, the routed database (setup -1.141 ns)
-  would stand unless round 3 or 4 routes clean.
-
-k3 did not reach its sign-off before this record was written; the
-figures of record stay run j1's (README).
+- Round 3 resized one cell; the net was routed again and one short was
+  left. Its output read setup +0.083 ns, TNS 0, hold +0.051 ns, no slew
+  or capacitance pin.
+- Round 4 had nothing to change and wrote zeros for the router and
+  antenna violations of its input, which is round 3's output; so the
+  choice took round 4, a database with round 3's router violation. From
+  1c8ea28 such a round carries its input's violations.
 
 What the k runs show, by class
 ------------------------------
