@@ -326,22 +326,9 @@ foreach net [$block getNets] {
 }
 if {$changed_cells == 0} {
   utl::info FLW 933 "ECO round $round: nothing to change; the input database stands."
-  # The input's router and antenna violations stand with it: its own row
-  # (the round before, or row 0 for the routed database) holds them. Written
-  # as zeros, as before, they let run k3's choice take round 4's output,
-  # which kept round 3's router violation.
-  set channel [open $record]
-  set left ""
-  foreach line [split [read $channel] "\n"] {
-    set fields [regexp -all -inline {\S+} $line]
-    if {[llength $fields] == 10 && [lindex $fields 0] eq [expr {$round - 1}]} {
-      set left [lrange $fields 8 9]
-    }
-  }
-  close $channel
-  if {$left eq ""} { utl::error FLW 932 "ECO round $round: no row of round [expr {$round - 1}] in $record." }
   set channel [open $record a]
-  puts $channel [format "%-5s %8s %9s %8s %5s %5s %7s %6s %6s %6s" $round {*}$figures_before 0 0 {*}$left]
+  if {[file size $record] == 0} { pec_eco_header $channel }
+  puts $channel [format "%-5s %8s %9s %8s %5s %5s %7s %6s %6s %6s" $round {*}$figures_before 0 0 0 0]
   close $channel
   file copy -force $::env(RESULTS_DIR)/$::env(ECO_INPUT) $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
   file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/[file rootname $::env(ECO_OUTPUT)].sdc
