@@ -287,7 +287,7 @@ six must be connected.
 The block takes 2% of the supply as static drop at 1.25 times the power of
 each workload, which is 1.6% per rail at the workload power, at the slow
 corner. The chip's own share, from its pads to these pins, comes on top of
-that. Run j1 measured:
+that. Run k3 measured:
 
 .. list-table::
    :header-rows: 1
@@ -297,16 +297,16 @@ that. Run j1 measured:
      - VDD drop
      - VSS drop
    * - functional peak (full coverage, every lane clamping)
-     - 29.10
-     - 0.484%
-     - 0.643%
+     - 29.14
+     - 0.483%
+     - 0.581%
    * - shift, at the scan simulation's activity
-     - 22.09
-     - 0.371%
-     - 0.500%
+     - 22.12
+     - 0.370%
+     - 0.441%
 
-The drop maps of run j1 are runs/ir_j1_peak_VDD.png, ir_j1_peak_VSS.png,
-ir_j1_shift_VDD.png and ir_j1_shift_VSS.png; the worst drop is 6.9 mV on
+The drop maps of run k3 are runs/ir_k3_peak_VDD.png, ir_k3_peak_VSS.png,
+ir_k3_shift_VDD.png and ir_k3_shift_VSS.png; the worst drop is 6.3 mV on
 VSS at (360.0, 850.5) um under the peak workload (make ir-maps).
 
 Reset and test
@@ -362,9 +362,9 @@ against ``shift_clk0`` alone:
   and 40 ns after each ``shift_clk0`` edge.
 
 These times are counted from ``shift_clk0`` at the registers. Its mean
-latency from the ``scan_clk`` pin was 4.388 ns at the slow corner, 2.706 ns
-at the typical corner and 1.753 ns at the fast corner (``make clock-report``
-on run j1).
+latency from the ``scan_clk`` pin was 4.302 ns at the slow corner, 2.657 ns
+at the typical corner and 1.726 ns at the fast corner (``make clock-report``
+on run k3).
 
 The ring that divides ``scan_clk`` starts at group 0 after reset, so the
 first ``scan_clk`` edge in shift is a ``shift_clk0`` edge, and so is every
@@ -461,31 +461,14 @@ first beat of the stripe that should use them.
 Open items
 ----------
 
-The views come from run j1, which is not signed off (release 1.0, see the
-README). These items stay open on it, each listed in the pending list of
-the sign-off configuration or in the README.
-
-.. list-table::
-   :header-rows: 1
-
-   * - item (limit)
-     - figure
-     - run
-   * - clock slew, typical corner (150 ps)
-     - 166.93 ps on 1 of 5,478 clock pins (u_mbist/mbist_fail)
-     - j1
-   * - clock skew over all registers and macro clock pins (project's own
-       clock report, 0.6 ns)
-     - clk_pix 0.605 ns at the slow corner in func and mbist
-     - j1
-   * - macro clocks no later than their read registers (project's own
-       clock report)
-     - u_stripe_buffer/u_sram5 0.005 ns after 11 and u_sram2 0.023 ns
-       after 13 of their 64 read registers at the slow corner (0.036 and
-       0.018 ns at the fast corner)
-     - j1
-
-On j1 setup and hold pass in every mode at every corner (worst setup +0.074
-ns in func and mbist at the slow corner, worst hold +0.037 ns at the fast
-corner), as do slew, capacitance and the antenna rule. The sign-off's port
-skew passes in every mode (0.121 ns, against 0.5).
+The views come from run k3, which is signed off (SIGNOFF PASS, also with
+the release bars; release 1.1, see the README). No sign-off item is open.
+On k3 setup and hold pass in every mode at every corner (worst setup
++0.083 ns in func and mbist at the slow corner, worst hold +0.051 ns), as
+do slew, capacitance, clock slew (137.18 ps at worst against 150) and the
+antenna rule. The sign-off's port skew passes in every mode (0.122 ns at
+the slow corner, against 0.5). The project's own clock report passes:
+clk_pix 0.477 ns of skew at the slow corner over all registers and macro
+clock pins, and every macro clocked before its earliest read register;
+the closest, u_stripe_buffer/u_sram0, by only 0.003 ns at the slow
+corner.

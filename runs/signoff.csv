@@ -2,19 +2,19 @@ name,figure,value
 piave_pec-peak,bench_grid_columns,16
 piave_pec-peak,bench_stripe_cycles,8220
 piave_pec-peak,bench_turnaround_cycles,29
-piave_pec-peak,cell_area_um2,761857
+piave_pec-peak,cell_area_um2,761529
 piave_pec-peak,core_area_um2,3.60736e+06
 piave_pec-peak,die_area_um2,3.9346e+06
-piave_pec-peak,excepted_endpoints,27692
+piave_pec-peak,excepted_endpoints,27700
 piave_pec-peak,exceptions,20
-piave_pec-peak,hold_slack_ns,0.037466
+piave_pec-peak,hold_slack_ns,0.050654
 piave_pec-peak,max_delays_ns,28.6
 piave_pec-peak,period_ns,8.695
-piave_pec-peak,power_mw,29.1028
-piave_pec-peak,setup_slack_ns,0.074155
+piave_pec-peak,power_mw,29.1377
+piave_pec-peak,setup_slack_ns,0.083421
 piave_pec-peak,stripe_period_slack_cycles,8
 piave_pec-peak,synth_cells,31835
-piave_pec-peak,timed_endpoints,63974
+piave_pec-peak,timed_endpoints,63978
 piave_pec-peak,turnaround_slack_cycles,7
-piave_pec-peak,wire_length_um,3.07977e+06
-piave_pec-shift,power_mw,22.0932
+piave_pec-peak,wire_length_um,3.07812e+06
+piave_pec-shift,power_mw,22.1213
