@@ -193,7 +193,7 @@ counted as such; no item stands in for a sign-off check (there is no
 
 ## Releases
 
-Release 1.1 is commit RELEASE_COMMIT (tag v1.1), with run k3's database:
+Release 1.1 is commit 26e16b1 (tag v1.1), with run k3's database:
 `signoff run signoff/piave_pec.toml --release` in k3's clone gave SIGNOFF
 PASS piave_pec-peak (30 passed). The hand-off views (make views) are
 k3's, and doc/integration.rst describes them.
