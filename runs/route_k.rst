@@ -238,6 +238,40 @@ Sign-off of k3, on 6_final.odb of the chosen round 4:
   with 524 access points and models within 10 ps); the target's only
   failed step was its own sign-off run on the stale row.
 
+Round 3's short marker, read on k3's written layout
+---------------------------------------------------
+
+Read after k3, on its databases and GDS (no flow step ran):
+scripts/net_wires.py lists the wire of
+u_stripe_buffer/g_write_group[2].g_bit[10].high_bit in each round's
+database, and scripts/layout_shapes.py lists the GDS shapes in a window.
+
+- Round 2's output (5_4_eco2.odb, 132 paths) has a Metal3 jog at x =
+  1553.76 um from y = 1930.74 to 1932.42 um, across the Metal3 of VSS's
+  via stack from the Metal1 rail to the TopMetal1 strap (x 1547.29 to
+  1561.11, y 1931.48 to 1931.68 um): a short in that database, and the
+  one that round 3 took as its input.
+- Round 3 routed the net again twice. Its written wire (5_4_eco3.odb, 158
+  paths) leaves the margin's Metal2 column at y = 1929.48 um by a Via2
+  and runs west on Metal3, 1.9 um below the via stack, and crosses the
+  stack's height only at x = 1545.12 um, 2.07 um west of its end. The
+  wire in 6_final.odb is the same, path for path (round 4 changed
+  nothing).
+- 6_final.gds in the marker's box (x 1553.56 to 1553.96, y 1931.38 to
+  1931.78 um) holds on Metal3 only VSS's two via cells.
+- Round 3's router report (eco3_drc.rpt) still names the short at x
+  1553.66 to 1553.86 um, the place of round 2's jog, after both reroutes.
+  So the marker describes a shape that is not in the written wire; why
+  the router repeats it was not found (not examined: the router's state
+  between its calls in one session). Sign-off's DRC and LVS on the final
+  database agree with the written wire.
+- This corrects the reading in Run k3 above that routing again on the
+  same guides cannot mend the short: in round 3 it moved the wire off the
+  via stack, and only the report kept the marker. The bookkeeping
+  weakness stays as stated: a round with nothing to change does not run
+  the router and writes zero violations; here that zero matches the
+  written layout, but the round does not measure it.
+
 What the k runs show, by class
 ------------------------------
 

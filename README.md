@@ -129,7 +129,7 @@ Between h1 and j1 the flow changed in these ways (runs/route_j.rst):
 | turnaround | at most 36 cycles (C + 20) | 29 | bench workload, 4e0a166 |
 | size | about 30,000 cells (ceiling 60,000) | 29,467 cells as sign-off counts them (buffers and ties aside) | k3, 4e0a166 |
 | global-route overflow | none | none at the first global route, and no congestion at the incremental routes after the repair (no GRT-0115 in the log) | k1, fe957d3 |
-| router DRC | none | 0 markers after detailed routing; the ECO's round 3 left one Metal3 short marker to VSS at the east margin, which its choice did not count (see Open); sign-off's DRC and LVS pass | k1, fe957d3; k3, 4e0a166 |
+| router DRC | none | 0 markers after detailed routing; the ECO's round 3 report kept one Metal3 short marker to VSS at the east margin that its written wire does not have (see Open); sign-off's DRC and LVS pass | k1, fe957d3; k3, 4e0a166 |
 | scan chains | 16, lengths within 2% | 338 to 341 flops, spread 0.89% (make check-scan-chains) | k3, 4e0a166 |
 | scan groups per region | 15% to 35% of every region of 100 flops | pass; the fullest, region 2,0 of 117 flops, has 34.2% in group 0; groups 1,355 to 1,363 flops, spread 0.59% (make check-scan-regions-final) | k3, 4e0a166 |
 | scan flush | every chain returns its pattern, tester's common pin timing | 16 of 16 chains return their 512-bit patterns at zero delay and with the routed delays (SDF) of the slow and fast corners (make test-scan-flush, test-scan-flush-sdf) | k3, 4e0a166 |
@@ -173,17 +173,21 @@ Open:
   from an empty build folder has not been run; the flow repeats exactly at
   a fixed thread count, so it should give k3's database, but that is not
   shown.
-- The ECO's record: a round with nothing to change writes zero router
-  and antenna violations instead of its input's. On k3 this let the choice
-  take round 4, whose input, round 3's output, had one Metal3 short
-  marker of the router between u_stripe_buffer/g_write_group[2].g_bit[10].high_bit
-  and VSS at the east margin (x 1551 to 1553 um, y 1931.5 um); sign-off's
-  DRC and LVS pass on that database. Counting the input's violations
-  (1c8ea28) would have made the choice fall back to the routed database
-  (setup -1.141 ns), so it was reverted (f212bed). The marker's cause is
-  the net's guide, which keeps it on a Metal3 track that the rail via
-  stacks block, and routing it again on the same guide did not mend it;
-  new guides for such a net are the next change (runs/route_k.rst).
+- The ECO's record: a round with nothing to change does not run the
+  router and writes zero router and antenna violations instead of
+  measuring them. On k3 the choice took such a round, round 4, whose
+  input, round 3's output, came with one Metal3 short marker in the
+  router's report between u_stripe_buffer/g_write_group[2].g_bit[10].high_bit
+  and VSS at the east margin (x 1553.66 to 1553.86 um, y 1931.5 um).
+  Read on the written layout (scripts/net_wires.py, scripts/layout_shapes.py;
+  runs/route_k.rst), that net has no shape there: the marker is the place
+  of round 2's Metal3 jog across the rail's via stack, which round 3's
+  reroutes removed; the final GDS holds only the via stack in that box,
+  and sign-off's DRC and LVS pass. Why the router's report kept the marker
+  was not found. Counting the input's violations (1c8ea28) would have made
+  the choice fall back to the routed database (setup -1.141 ns), so it was
+  reverted (f212bed); a round that measures its database's violations is
+  the next change.
 - Margins: u_sram0 is clocked 0.003 ns before its earliest read register
   at the slow corner; setup +0.083 ns and hold +0.051 ns.
 
@@ -234,7 +238,7 @@ Debian packages it uses and runs `make ci`.
 | model/ | the bit-exact reference model and the vector generator |
 | constraints/ | one SDC per mode (func, mbist, shift, capture) and the flow's SDC |
 | flow/ | ORFS settings and the project's Tcl hooks: floorplan, macros, pins, grid, scan, clock tree |
-| scripts/ | the project's own checks |
+| scripts/ | the project's own checks, and readings of a database or GDS (net_wires.py, layout_shapes.py) |
 | tests/ | netlist simulations (scan flush, memory BIST) and bad inputs in tests/cases |
 | signoff/ | the sign-off configuration and the locked limits |
 | doc/ | specification, interface, integration notes, verification, design review |
