@@ -46,7 +46,7 @@ First round
      - Pair mux inside the channel (one 64-bit bus leaves a pair), channels
        of about 90 um.
      - global route of the placement, congestion map in runs/
-     - passes on k3, the recorded run (k1's stages to detailed routing at fe957d3, the ECO at 4e0a166; runs/route_k.rst): no gcell over capacity at the first global route and no congestion at the incremental routes after the repair (no GRT-0115), detailed routing to 0 violations and no antenna net after the flow's antenna rounds; the ECO's third round's router report kept one short marker to VSS at the east margin, which the choice did not count and which the written wire and GDS do not have (read by scripts/net_wires.py and scripts/layout_shapes.py), and sign-off's DRC and LVS pass on the final database. It passed on j1 (5db7481, runs/route_j.rst): no gcell over capacity at the first global route, detailed routing to 0 violations, and no antenna net after the flow's antenna rounds and the ECO; its incremental routes after the repair at global route ended with congestion (GRT-0115, three times), which the router did not count. It passed on h1 (c22b8b0, runs/route_h.rst) with no congestion on those incremental routes either, and one antenna net at an SRAM address pin, outside this finding. It passed on f4 (6fdb537) too, with no antenna net (runs/route_f.rst); e1 had congestion on those incremental routes, not counted by the flow, and runs f1 and f2, with logic added in the channels, did not clear it (114 gcells on f2). History: 72 gcells over at global route on r21, 51 on r23, 39 on r25 and r28 (channel buffers), 26 on r32, r40 and r41, 24 on r36, at the mouths of the two middle channels and in the column's east margin (runs/route_r27.rst, runs/route_r28.rst, runs/route_r37.rst); r43, r44 and c3 had none at the first global route and 3 gcells of one track after the repair Runs g2, g3 and g4 (97e1b38 and later, the same database up to routing; runs/route_g.rst) had no gcell over at the first global route either, but their incremental routes after the repair at global route ended with congestion (GRT-0115, three times); g2 routed to 0 violations with no antenna net.
+     - passes on m1, the recorded run (make signoff from an empty build folder at 897f588; runs/route_k.rst), as on k3 (k1's stages to detailed routing at fe957d3, the ECO at 4e0a166), whose database m1 repeats: no gcell over capacity at the first global route and no congestion at the incremental routes after the repair (no GRT-0115), detailed routing to 0 violations and no antenna net after the flow's antenna rounds; the ECO's third round's router report kept one short marker to VSS at the east margin, which the choice did not count and which the written wire and GDS do not have (read by scripts/net_wires.py and scripts/layout_shapes.py), and sign-off's DRC and LVS pass on the final database. It passed on j1 (5db7481, runs/route_j.rst): no gcell over capacity at the first global route, detailed routing to 0 violations, and no antenna net after the flow's antenna rounds and the ECO; its incremental routes after the repair at global route ended with congestion (GRT-0115, three times), which the router did not count. It passed on h1 (c22b8b0, runs/route_h.rst) with no congestion on those incremental routes either, and one antenna net at an SRAM address pin, outside this finding. It passed on f4 (6fdb537) too, with no antenna net (runs/route_f.rst); e1 had congestion on those incremental routes, not counted by the flow, and runs f1 and f2, with logic added in the channels, did not clear it (114 gcells on f2). History: 72 gcells over at global route on r21, 51 on r23, 39 on r25 and r28 (channel buffers), 26 on r32, r40 and r41, 24 on r36, at the mouths of the two middle channels and in the column's east margin (runs/route_r27.rst, runs/route_r28.rst, runs/route_r37.rst); r43, r44 and c3 had none at the first global route and 3 gcells of one track after the repair Runs g2, g3 and g4 (97e1b38 and later, the same database up to routing; runs/route_g.rst) had no gcell over at the first global route either, but their incremental routes after the repair at global route ended with congestion (GRT-0115, three times); g2 routed to 0 violations with no antenna net.
 
    * - DR-4
      - A configuration read issued while the output buffer is full finds no

@@ -287,7 +287,7 @@ six must be connected.
 The block takes 2% of the supply as static drop at 1.25 times the power of
 each workload, which is 1.6% per rail at the workload power, at the slow
 corner. The chip's own share, from its pads to these pins, comes on top of
-that. Run k3 measured:
+that. Run m1 measured:
 
 .. list-table::
    :header-rows: 1
@@ -305,8 +305,8 @@ that. Run k3 measured:
      - 0.370%
      - 0.441%
 
-The drop maps of run k3 are runs/ir_k3_peak_VDD.png, ir_k3_peak_VSS.png,
-ir_k3_shift_VDD.png and ir_k3_shift_VSS.png; the worst drop is 6.3 mV on
+The drop maps of run m1 are runs/ir_m1_peak_VDD.png, ir_m1_peak_VSS.png,
+ir_m1_shift_VDD.png and ir_m1_shift_VSS.png; the worst drop is 6.3 mV on
 VSS at (360.0, 850.5) um under the peak workload (make ir-maps).
 
 Reset and test
@@ -364,7 +364,7 @@ against ``shift_clk0`` alone:
 These times are counted from ``shift_clk0`` at the registers. Its mean
 latency from the ``scan_clk`` pin was 4.302 ns at the slow corner, 2.657 ns
 at the typical corner and 1.726 ns at the fast corner (``make clock-report``
-on run k3).
+on run m1).
 
 The ring that divides ``scan_clk`` starts at group 0 after reset, so the
 first ``scan_clk`` edge in shift is a ``shift_clk0`` edge, and so is every
@@ -461,9 +461,11 @@ first beat of the stripe that should use them.
 Open items
 ----------
 
-The views come from run k3, which is signed off (SIGNOFF PASS, also with
-the release bars; release 1.1, see the README). No sign-off item is open.
-On k3 setup and hold pass in every mode at every corner (worst setup
+The views come from run m1, ``make signoff`` from an empty build folder,
+which is signed off (SIGNOFF PASS); its database and views equal those of
+run k3, from which release 1.1 was made with the release bars (see the
+README). No sign-off item is open.
+On m1 setup and hold pass in every mode at every corner (worst setup
 +0.083 ns in func and mbist at the slow corner, worst hold +0.051 ns), as
 do slew, capacitance, clock slew (137.18 ps at worst against 150) and the
 antenna rule. The sign-off's port skew passes in every mode (0.122 ns at

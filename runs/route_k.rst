@@ -1,5 +1,5 @@
-Run k1 and experiment xf: slow clock nets get buffers for their far sinks
-========================================================================
+Runs k1, k3, m1 and experiment xf: slow clock nets get buffers for their far sinks
+=================================================================================
 
 Run j1 (runs/route_j.rst) left one sign-off miss, a clock slew of 166.93
 ps at the typical corner on u_mbist/mbist_fail, and two misses of the own
@@ -271,6 +271,56 @@ database, and scripts/layout_shapes.py lists the GDS shapes in a window.
   weakness stays as stated: a round with nothing to change does not run
   the router and writes zero violations; here that zero matches the
   written layout, but the round does not measure it.
+
+Run m1
+------
+
+``make signoff FLOW_CORES=8`` in a clean clone of 897f588 with an empty
+build folder (a link to a new folder under /var/cache), from 03:16 to
+06:55 UTC on one machine, nothing else of the project running beside it
+but single-threaded readings of k3's files. From fe957d3 to 897f588 only
+the ECO's scripts and settings (flow/eco_macro_clock.tcl,
+flow/eco_select.tcl, flow/route_eco.tcl, PEC_ECO_ROUNDS and
+PEC_ECO_REPAIRS in flow/flow.mk) and the pending list changed, so m1's
+stages up to detailed routing have k1's inputs and its ECO and later
+steps k3's.
+
+Compared with k1 and k3 (cmp on the files, diff on the logs with times
+left out):
+
+- 3_place.odb and 4_cts.odb equal k1's byte for byte; route.guide equals
+  k1's; 5_1_grt.odb differs from k1's by 12 bytes in length (not
+  examined); the global route and detailed routing logs equal k1's but
+  for their times, detailed routing ending at 0 violations.
+- The first global route's congestion table (5_1_grt.log, GRT-0096),
+  and no GRT-0115 in that log:
+
+::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    Metal2          319251        103757           32.50%             0 /  0 /  0
+    Metal3          547599        155488           28.39%             0 /  0 /  0
+    Metal4          555850        116249           20.91%             0 /  0 /  0
+    Metal5          769248         54786            7.12%             0 /  0 /  0
+    Total          2191948        430280           19.63%             0 /  0 /  0
+
+- eco_rounds.txt and eco_choice.txt equal k3's (the table in Run k3
+  above): -1.141, -1.141, -0.447, -0.257 and +0.083 ns; round 4 chosen.
+- 6_final.v equals k3's; 6_final.gds has k3's size and records, and 281
+  of its 5,948,353 records differ, all of them the date records of the
+  library and its structures (read by a record-by-record comparison). The
+  views' LEF equals k3's; the integration tables written from m1's views
+  differ from k3's only in the run's name.
+- Sign-off in the target (``signoff run signoff/piave_pec.toml
+  --record``): SIGNOFF PASS piave_pec-peak, 29 passed; not applicable:
+  frozen, rebuilt, levels, faults, record. runs/signoff.csv was written
+  again with the same content. Its clocks check equals k3's item for item
+  (clock slew 137.18 ps, port skew 0.122 ns at the slow corner). Shift
+  variant: power and IR pass, 22.121 mW.
+- Every own step passed (the target ended with 'every step passed').
+  The worst paths, clock report, chains and groups per region, the IR
+  maps and the pictures (runs/route_m1_*, runs/ir_m1_*, written as for
+  k3) equal k3's but for their titles.
 
 What the k runs show, by class
 ------------------------------

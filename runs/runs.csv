@@ -101,3 +101,4 @@ xf,"experiment, from j1's placement: clock tree stage at fe957d3 (8 buffers for 
 k1,"make signoff in a clean clone of fe957d3 from an empty build folder, 8 threads (slow clock nets buffered at the tree stage, macro delay count rounded down); stopped in its sign-off run; figures of its ECO choice (round 2 of two): setup -0.177 ns after the routed database read -1.141 ns; own clock report on the routed database: clk_pix skew 0.719 ns at the slow corner, every macro ahead of its reads; worst typical clock slew 137.2 ps by own reading",ECO,-0.177,-0.177,0.051,0,0,,route_k.rst
 k2,"k1's routed database through the ECO at ed5f5f1 (early repair, two rounds), 8 threads: round 1 -0.447 ns with 1 antenna net, round 2 output -0.257 ns with 2 router shorts at the east margin; the choice fell back to the routed database (-1.141 ns); stopped",ECO,-1.141,-3.719,-0.112,0,0,,route_k.rst
 k3,"k1's routed database (stages to detailed routing from an empty build folder at fe957d3) through the ECO and every later step of make signoff in a clean clone at 4e0a166, 8 threads; ECO 4 rounds (-1.141, -0.447, -0.257, +0.083 ns), round 4 chosen; sign-off in the target FAIL on the stale clock slew row alone, then PASS with the row removed (recorded) and PASS with --release; own clock report clk_pix 0.477 ns, every macro ahead",sign-off,0.083,0.000,0.051,0,0,,route_k.rst
+m1,"make signoff from an empty build folder in a clean clone at 897f588, 8 threads, 3 h 39 min: placement, tree and guides equal k1's, ECO rounds and choice equal k3's (-1.141, -0.447, -0.257, +0.083 ns; round 4), final netlist equal k3's; SIGNOFF PASS in the target (recorded), shift power and IR pass, every own step passed",sign-off,0.083,0.000,0.051,0,0,,route_k.rst

@@ -10,23 +10,26 @@ AXI4-Stream. Each of the four dose lanes reads its factor from its own
 256x16 SRAM table. All 12 macros have March SS memory BIST, and the block has
 16 scan chains shifted by four staggered clocks.
 
-![Routed layout](runs/route_k3_layout.png)
+![Routed layout](runs/route_m1_layout.png)
 
-The picture is the routed run k3: the eight stripe-buffer macros in four
+The picture is the routed run m1: the eight stripe-buffer macros in four
 facing pairs on the east edge, the four dose tables beside their lanes on
 the west edge, the streams' pins on the west edge and the test pins on the
 south edge.
 
 ## Status
 
-The block is **signed off**: run k3's database gives
+The block is **signed off**: run m1, `make signoff` from an empty build
+folder at 897f588, gives
 
     SIGNOFF PASS piave_pec-peak: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS piave_pec-peak: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-in the sign-off run recorded in runs/signoff.csv (the first line) and in
-`signoff run signoff/piave_pec.toml --release` (the second), and the shift workload's power and IR
-pass (22.12 mW). Release 1.1 is made from it (section Release 1.1). The
+in the sign-off run that `make signoff` records in runs/signoff.csv (the
+first line, run m1) and in `signoff run signoff/piave_pec.toml --release`
+on run k3's database (the second; m1's database is the same, below), and
+the shift workload's power and IR pass (22.12 mW). Release 1.1 is made
+from k3's database (section Releases). The
 RTL was frozen at 1912ba4 and changed once after the freeze, at 808d5fc,
 for the reason named in that commit (the sign-off's setup misses of runs
 c3 and d1 on the stripe buffer's column registers). A second change after
@@ -34,28 +37,25 @@ the freeze (column selects per pair, 544a087) was tried in runs f1, f2 and
 xr, congested the first global route, and is not on main (branch
 `rtl-pairs`, runs/route_f.rst).
 
-The figures below come from run k3 (runs/route_k.rst), made in two clean
-clones at 8 threads. Run k1 was `make signoff` from an empty build folder
-at fe957d3 and ran the stages from synthesis to detailed routing; run k3,
-in a clone at 4e0a166, took k1's routed database (its build folder's flow
-stages, whose inputs are equal at the two commits) through the ECO and
-every later step of `make signoff`. From 4e0a166 to the head only records,
-docs and the pending list changed (a change to the ECO's record, 1c8ea28,
-was reverted in f212bed, see Open). The sign-off inside that target read
-the pending list of j1 and gave SIGNOFF FAIL on its clock slew row alone,
-which had nothing under it; with the row removed (d48ba50) the sign-off
-ran again in the same clone on the same database and gave SIGNOFF PASS,
-recorded in runs/signoff.csv. A whole `make signoff` at the head from an
-empty build folder, in one clone, has not been run; at a fixed thread
-count the flow repeats exactly (k1's placement equals j1's byte for byte).
+The figures below come from run m1 (runs/route_k.rst): `make signoff
+FLOW_CORES=8` in a clean clone of 897f588 with an empty build folder, from
+synthesis to the last own step, in 3 hours 39 minutes. Its sign-off passed
+inside the target and wrote runs/signoff.csv, which came out the same as
+the one recorded from run k3. m1 repeats k1 and k3 exactly: its placement,
+tree and guides equal k1's byte for byte, detailed routing ends in the same
+state, its ECO rounds and choice equal k3's, its final netlist equals
+k3's, and its final GDS differs from k3's only in the structures' date
+records (281 of 5,948,353 records). From 897f588 to the head only
+records, docs and two reading scripts that no target runs
+(scripts/net_wires.py, scripts/layout_shapes.py) changed.
 
 Of the target's own steps every one passed: the IR maps, the placement checks, the
 scan groups per region on the placed and final databases, the chains, the
 clock report, the BIST guard, the scan flush at zero delay and with the
 slow and fast SDF, memory BIST on the netlist, the four-state runs on the
 RTL and the netlist, the interface cases, the bad inputs (each caught),
-and the views with their checks (the target's only failed step was its
-own sign-off run, on the stale clock slew row, above).
+and the views with their checks (make signoff ended with 'every step
+passed').
 
 Since j1 the flow has changed in these ways (runs/route_k.rst):
 
@@ -114,39 +114,41 @@ Between h1 and j1 the flow changed in these ways (runs/route_j.rst):
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clock | clk_pix 8.695 ns, setup slack 0 | +0.083 ns, func/mbist at the slow corner; shift and capture pass | k3, 4e0a166 |
-| hold | 0 at every corner | passes in every mode at every corner (worst +0.051 ns) | k3, 4e0a166 |
-| skew | 0.6 ns per clock | sign-off's port skew passes (0.122 ns at the slow corner, against 0.5); the own clock report over all registers and macro clock pins: clk_pix 0.477 ns at the slow corner, 0.373 typical, 0.301 fast; shift clocks within 0.424 ns, capture 0.466 ns (make clock-report) | k3, 4e0a166 |
-| macro clocks | no later than their read registers | all 12 macros clocked before their earliest read register at every corner; the closest, u_sram0, by 0.003 ns at the slow corner (make clock-report) | k3, 4e0a166 |
-| slew, capacitance | Liberty limits | pass at every corner | k3, 4e0a166 |
-| clock slew | 150 ps at the typical corner | 137.18 ps at worst (u_axis_out/m_axis_tvalid), 0 of 5,478 clock pins over | k3, 4e0a166 |
-| antennas | none | none | k3, 4e0a166 |
-| DRC, LVS | clean | both pass (the kit's decks; the SRAMs are black boxes) | k3, 4e0a166 |
-| IR drop, peak workload | 1.6% per rail | VDD 0.483%, VSS 0.581% (6.3 mV), at 29.14 mW | k3, 4e0a166 |
-| IR drop, shift workload | 1.6% per rail | VDD 0.370%, VSS 0.441%, at 22.12 mW | k3, 4e0a166 |
-| outline | 3,880,000 to 3,960,000 um2 | 3,934,604 um2 (1,583.52 x 2,484.72 um) | k3, 4e0a166 |
+| clock | clk_pix 8.695 ns, setup slack 0 | +0.083 ns, func/mbist at the slow corner; shift and capture pass | m1, 897f588 |
+| hold | 0 at every corner | passes in every mode at every corner (worst +0.051 ns) | m1, 897f588 |
+| skew | 0.6 ns per clock | sign-off's port skew passes (0.122 ns at the slow corner, against 0.5); the own clock report over all registers and macro clock pins: clk_pix 0.477 ns at the slow corner, 0.373 typical, 0.301 fast; shift clocks within 0.424 ns, capture 0.466 ns (make clock-report) | m1, 897f588 |
+| macro clocks | no later than their read registers | all 12 macros clocked before their earliest read register at every corner; the closest, u_sram0, by 0.003 ns at the slow corner (make clock-report) | m1, 897f588 |
+| slew, capacitance | Liberty limits | pass at every corner | m1, 897f588 |
+| clock slew | 150 ps at the typical corner | 137.18 ps at worst (u_axis_out/m_axis_tvalid), 0 of 5,478 clock pins over | m1, 897f588 |
+| antennas | none | none | m1, 897f588 |
+| DRC, LVS | clean | both pass (the kit's decks; the SRAMs are black boxes) | m1, 897f588 |
+| IR drop, peak workload | 1.6% per rail | VDD 0.483%, VSS 0.581% (6.3 mV), at 29.14 mW | m1, 897f588 |
+| IR drop, shift workload | 1.6% per rail | VDD 0.370%, VSS 0.441%, at 22.12 mW | m1, 897f588 |
+| outline | 3,880,000 to 3,960,000 um2 | 3,934,604 um2 (1,583.52 x 2,484.72 um) | m1, 897f588 |
 | stripe period | at most 8,228 cycles (8,192 + 20 + C) | 8,220 | bench workload, 4e0a166 |
 | turnaround | at most 36 cycles (C + 20) | 29 | bench workload, 4e0a166 |
-| size | about 30,000 cells (ceiling 60,000) | 29,467 cells as sign-off counts them (buffers and ties aside) | k3, 4e0a166 |
-| global-route overflow | none | none at the first global route, and no congestion at the incremental routes after the repair (no GRT-0115 in the log) | k1, fe957d3 |
-| router DRC | none | 0 markers after detailed routing; the ECO's round 3 report kept one Metal3 short marker to VSS at the east margin that its written wire does not have (see Open); sign-off's DRC and LVS pass | k1, fe957d3; k3, 4e0a166 |
-| scan chains | 16, lengths within 2% | 338 to 341 flops, spread 0.89% (make check-scan-chains) | k3, 4e0a166 |
-| scan groups per region | 15% to 35% of every region of 100 flops | pass; the fullest, region 2,0 of 117 flops, has 34.2% in group 0; groups 1,355 to 1,363 flops, spread 0.59% (make check-scan-regions-final) | k3, 4e0a166 |
-| scan flush | every chain returns its pattern, tester's common pin timing | 16 of 16 chains return their 512-bit patterns at zero delay and with the routed delays (SDF) of the slow and fast corners (make test-scan-flush, test-scan-flush-sdf) | k3, 4e0a166 |
-| memory BIST | pass, and the right macro and address on a fault | pass with no fault; a fault planted in macro 5 is flagged at address 300 and one in macro 10 at address 77, each alone (make test-mbist-netlist) | k3, 4e0a166 |
-| unknowns after reset | no control output unknown | no control output unknown after reset in func, capture and shift, on the RTL and on the final netlist (make test-xprop-rtl, test-xprop-netlist) | k3, 4e0a166 |
-| timing models | the block's own port timing | the abstract loads in a fresh session and places in a dummy top (524 access points, no pin without one); each corner's models within the 10 ps tolerance of the block's own STA (make views) | k3, 4e0a166 |
-| gate-level bench, equivalence, RTL match | pass | pass (sign-off gatesim, equiv, rtl) | k3, 4e0a166 |
-| coverage, mutants | 90%; 26 of 30, 14 of 20 | pass (sign-off coverage, mutants) | k3, 4e0a166 |
+| size | about 30,000 cells (ceiling 60,000) | 29,467 cells as sign-off counts them (buffers and ties aside) | m1, 897f588 |
+| global-route overflow | none | none at the first global route, and no congestion at the incremental routes after the repair (no GRT-0115 in the log) | m1, 897f588 |
+| router DRC | none | 0 markers after detailed routing; the ECO's round 3 report kept one Metal3 short marker to VSS at the east margin that its written wire does not have (see Open); sign-off's DRC and LVS pass | m1, 897f588 |
+| scan chains | 16, lengths within 2% | 338 to 341 flops, spread 0.89% (make check-scan-chains) | m1, 897f588 |
+| scan groups per region | 15% to 35% of every region of 100 flops | pass; the fullest, region 2,0 of 117 flops, has 34.2% in group 0; groups 1,355 to 1,363 flops, spread 0.59% (make check-scan-regions-final) | m1, 897f588 |
+| scan flush | every chain returns its pattern, tester's common pin timing | 16 of 16 chains return their 512-bit patterns at zero delay and with the routed delays (SDF) of the slow and fast corners (make test-scan-flush, test-scan-flush-sdf) | m1, 897f588 |
+| memory BIST | pass, and the right macro and address on a fault | pass with no fault; a fault planted in macro 5 is flagged at address 300 and one in macro 10 at address 77, each alone (make test-mbist-netlist) | m1, 897f588 |
+| unknowns after reset | no control output unknown | no control output unknown after reset in func, capture and shift, on the RTL and on the final netlist (make test-xprop-rtl, test-xprop-netlist) | m1, 897f588 |
+| timing models | the block's own port timing | the abstract loads in a fresh session and places in a dummy top (524 access points, no pin without one); each corner's models within the 10 ps tolerance of the block's own STA (make views) | m1, 897f588 |
+| gate-level bench, equivalence, RTL match | pass | pass (sign-off gatesim, equiv, rtl) | m1, 897f588 |
+| coverage, mutants | 90%; 26 of 30, 14 of 20 | pass (sign-off coverage, mutants) | m1, 897f588 |
 
 All figures are sign-off's, recorded in runs/signoff.csv, except those
 marked make (the project's own checks). Worst paths per mode and corner
-are in runs/route_k3_paths.txt, the clock report in
-runs/route_k3_clock.txt, the chains and groups per region in
-runs/route_k3_scan.txt, the layout in runs/route_k3_layout.png, the
+are in runs/route_m1_paths.txt, the clock report in
+runs/route_m1_clock.txt, the chains and groups per region in
+runs/route_m1_scan.txt, the layout in runs/route_m1_layout.png, the
 picture of the final database's routing congestion in
-runs/route_k3_congestion.png, the drop maps in runs/ir_k3_*.png. The
-records of runs j1 and h1 (runs/route_j1_*, runs/ir_j1_*, runs/route_h1_*,
+runs/route_m1_congestion.png, the drop maps in runs/ir_m1_*.png; the
+pending list (signoff/pending) is empty. They equal run k3's
+(runs/route_k3_*, runs/ir_k3_*) but for their titles. The records of runs
+j1 and h1 (runs/route_j1_*, runs/ir_j1_*, runs/route_h1_*,
 runs/ir_h1_*) stay for comparison.
 
 ## What is closed and what is open
@@ -167,12 +169,6 @@ converging stage, on by default.
 
 Open:
 
-- Run k3 is two runs joined: k1's stages up to detailed routing at
-  fe957d3 from an empty build folder, and k3's ECO and later steps at
-  4e0a166 from k1's routed database. A single `make signoff` at the head
-  from an empty build folder has not been run; the flow repeats exactly at
-  a fixed thread count, so it should give k3's database, but that is not
-  shown.
 - The ECO's record: a round with nothing to change does not run the
   router and writes zero router and antenna violations instead of
   measuring them. On k3 the choice took such a round, round 4, whose
