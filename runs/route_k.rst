@@ -317,6 +317,10 @@ left out):
   again with the same content. Its clocks check equals k3's item for item
   (clock slew 137.18 ps, port skew 0.122 ns at the slow corner). Shift
   variant: power and IR pass, 22.121 mW.
+- ``signoff run signoff/piave_pec.toml --release --out
+  build/signoff_release`` in m1's clone after the target: SIGNOFF PASS
+  piave_pec-peak, 30 passed; not applicable: frozen, rebuilt, levels,
+  faults.
 - Every own step passed (the target ended with 'every step passed').
   The worst paths, clock report, chains and groups per region, the IR
   maps and the pictures (runs/route_m1_*, runs/ir_m1_*, written as for

@@ -26,9 +26,9 @@ folder at 897f588, gives
     SIGNOFF PASS piave_pec-peak: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 in the sign-off run that `make signoff` records in runs/signoff.csv (the
-first line, run m1) and in `signoff run signoff/piave_pec.toml --release`
-on run k3's database (the second; m1's database is the same, below), and
-the shift workload's power and IR pass (22.12 mW). Release 1.1 is made
+first line) and in `signoff run signoff/piave_pec.toml --release` on the
+same database, in its own output folder (the second), and the shift
+workload's power and IR pass (22.12 mW). Release 1.1 is made
 from k3's database (section Releases). The
 RTL was frozen at 1912ba4 and changed once after the freeze, at 808d5fc,
 for the reason named in that commit (the sign-off's setup misses of runs
@@ -195,8 +195,12 @@ counted as such; no item stands in for a sign-off check (there is no
 
 Release 1.1 is commit 26e16b1 (tag v1.1), with run k3's database:
 `signoff run signoff/piave_pec.toml --release` in k3's clone gave SIGNOFF
-PASS piave_pec-peak (30 passed). The hand-off views (make views) are
-k3's, and doc/integration.rst describes them.
+PASS piave_pec-peak (30 passed). Run m1 at 897f588 rebuilt that database
+from an empty build folder (the same netlist, views' LEF and sign-off
+figures, and a GDS that differs only in its date records), and the same
+command on m1's database gave SIGNOFF PASS (30 passed) too. The hand-off
+views (make views) are m1's, equal to k3's, and doc/integration.rst
+describes them.
 
 Release 1.0 was commit d8ce62d (tag v1.0), with run j1's database, not
 signed off (SIGNOFF OPEN with the clock slew row, and the own clock report
