@@ -309,7 +309,7 @@ left out):
 - 6_final.v equals k3's; 6_final.gds has k3's size and records, and 281
   of its 5,948,353 records differ, all of them the date records of the
   library and its structures (read by a record-by-record comparison). The
-  views equal k3's: the LEF, the netlist and the nine timing models byte
+  views equal k3's: the LEF, the netlist and the six timing models byte
   for byte, the four SDCs and the SPEF but for their date line, the GDS
   but for its date records; the integration tables written from m1's views
   differ from k3's only in the run's name.
