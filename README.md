@@ -171,7 +171,7 @@ Open:
 
 - The ECO's record: a round with nothing to change does not run the
   router and writes zero router and antenna violations instead of
-  measuring them. On k3 the choice took such a round, round 4, whose
+  measuring them. On k3 and m1 the choice took such a round, round 4, whose
   input, round 3's output, came with one Metal3 short marker in the
   router's report between u_stripe_buffer/g_write_group[2].g_bit[10].high_bit
   and VSS at the east margin (x 1553.66 to 1553.86 um, y 1931.5 um).
