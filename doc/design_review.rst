@@ -146,7 +146,7 @@ Second round
        during an access, while only the stripe buffer is declared invalid.
      - medium
      - The tables are undefined after every reset and BIST run and must be
-       written before the next pixel beat.
+       written before the second stripe of the next frame begins.
      - ``reset``, ``bist`` (tables reloaded); gate-level runs start from random memory contents
      - passes on the RTL and on both netlists from random and all-ones memory (sign-off gatesim, run r19)
 

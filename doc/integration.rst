@@ -405,14 +405,15 @@ macros at once, at ``clk_pix``:
    ``clk_pix`` edges with ``mbist_en`` high, and ``s_axis_tready`` is low from
    the fourth. Every beat taken is carried out and drains to the blanker
    before the test starts.
-2. Hold ``mbist_en`` high until ``mbist_done`` rises. A run takes 11,264
-   operations on the stripe-buffer macros plus a few cycles. The netlist
-   simulation of run r19 saw ``mbist_done`` 11,274 cycles after ``mbist_en``
-   with the pipeline empty, which is 98 us at 115 MHz.
+2. Hold ``mbist_en`` high until ``mbist_done`` rises, with the pipeline
+   empty at the 11,274th ``clk_pix`` edge after ``mbist_en`` rises (98 us at
+   115 MHz; interface note, section Memory BIST).
 3. Read ``mbist_fail`` while ``mbist_done`` is high. It is 1 when any macro
    failed.
-4. Take ``mbist_en`` low. ``mbist_done`` falls and the block returns to the
-   functional mode, waiting for a frame start with no valid stripe.
+4. Take ``mbist_en`` low. ``mbist_done`` falls at the second ``clk_pix``
+   edge after it, and the block returns to the functional mode, waiting for
+   a frame start with no valid stripe. ``mbist_en`` must stay low until
+   ``mbist_done`` has fallen.
 5. Read the results with configuration reads on the input stream. Each
    response arrives on the dose stream with ``m_axis_tuser = 01``, the
    address in ``m_axis_tdata[27:16]`` and the data in ``m_axis_tdata[15:0]``.
@@ -449,7 +450,8 @@ and the factor in bits 15:0. A write takes one input beat and produces no
 output, so the four tables load in 1,024 beats.
 
 The tables are undefined after every reset, every BIST run and every exit
-from test mode, and must be written before the next pixel beat. During
+from test mode, and must be written before the second stripe of the next
+frame begins (its first stripe sends no dose beats). During
 traffic a table or DOSE_SHIFT write applies to every dose beat that leaves
 after it in the output order, and to none before. Because the doses leaving
 belong to the previous stripe, the tables and DOSE_SHIFT for a new frame are

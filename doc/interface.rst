@@ -368,6 +368,15 @@ The block holds ``s_axis_tready`` low only between stripes, during reset,
 during memory BIST, and when the beats in flight would fill the output
 buffer (the blanker holding ``m_axis_tready`` low).
 
+A read response reaches ``m_axis_tvalid`` 17 cycles after its beat is taken
+when the output buffer is empty and the read does not wait behind beat 0 of
+a stripe. The output buffer holds 18 beats, its output and skid registers
+included. With ``m_axis_tready`` low, the block takes 18 beats that owe an
+output beat, and 4 more into the input buffer, before ``s_axis_tready``
+falls. ``s_axis_tready`` rises again at most four edges after an output
+transfer. Between stripes, with the blanker ready, ``s_axis_tready`` is low
+for at most ``C + 20`` cycles.
+
 Reset
 -----
 
@@ -381,7 +390,8 @@ After reset the registers hold their reset values, both streams are idle
 (``s_axis_tready`` and ``m_axis_tvalid`` low), the stripe buffer holds no
 valid stripe, and the block waits for a frame start. The dose tables are
 undefined after every reset and every BIST run, and must be written before
-the next pixel beat. ``s_axis_tready`` rises at most four clock edges after
+the second stripe of the next frame begins (its first stripe sends no dose
+beats). ``s_axis_tready`` rises at most four clock edges after
 the reset is released, and a beat can be sent in the first cycle that it is
 high.
 
@@ -397,20 +407,28 @@ Memory BIST
 ``mbist_en`` rising starts a run. It is sampled by one register, so the
 input stream can still transfer a beat at the first three rising edges of
 ``clk_pix`` at which ``mbist_en`` is high, and ``s_axis_tready`` is low from
-the fourth. The block carries out every beat taken, those three included,
+the fourth. Edges at which the block is still in reset do not count, so with
+``mbist_en`` high as a reset ends they are the third to fifth edges after
+``rst_n`` rises. The block carries out every beat taken, those three included,
 lets each reach the output buffer (which keeps draining to the blanker), and
 then tests all 12 macros at once with March SS
 (``{up/down w0; up(r0,r0,w0,r0,w1); up(r1,r1,w1,r1,w0);
 down(r0,r0,w0,r0,w1); down(r1,r1,w1,r1,w0); up/down r0}``, 22 operations a
 word, with all-zero and all-one words). A run takes 11,264 operations on the
-stripe-buffer macros plus a few cycles of entry and exit. The test starts
+stripe-buffer macros. With the pipeline empty, ``mbist_done`` rises at the
+11,274th ``clk_pix`` edge after ``mbist_en`` rises. The test starts
 only when every beat taken is in the output buffer, so with the output
 buffer full it waits for the blanker.
 
 When it ends, ``mbist_done`` rises, ``mbist_fail`` shows whether any macro
 failed, and BIST_FAIL and BIST_ADDRESS hold the flag and the first failing
-address of each macro. ``mbist_done`` stays high until ``mbist_en`` falls;
-the block then returns to the functional mode, waits for a frame start with
+address of each macro. ``mbist_done`` stays high until ``mbist_en`` falls.
+``mbist_done`` falls at the second ``clk_pix`` edge after ``mbist_en`` falls,
+and ``s_axis_tready`` rises at the fourth. ``mbist_en`` must stay low until
+``mbist_done`` has fallen: after a shorter low time the block can take a beat
+at the fourth edge with ``mbist_en`` high, and that beat meets the next run
+with no defined result. The block then returns to the functional mode, waits
+for a frame start with
 no valid stripe, and needs its dose tables written again. ALPHA, BETA,
 DENSITY_GAIN, RESIDUAL_GAIN, DOSE_SHIFT and SYNC_ERROR keep their values
 across a run. The BIST results stay readable until the next run or reset.
@@ -442,8 +460,11 @@ held low. The memories are not clocked in either test mode.
 
 ``test_mode`` must not change while either clock runs. To enter test mode,
 take ``rst_n`` low, stop ``clk_pix``, then raise ``test_mode`` and start
-``scan_clk``. Every beat in the block is lost, as at a reset. In capture the
-streams work as in the functional mode, clocked by ``scan_clk``. When
+``scan_clk``. Every beat in the block is lost, as at a reset. In test mode
+the block leaves reset as ``rst_n`` rises, and ``s_axis_tready`` rises at the
+first ``scan_clk`` edge after the release. In capture, register accesses work
+as in the functional mode, clocked by ``scan_clk``. Table accesses and pixel
+beats give no defined result, because the memories are not clocked. When
 ``scan_en`` rises, a beat held on the output port is withdrawn without a
 transfer, which AXI4-Stream does not allow in the functional mode. After
 shift the registers hold no functional state, so the block must be reset
