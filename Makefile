@@ -118,6 +118,28 @@ clock-report: $(CLOCK_DESIGN)
 
 .PHONY: clock-report
 
+# RESET ASSERTION
+# The fall of rst_n through the synchronizer's clear arc to every register's
+# reset pin, against 4.6 ns, in the two modes that pass the reset through the
+# synchronizer, at the slow corner (scripts/reset_assertion.tcl says why the
+# sign-off's timer does not bound it).
+RESET_REPORT = build/reset_assertion
+
+check-reset-assertion: $(CLOCK_DESIGN)
+	rm -rf $(RESET_REPORT)
+	mkdir -p $(RESET_REPORT)
+	failed=0; \
+	for mode in func mbist; do \
+	  report=$(RESET_REPORT)/$${mode}_slow.txt; \
+	  env -u EDIT DESIGN=$(CLOCK_DESIGN) SPEF=$(CLOCK_SPEF_STEM)_slow.spef MODE=$$mode CORNER=slow \
+	    openroad -no_splash -exit scripts/reset_assertion.tcl > $$report 2>&1 || failed=1; \
+	  grep -q '^SUMMARY' $$report || { echo "$$mode slow: no result, see $$report"; failed=1; }; \
+	  sed -n 's/^SUMMARY //p' $$report; \
+	done; \
+	exit $$failed
+
+.PHONY: check-reset-assertion
+
 early: $(FLOW_RESULTS)/3_place.odb
 	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_place.odb
 
@@ -145,7 +167,7 @@ SHIFT_VARIANT = -D variant=shift -D power_mode=shift -D workload=test=shift
 # runs/signoff.csv (--record).
 SIGNOFF_STEPS = ir-maps checks check-scan-regions check-scan-regions-final check-scan-chains clock-report test-bist-guard \
 	test-scan-flush test-scan-flush-sdf-slow test-scan-flush-sdf-fast test-mbist-netlist test-xprop-rtl \
-	test-xprop-netlist test-interface-cases test-bad-inputs-final views integration-tables
+	test-xprop-netlist test-interface-cases test-bad-inputs-final check-reset-assertion views integration-tables
 
 signoff: $(FLOW_RESULTS)/6_final.gds
 	failed=""; \

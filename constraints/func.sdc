@@ -8,7 +8,7 @@ set_clock_uncertainty -hold 0.050 [get_clocks clk_pix]
 set_case_analysis 0 [get_ports test_mode]
 # Functional mode: scan flops take their functional inputs.
 set_case_analysis 0 [get_ports scan_en]
-# Functional mode: memory BIST is idle.
-set_case_analysis 0 [get_ports mbist_en]
+# mbist_en stays free: it rises during traffic to start a run, and its one
+# register is timed against its 4.0 ns input budget (pixel_ports.tcl).
 
 source constraints/pixel_ports.tcl

@@ -158,7 +158,8 @@ phase of the division on ``scan_phase``.
      - static pins
    * - func
      - ``clk_pix`` 115 MHz (8.695 ns)
-     - ``test_mode`` 0, ``scan_en`` 0, ``mbist_en`` 0
+     - ``test_mode`` 0, ``scan_en`` 0, ``mbist_en`` timed (0, or rising to
+       start a run)
    * - mbist
      - ``clk_pix`` 115 MHz
      - ``test_mode`` 0, ``scan_en`` 0, ``mbist_en`` 1 until ``mbist_done``
@@ -169,12 +170,14 @@ phase of the division on ``scan_phase``.
      - ``scan_clk`` 25 MHz (40 ns)
      - ``test_mode`` 1, ``scan_en`` 0, ``mbist_en`` 0
 
-Every mode's constraints hold ``test_mode``, ``scan_en`` and ``mbist_en`` by
-case analysis, so no mode times a change of them. ``scan_en`` is therefore
-changed between shift and capture with ``scan_clk`` stopped. ``mbist_en`` is
-sampled by one register on ``clk_pix`` and not by a synchronizer, so the chip
-drives it from a ``clk_pix`` register (the flow's own constraints close that
-path with the 4.0 ns budget).
+Every mode's constraints hold ``test_mode`` and ``scan_en`` by case analysis,
+so no mode times a change of them. ``scan_en`` is therefore changed between
+shift and capture with ``scan_clk`` stopped. The BIST, shift and capture modes
+hold ``mbist_en`` too. The functional mode times it: ``mbist_en`` is sampled
+by one register on ``clk_pix`` and not by a synchronizer, so the chip drives
+it from a ``clk_pix`` register, and the sign-off times that register's setup
+and hold against the 4.0 ns budget at every corner. The timing models carry
+its setup and hold arcs, compared with the block's timing under Views.
 
 Port timing
 -----------
@@ -225,7 +228,8 @@ on every pin. The table gives the outside delay (maximum) and its clock.
      - 16 ns, ``shift_clk0``
      - 16 ns, ``scan_clk``
    * - ``rst_n`` (in)
-     - 4.6 ns from the pin to every register, no hold check
+     - 4.6 ns from the pin to every register's reset pin, no hold check
+       (see below)
      - 24 ns, no hold check
      - 24 ns, no hold check
 
@@ -236,6 +240,17 @@ uncertainty is 0.050 ns on every clock. Every mode derates cells and nets by
 output with 10 fF and the ``m_axis_*`` outputs with 20 fF.
 ``m_axis_tready`` goes straight to the load enable of the output register,
 with about 4.4 ns left inside the block after its 4.0 ns budget.
+
+The bound on ``rst_n`` in the functional and BIST modes is for its fall,
+which runs through the clear-to-output arc of the reset synchronizer's second
+flop, the reset mux and the reset tree to every register's reset pin. The
+sign-off's timer bounds only the part up to the synchronizer (its two flops'
+reset pins and the second flop's D pin): OpenSTA ends a path at a pin with
+Liberty checks only at one of its checks, and a reset pin's checks (recovery,
+removal) time its rise. The whole fall is measured by the project's own check
+``make check-reset-assertion`` (scripts/reset_assertion.tcl), at the slow
+corner with the extracted wires, in both modes. The release is timed by the
+sign-off as recovery and removal from the synchronizer's clock.
 
 The functional, BIST and capture modes have no exception apart from the
 reset. The shift mode has four, each with its reason in the constraints:

@@ -25,6 +25,7 @@ OP_BLANKER = 5
 OP_SOURCE = 6
 OP_SHIFT = 8
 OP_DRAIN = 9
+OP_WINDOW = 10
 OP_END = 15
 
 SPOT_CELL = 5
@@ -251,9 +252,21 @@ class Test:
     def drain(self):
         self._record(OP_DRAIN, 0)
 
-    def shift(self, periods, hold):
-        self._record(OP_SHIFT, periods << 16 | hold)
+    # periods scan_clk periods of shift; the bench prints the start of shift
+    # period window_from as the power window's start and the end of the shift
+    # as its end (FIGURE power_from_ns, power_to_ns).
+    def shift(self, periods, hold, window_from):
+        assert 0 < window_from < periods < (1 << 16)
+        self._record(OP_SHIFT, window_from << 32 | periods << 16 | hold)
         self.model.reset()
+
+    # Power window marks: the bench prints the time of the start mark, and of the
+    # end mark once every output beat owed has left (FIGURE power_from_ns, power_to_ns).
+    def window_start(self):
+        self._record(OP_WINDOW, 0)
+
+    def window_end(self):
+        self._record(OP_WINDOW, 1)
 
     def save(self, directory):
         self._record(OP_END, len(self.outputs))
@@ -310,8 +323,13 @@ def test_peak(library, model_class=PecModel):
     test = Test(library, "peak", model_class)
     test.preamble()
     test.configure("peak", 0, (128, 96, 64, 32))
+    # The first stripe of the frame sends no dose beat; the power window holds
+    # the second and third stripes, whose beats carry the doses, up to the last dose.
     for index in range(3):
+        if index == 1:
+            test.window_start()
         test.pixels("full", frame_start=index == 0)
+    test.window_end()
     test.check(all(o.data == (1 << 48) - 1 for o in test.outputs if not o.user & 1), "a lane does not clamp")
     return test
 
@@ -603,12 +621,22 @@ def test_bist(library, model_class=PecModel):
     return test
 
 
+# Shift power is measured with every chain full of random data. Each group
+# shifts once in four scan_clk periods, and the longest chain holds 341 flops
+# (make check-scan-chains), so the window opens after 400 shifts of each group
+# and holds 256 more.
+SHIFT_FILL = 400
+SHIFT_WINDOW = 256
+SHIFT_WINDOW_FROM = 4 * SHIFT_FILL
+SHIFT_PERIODS = 4 * (SHIFT_FILL + SHIFT_WINDOW)
+
+
 def test_shift(library, model_class=PecModel):
     test = Test(library, "shift", model_class)
     test.preamble()
     test.configure("rising", 3, (120, 60, 90, 30))
     test.write(ADDRESS_STATUS, 0)
-    test.shift(periods=400, hold=4)
+    test.shift(periods=SHIFT_PERIODS, hold=4, window_from=SHIFT_WINDOW_FROM)
     test.preamble()
     test.read(ADDRESS_ALPHA)
     test.configure("falling", 4, (160, 90, 200, 50))

@@ -5,7 +5,7 @@
 # The block side times the routed block in the functional mode at one corner and
 # writes its port timing, the constraints and a top that holds the model to WORK.
 # The model side times that top with the timing model and compares the two, port
-# by port, for each stream port group. Prints the table, then FAIL or PASS.
+# by port, for each stream port group and for mbist_en. Prints the table, then FAIL or PASS.
 
 set tolerance 0.010                     ;# ns, on every compared figure
 set left_out {set_driving_cell set_input_delay set_output_delay set_timing_derate}
@@ -16,6 +16,7 @@ set groups {
   dose_data_out    output {m_axis_tdata[*]}
   dose_control_out output {m_axis_tuser[*] m_axis_tlast m_axis_tvalid}
   pixel_ready_out  output {s_axis_tready}
+  bist_request_in  input  {mbist_en}
 }
 
 foreach name {SIDE CORNER WORK} {

@@ -31,6 +31,7 @@ GROUP_NAMES = {
     "dose_data_out": "``m_axis_tdata``",
     "dose_control_out": "``m_axis_tuser``, ``tlast``, ``tvalid``",
     "pixel_ready_out": "``s_axis_tready``",
+    "bist_request_in": "``mbist_en``",
 }
 
 

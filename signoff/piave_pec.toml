@@ -40,9 +40,14 @@ name = "capture"
 sdc = ["constraints/capture.sdc"]
 
 # Each rail is fed at its six TopMetal1 taps at the north and south die edges.
+# The activity is averaged over the window that the workload's run prints: the
+# second and third stripes up to the last dose for the peak, and 256 shifts of
+# each group with every chain full of random data for the shift.
 [power]
 mode = "$power_mode"
 workload = "$workload"
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
 sources.VDD = [["TopMetal1", 278.04, 2.79], ["TopMetal1", 779.64, 2.79], ["TopMetal1", 1281.24, 2.79],
                ["TopMetal1", 278.04, 2481.93], ["TopMetal1", 779.64, 2481.93], ["TopMetal1", 1281.24, 2481.93]]
 sources.VSS = [["TopMetal1", 303.12, 2.79], ["TopMetal1", 804.72, 2.79], ["TopMetal1", 1306.32, 2.79],

@@ -13,6 +13,7 @@ module piave_pec_tb;
   localparam logic [3:0] OP_SOURCE = 4'd6;
   localparam logic [3:0] OP_SHIFT = 4'd8;
   localparam logic [3:0] OP_DRAIN = 4'd9;
+  localparam logic [3:0] OP_WINDOW = 4'd10;
   localparam logic [3:0] OP_END = 4'd15;
 
   localparam int STRIPE_BEATS = 8192;
@@ -474,7 +475,7 @@ module piave_pec_tb;
   endtask
 
   // SCAN SHIFT AND CAPTURE
-  task automatic run_shift(int periods, int hold);
+  task automatic run_shift(int periods, int hold, int window_from);
     logic phase_before;
     bit toggled;
     int toggle_slot;
@@ -497,6 +498,7 @@ module piave_pec_tb;
     toggle_slot = -1;
     for (int count = 0; count < periods; count++) begin
       @(negedge scan_clk);
+      if (count == window_from) $display("FIGURE power_from_ns %0d", $rtoi($realtime));
       if (s_axis_tready || m_axis_tvalid || mbist_done || mbist_fail)
         fail($sformatf("in shift s_axis_tready %b m_axis_tvalid %b mbist_done %b mbist_fail %b", s_axis_tready,
                        m_axis_tvalid, mbist_done, mbist_fail));
@@ -523,6 +525,7 @@ module piave_pec_tb;
 
     // capture at 25 MHz, entered with rst_n low
     @(negedge scan_clk);
+    $display("FIGURE power_to_ns %0d", $rtoi($realtime));
     rst_n = 1'b0;
     @(negedge scan_clk);
     scan_en = 1'b0;
@@ -1167,11 +1170,21 @@ module piave_pec_tb;
         case (opcode)
           OP_RESET: apply_reset(int'(record[15:0]), int'(record[31:16]), record[41]);
           OP_BIST: run_bist(int'(record[15:0]), int'(record[31:16]));
-          OP_SHIFT: run_shift(int'(record[31:16]), int'(record[15:0]));
+          OP_SHIFT: run_shift(int'(record[31:16]), int'(record[15:0]), int'(record[47:32]));
           OP_END: finish_test(int'(record[31:0]));
           OP_DRAIN: begin
             book_transfers(1'b0);
             while (output_index < outputs_accepted) quiet_cycle();
+          end
+          // power window: the start now, the end once every dose owed has left
+          OP_WINDOW: begin
+            if (record[0]) begin
+              book_transfers(1'b0);
+              while (output_index < outputs_accepted) quiet_cycle();
+              $display("FIGURE power_to_ns %0d", $rtoi($realtime));
+            end else begin
+              $display("FIGURE power_from_ns %0d", $rtoi($realtime));
+            end
           end
           default: fail($sformatf("unknown record opcode %0d", opcode));
         endcase

@@ -69,6 +69,8 @@ final)
   expect_failure gate_enables_drive env DESIGN=$work/gate_enable_logic.odb openroad -no_splash -exit scripts/gate_enables.tcl
   expect_failure clock_report env DESIGN=$results/6_final.odb SPEF=$results/5_6_routed.spef MODE=func CORNER=slow \
     CLOCK_EDIT=$cases/clock_late_macro.tcl openroad -no_splash -exit scripts/clock_report.tcl
+  expect_failure reset_assertion env DESIGN=$results/6_final.odb SPEF=$results/5_6_routed.spef MODE=func CORNER=slow \
+    EDIT=$cases/reset_assertion_slow_clear.tcl openroad -no_splash -exit scripts/reset_assertion.tcl
   DESIGN=$results/6_final.odb OUT=$work/views VIEW=lef openroad -no_splash -exit scripts/views.tcl > "$work/views_lef.log" 2>&1 \
     && LEF=$work/views/piave_pec.lef OUT=$work/views_lef_pin_off_edge.lef tclsh $cases/views_lef_pin_off_edge.tcl >> "$work/views_lef.log" 2>&1 \
     || { echo "FAIL: cannot write the abstract with a pin off its edge"; exit 1; }
