@@ -93,18 +93,19 @@ Verilator 5.046, one thread.
    * - ``+test=workload``
      - five stripes of varied pattern at full rate, four leaving as doses,
        with the recursion and the residual carried down the stripes; prints
-       ``FIGURE stripe_cycles``, ``turnaround_cycles`` and ``grid_columns``;
-       the power workload
+       ``FIGURE stripe_cycles``, ``turnaround_cycles`` and ``grid_columns``
      - DR-2, DR-5
      - 42,195
      - 0.6
    * - ``+test=peak``
      - full coverage everywhere, tables from 0x1000 up and DOSE_SHIFT 0,
        so every lane clamps and the residual saturates; the functional peak
-       power workload
+       power workload, whose window (``FIGURE power_from_ns``,
+       ``power_to_ns``) runs from the second stripe's first beat to the
+       last dose of the third, the stripes that leave as doses
      - 
-     - 25,755
-     - 0.4
+     - 25,756
+     - 0.45
    * - ``+test=backpressure +seed=1``, ``+seed=2``
      - random ``m_axis_tready`` drops from 5% to 70% (many of one cycle),
        stalls of 60 and 200 cycles, random ``s_axis_tvalid`` gaps, and reads
@@ -160,8 +161,11 @@ Verilator 5.046, one thread.
      - 0.6
    * - ``+test=shift``
      - ``test_mode`` and ``scan_en`` high, ``scan_clk`` at 10 ns, random
-       ``scan_in`` and stream inputs for 400 periods; the four quiet outputs
-       low, ``scan_phase`` low in reset and toggling in one period of four;
+       ``scan_in`` and stream inputs for 2,624 periods (656 shifts of each
+       group); the four quiet outputs low, ``scan_phase`` low in reset and
+       toggling in one period of four; the shift power workload, whose
+       window holds the last 256 shifts of each group, after 400 have
+       filled every chain with random data;
        then capture at 25 MHz: a reset release in test mode, ``s_axis_tready``
        high within four ``scan_clk`` edges, a GEOMETRY read whose response
        is held on the port, and ``rst_n`` taken low between two edges, which
@@ -170,7 +174,7 @@ Verilator 5.046, one thread.
        configuration and traffic
      - DR-9
      - 11,153
-     - 0.2
+     - 0.26
    * - ``+test=concurrency``
      - the meeting points of the interface note's section on concurrent
        requests: a weight read next to its write, a table or DOSE_SHIFT
