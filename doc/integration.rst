@@ -302,7 +302,11 @@ six must be connected.
 The block takes 2% of the supply as static drop at 1.25 times the power of
 each workload, which is 1.6% per rail at the workload power, at the slow
 corner. The chip's own share, from its pads to these pins, comes on top of
-that. Run m1 measured:
+that. Each workload's power is averaged over a window of its bench run: for
+the peak, the second and third stripes of full coverage up to the last
+dose, the stripes that leave as doses; for shift, 256 shifts of each group
+at 100 MHz ``scan_clk`` with every chain full of random data. Run n1
+measured:
 
 .. list-table::
    :header-rows: 1
@@ -312,16 +316,16 @@ that. Run m1 measured:
      - VDD drop
      - VSS drop
    * - functional peak (full coverage, every lane clamping)
-     - 29.14
-     - 0.483%
-     - 0.581%
+     - 36.78
+     - 0.632%
+     - 0.719%
    * - shift, at the scan simulation's activity
-     - 22.12
-     - 0.370%
-     - 0.441%
+     - 29.73
+     - 0.433%
+     - 0.489%
 
-The drop maps of run m1 are runs/ir_m1_peak_VDD.png, ir_m1_peak_VSS.png,
-ir_m1_shift_VDD.png and ir_m1_shift_VSS.png; the worst drop is 6.3 mV on
+The drop maps of run n1 are runs/ir_n1_peak_VDD.png, ir_n1_peak_VSS.png,
+ir_n1_shift_VDD.png and ir_n1_shift_VSS.png; the worst drop is 7.76 mV on
 VSS at (360.0, 850.5) um under the peak workload (make ir-maps).
 
 Reset and test
@@ -379,7 +383,7 @@ against ``shift_clk0`` alone:
 These times are counted from ``shift_clk0`` at the registers. Its mean
 latency from the ``scan_clk`` pin was 4.302 ns at the slow corner, 2.657 ns
 at the typical corner and 1.726 ns at the fast corner (``make clock-report``
-on run m1).
+on run n1).
 
 The ring that divides ``scan_clk`` starts at group 0 after reset, so the
 first ``scan_clk`` edge in shift is a ``shift_clk0`` edge, and so is every
@@ -478,11 +482,14 @@ first beat of the stripe that should use them.
 Open items
 ----------
 
-The views come from run m1, ``make signoff`` from an empty build folder,
-which is signed off (SIGNOFF PASS); its database and views equal those of
-run k3, from which release 1.1 was made with the release bars (see the
-README). No sign-off item is open.
-On m1 setup and hold pass in every mode at every corner (worst setup
+The views come from run n1, ``make signoff`` at cc577f0 on a database built
+from an empty build folder, which is signed off (SIGNOFF PASS); its layout
+is that of runs m1 and k3, from which release 1.1 was made, and its timing
+models add the arcs of ``mbist_en`` (see the README). No sign-off item is
+open. The bound on the assertion of ``rst_n`` is measured by the project's
+own check, not by the sign-off (Port timing): on n1 the latest reset pin
+falls 3.767 ns after ``rst_n`` at the slow corner, against 4.6 ns.
+On n1 setup and hold pass in every mode at every corner (worst setup
 +0.083 ns in func and mbist at the slow corner, worst hold +0.051 ns), as
 do slew, capacitance, clock slew (137.18 ps at worst against 150) and the
 antenna rule. The sign-off's port skew passes in every mode (0.122 ns at

@@ -19,8 +19,8 @@ south edge.
 
 ## Status
 
-The block is **signed off**: run m1, `make signoff` from an empty build
-folder at 897f588, gives
+The block is **signed off**: run n1, `make signoff` at cc577f0 on a
+database built from an empty build folder, gives
 
     SIGNOFF PASS piave_pec-peak: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS piave_pec-peak: 30 passed; not applicable: frozen, rebuilt, levels, faults
@@ -28,8 +28,8 @@ folder at 897f588, gives
 in the sign-off run that `make signoff` records in runs/signoff.csv (the
 first line) and in `signoff run signoff/piave_pec.toml --release` on the
 same database, in its own output folder (the second), and the shift
-workload's power and IR pass (22.12 mW). Release 1.1 is made
-from k3's database (section Releases). The
+workload's power and IR pass (29.73 mW, VSS 0.489%). Release 1.2 is made
+from n1's database (section Releases). The
 RTL was frozen at 1912ba4 and changed once after the freeze, at 808d5fc,
 for the reason named in that commit (the sign-off's setup misses of runs
 c3 and d1 on the stripe buffer's column registers). A second change after
@@ -37,21 +37,23 @@ the freeze (column selects per pair, 544a087) was tried in runs f1, f2 and
 xr, congested the first global route, and is not on main (branch
 `rtl-pairs`, runs/route_f.rst).
 
-The figures below come from run m1 (runs/route_k.rst): `make signoff
-FLOW_CORES=8` in a clean clone of 897f588 with an empty build folder, from
-synthesis to the last own step, in 3 hours 39 minutes. Its sign-off passed
-inside the target and wrote runs/signoff.csv, which came out the same as
-the one recorded from run k3. m1 repeats k1 and k3 exactly: its placement,
-tree and guides equal k1's byte for byte, detailed routing ends in the same
-state, its ECO rounds and choice equal k3's, its final netlist equals
-k3's, and its final GDS differs from k3's only in the structures' date
-records (281 of 5,948,353 records). From 897f588 to the head only
-records, docs and two reading scripts that no target runs
-(scripts/net_wires.py, scripts/layout_shapes.py) changed.
+The figures below come from run n1 (runs/route_n.rst): `make final
+FLOW_CORES=8` in a clean clone of 6c95488 with an empty build folder, then,
+in the same clone at cc577f0, `make signoff FLOW_CORES=8`, which found every
+flow stage's inputs unchanged and ran the sign-off, the shift workload and
+every own step. From 6c95488 to cc577f0 the sign-off's constraints and
+configuration, the bench's power windows, the model comparison and a new
+own check changed, and none of the flow's inputs, so n1's layout is the
+one that runs m1 (897f588) and k3 built: its ECO rounds and its setup and
+hold equal theirs. Against m1, sign-off now averages each workload's
+power over its own window (the peak's stripes that leave as doses; 256
+shifts of each group with every chain full of random data), times
+`mbist_en` in the functional mode, and the timing models carry its arcs.
+The head adds records and documents after cc577f0.
 
 Of the target's own steps every one passed: the IR maps, the placement checks, the
 scan groups per region on the placed and final databases, the chains, the
-clock report, the BIST guard, the scan flush at zero delay and with the
+clock report, the reset's assertion bound, the BIST guard, the scan flush at zero delay and with the
 slow and fast SDF, memory BIST on the netlist, the four-state runs on the
 RTL and the netlist, the interface cases, the bad inputs (each caught),
 and the views with their checks (make signoff ended with 'every step
@@ -114,42 +116,47 @@ Between h1 and j1 the flow changed in these ways (runs/route_j.rst):
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clock | clk_pix 8.695 ns, setup slack 0 | +0.083 ns, func/mbist at the slow corner; shift and capture pass | m1, 897f588 |
-| hold | 0 at every corner | passes in every mode at every corner (worst +0.051 ns) | m1, 897f588 |
-| skew | 0.6 ns per clock | sign-off's port skew passes (0.122 ns at the slow corner, against 0.5); the own clock report over all registers and macro clock pins: clk_pix 0.477 ns at the slow corner, 0.373 typical, 0.301 fast; shift clocks within 0.424 ns, capture 0.466 ns (make clock-report) | m1, 897f588 |
-| macro clocks | no later than their read registers | all 12 macros clocked before their earliest read register at every corner; the closest, u_sram0, by 0.003 ns at the slow corner (make clock-report) | m1, 897f588 |
-| slew, capacitance | Liberty limits | pass at every corner | m1, 897f588 |
-| clock slew | 150 ps at the typical corner | 137.18 ps at worst (u_axis_out/m_axis_tvalid), 0 of 5,478 clock pins over | m1, 897f588 |
-| antennas | none | none | m1, 897f588 |
-| DRC, LVS | clean | both pass (the kit's decks; the SRAMs are black boxes) | m1, 897f588 |
-| IR drop, peak workload | 1.6% per rail | VDD 0.483%, VSS 0.581% (6.3 mV), at 29.14 mW | m1, 897f588 |
-| IR drop, shift workload | 1.6% per rail | VDD 0.370%, VSS 0.441%, at 22.12 mW | m1, 897f588 |
-| outline | 3,880,000 to 3,960,000 um2 | 3,934,604 um2 (1,583.52 x 2,484.72 um) | m1, 897f588 |
+| clock | clk_pix 8.695 ns, setup slack 0 | +0.083 ns, func/mbist at the slow corner; shift and capture pass | n1, cc577f0 |
+| hold | 0 at every corner | passes in every mode at every corner (worst +0.051 ns) | n1, cc577f0 |
+| mbist_en | 4.0 ns input budget, setup and hold | timed in func: setup +2.956 ns (slow), hold +0.074 ns (fast) | n1, cc577f0 |
+| rst_n assertion | 4.6 ns from the pin to every register | 3.767 ns at the slow corner to the latest of 5,478 reset pins, func and mbist (make check-reset-assertion; sign-off cannot time it, see Open) | n1, cc577f0 |
+| skew | 0.6 ns per clock | sign-off's port skew passes (0.122 ns at the slow corner, against 0.5); the own clock report over all registers and macro clock pins: clk_pix 0.477 ns at the slow corner, 0.373 typical, 0.301 fast; shift clocks within 0.424 ns, capture 0.466 ns (make clock-report) | n1, cc577f0 |
+| macro clocks | no later than their read registers | all 12 macros clocked before their earliest read register at every corner; the closest, u_sram0, by 0.003 ns at the slow corner (make clock-report) | n1, cc577f0 |
+| slew, capacitance | Liberty limits | pass at every corner | n1, cc577f0 |
+| clock slew | 150 ps at the typical corner | 137.18 ps at worst (u_axis_out/m_axis_tvalid), 0 of 5,478 clock pins over | n1, cc577f0 |
+| antennas | none | none | n1, cc577f0 |
+| DRC, LVS | clean | both pass (the kit's decks; the SRAMs are black boxes) | n1, cc577f0 |
+| IR drop, peak workload | 1.6% per rail | VDD 0.632%, VSS 0.719% (7.76 mV), at 36.78 mW over the second and third stripes | n1, cc577f0 |
+| IR drop, shift workload | 1.6% per rail | VDD 0.433%, VSS 0.489% (5.28 mV), at 29.73 mW over 256 shifts of each group, every chain full of random data | n1, cc577f0 |
+| outline | 3,880,000 to 3,960,000 um2 | 3,934,604 um2 (1,583.52 x 2,484.72 um) | n1, cc577f0 |
 | stripe period | at most 8,228 cycles (8,192 + 20 + C) | 8,220 | bench workload, 4e0a166 |
 | turnaround | at most 36 cycles (C + 20) | 29 | bench workload, 4e0a166 |
-| size | about 30,000 cells (ceiling 60,000) | 29,467 cells as sign-off counts them (buffers and ties aside) | m1, 897f588 |
-| global-route overflow | none | none at the first global route, and no congestion at the incremental routes after the repair (no GRT-0115 in the log) | m1, 897f588 |
-| router DRC | none | 0 markers after detailed routing; the ECO's round 3 report kept one Metal3 short marker to VSS at the east margin that its written wire does not have (see Open); sign-off's DRC and LVS pass | m1, 897f588 |
-| scan chains | 16, lengths within 2% | 338 to 341 flops, spread 0.89% (make check-scan-chains) | m1, 897f588 |
-| scan groups per region | 15% to 35% of every region of 100 flops | pass; the fullest, region 2,0 of 117 flops, has 34.2% in group 0; groups 1,355 to 1,363 flops, spread 0.59% (make check-scan-regions-final) | m1, 897f588 |
-| scan flush | every chain returns its pattern, tester's common pin timing | 16 of 16 chains return their 512-bit patterns at zero delay and with the routed delays (SDF) of the slow and fast corners (make test-scan-flush, test-scan-flush-sdf) | m1, 897f588 |
-| memory BIST | pass, and the right macro and address on a fault | pass with no fault; a fault planted in macro 5 is flagged at address 300 and one in macro 10 at address 77, each alone (make test-mbist-netlist) | m1, 897f588 |
-| unknowns after reset | no control output unknown | no control output unknown after reset in func, capture and shift, on the RTL and on the final netlist (make test-xprop-rtl, test-xprop-netlist) | m1, 897f588 |
-| timing models | the block's own port timing | the abstract loads in a fresh session and places in a dummy top (524 access points, no pin without one); each corner's models within the 10 ps tolerance of the block's own STA (make views) | m1, 897f588 |
-| gate-level bench, equivalence, RTL match | pass | pass (sign-off gatesim, equiv, rtl) | m1, 897f588 |
-| coverage, mutants | 90%; 26 of 30, 14 of 20 | pass (sign-off coverage, mutants) | m1, 897f588 |
+| size | about 30,000 cells (ceiling 60,000) | 29,467 cells as sign-off counts them (buffers and ties aside) | n1, cc577f0 |
+| global-route overflow | none | none at the first global route, and no congestion at the incremental routes after the repair (no GRT-0115 in the log) | n1, cc577f0 |
+| router DRC | none | 0 markers after detailed routing; the ECO's round 3 report kept one Metal3 short marker to VSS at the east margin that its written wire does not have (see Open); sign-off's DRC and LVS pass | n1, cc577f0 |
+| scan chains | 16, lengths within 2% | 338 to 341 flops, spread 0.89% (make check-scan-chains) | n1, cc577f0 |
+| scan groups per region | 15% to 35% of every region of 100 flops | pass; the fullest, region 2,0 of 117 flops, has 34.2% in group 0; groups 1,355 to 1,363 flops, spread 0.59% (make check-scan-regions-final) | n1, cc577f0 |
+| scan flush | every chain returns its pattern, tester's common pin timing | 16 of 16 chains return their 512-bit patterns at zero delay and with the routed delays (SDF) of the slow and fast corners (make test-scan-flush, test-scan-flush-sdf) | n1, cc577f0 |
+| memory BIST | pass, and the right macro and address on a fault | pass with no fault; a fault planted in macro 5 is flagged at address 300 and one in macro 10 at address 77, each alone (make test-mbist-netlist) | n1, cc577f0 |
+| unknowns after reset | no control output unknown | no control output unknown after reset in func, capture and shift, on the RTL and on the final netlist (make test-xprop-rtl, test-xprop-netlist) | n1, cc577f0 |
+| timing models | the block's own port timing | the abstract loads in a fresh session and places in a dummy top (524 access points, no pin without one); each corner's models within the 10 ps tolerance of the block's own STA, `mbist_en` included (make views) | n1, cc577f0 |
+| gate-level bench, equivalence, RTL match | pass | pass (sign-off gatesim, equiv, rtl) | n1, cc577f0 |
+| coverage, mutants | 90%; 26 of 30, 14 of 20 | pass (sign-off coverage, mutants) | n1, cc577f0 |
 
 All figures are sign-off's, recorded in runs/signoff.csv, except those
-marked make (the project's own checks). Worst paths per mode and corner
-are in runs/route_m1_paths.txt, the clock report in
-runs/route_m1_clock.txt, the chains and groups per region in
-runs/route_m1_scan.txt, the layout in runs/route_m1_layout.png, the
-picture of the final database's routing congestion in
-runs/route_m1_congestion.png, the drop maps in runs/ir_m1_*.png; the
-pending list (signoff/pending) is empty. They equal run k3's
-(runs/route_k3_*, runs/ir_k3_*) but for their titles. The records of runs
-j1 and h1 (runs/route_j1_*, runs/ir_j1_*, runs/route_h1_*,
-runs/ir_h1_*) stay for comparison.
+marked make (the project's own checks). The reset's assertion path is in
+runs/route_n1_reset.txt and the drop maps in runs/ir_n1_*.png. The worst
+paths per mode and corner (runs/route_m1_paths.txt), the clock report
+(runs/route_m1_clock.txt), the chains and groups per region
+(runs/route_m1_scan.txt), the layout (runs/route_m1_layout.png) and the
+picture of the final database's routing congestion
+(runs/route_m1_congestion.png) are m1's: n1's worst-path excerpt (written
+by scripts/path_excerpt.py from its sign-off run), clock report summary
+and chain table equal them but for their titles; the pending list
+(signoff/pending) is empty. The
+records of runs k3, j1 and h1 (runs/route_k3_*, runs/ir_k3_*,
+runs/route_j1_*, runs/ir_j1_*, runs/route_h1_*, runs/ir_h1_*) stay for
+comparison.
 
 ## What is closed and what is open
 
@@ -158,10 +165,12 @@ concurrent requests), coverage and mutants; the RTL, with the one change
 after the freeze named above; the whole sign-off (SIGNOFF PASS, also with
 the release bars): setup and hold in every mode at every corner; slew and
 capacitance; clock slew; port skew; antennas; DRC and LVS; power and IR
-drop for both workloads; the outline; the shift mode's false paths to the
+drop for both workloads, each over its own window; `mbist_en` timed in the
+functional mode; the outline; the shift mode's false paths to the
 scan flops' D pins and to the functional clock gates' enables, each
 proved. Of the project's own checks: the clock skew over all registers and
-macro clock pins and the macro clock order (make clock-report),
+macro clock pins and the macro clock order (make clock-report), the
+reset's assertion bound (make check-reset-assertion),
 global-route overflow, the scan groups per region, the 16 chains and their
 flush, memory BIST on the netlist, no unknown after reset, the hand-off
 views and their checks, the integration notes; the ECO after routing as a
@@ -186,21 +195,34 @@ Open:
   the next change.
 - Margins: u_sram0 is clocked 0.003 ns before its earliest read register
   at the slow corner; setup +0.083 ns and hold +0.051 ns.
+- The reset's assertion bound (4.6 ns from `rst_n` to every register,
+  integration notes, Port timing) is not timed by sign-off. tool: the
+  sign-off's timer, OpenSTA, ends a path at a pin with Liberty checks only
+  at one of its checks, and a reset pin's recovery and removal time its
+  rise, so the fall that asserts the reset ends at no reset pin, even with
+  clear arcs enabled and the bound set with -fall_to those pins (tried on
+  n1, runs/route_n.rst). Sign-off bounds the fall only up to the
+  synchronizer. The project's own check, make check-reset-assertion
+  (scripts/reset_assertion.tcl), stands in: 3.767 ns at the slow corner on
+  n1. No pending row can hold the item, since no sign-off check fails
+  under it.
 
 The project's own checks are no substitute for sign-off and are not
-counted as such; no item stands in for a sign-off check (there is no
-'tool:' row).
+counted as such; one item, the reset's assertion bound, has only an own
+check (above).
 
 ## Releases
 
-Release 1.1 is commit 26e16b1 (tag v1.1), with run k3's database:
-`signoff run signoff/piave_pec.toml --release` in k3's clone gave SIGNOFF
-PASS piave_pec-peak (30 passed). Run m1 at 897f588 rebuilt that database
-from an empty build folder (the same netlist, views' LEF and sign-off
-figures, and a GDS that differs only in its date records), and the same
-command on m1's database gave SIGNOFF PASS (30 passed) too. The hand-off
-views (make views) are m1's, equal to k3's, and doc/integration.rst
-describes them.
+Release 1.2 is tag v1.2, with run n1's database: the hand-off views (make
+views) are n1's, whose timing models add the setup and hold arcs of
+`mbist_en`, and doc/integration.rst describes them. `signoff run
+signoff/piave_pec.toml --release` on n1's database gave SIGNOFF PASS
+piave_pec-peak (30 passed).
+
+Release 1.1 was commit 26e16b1 (tag v1.1), with run k3's database (SIGNOFF
+PASS with the release bars, 30 passed), the layout of m1 and n1; its
+timing models have no arc on `mbist_en`, whose case analysis the
+functional constraints then held.
 
 Release 1.0 was commit d8ce62d (tag v1.0), with run j1's database, not
 signed off (SIGNOFF OPEN with the clock slew row, and the own clock report
@@ -213,7 +235,7 @@ failed by 5 ps of skew).
 | `make ci` | the test command: `signoff` function checks on the RTL, synthesis through placement, the goals on the placed database, the DR-7 guard test, the four-state run of the RTL, the own checks and their bad inputs, and `signoff run --early` on the placed database |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final` | the flow stages into build/flow, each restarted when the content of its inputs changes; by default (`PEC_ECO=1`) `eco` runs `PEC_ECO_ROUNDS` (4) rounds of repair on the routed wires (`PEC_ECO_REPAIRS`, default `early drive size hold`) and keeps the best of the routed database and the rounds' outputs (eco_choice.txt in the reports folder), and with `PEC_ECO=0` it takes the routed database as it is |
 | `make checks`, `make check-scan-regions`, `make check-scan-regions-final`, `make check-scan-chains` | the own floorplan, scan-group, chain and shift-proof checks, the groups per region placed and final, and the chains and clock-gate test pins of the final database |
-| `make clock-report`, `make ir-maps` | latency and skew per clock, mode and corner; drop maps from the sign-off runs |
+| `make clock-report`, `make ir-maps`, `make check-reset-assertion` | latency and skew per clock, mode and corner; drop maps from the sign-off runs; the latest fall of every register's reset pin after `rst_n`, against 4.6 ns |
 | `make test-bist-guard`, `make test-interface-cases`, `make test-xprop-rtl` | the DR-7 guard test, the interface cases and the four-state run, on the RTL |
 | `make test-scan-flush`, `make test-scan-flush-sdf CORNER=slow\|fast`, `make test-mbist-netlist`, `make test-xprop-netlist` | the scan flush with the tester's pin timing (zero delay, and with the routed delays in Icarus), memory BIST and the four-state run, on the final netlist |
 | `make test-bad-inputs-placed`, `make test-bad-inputs-final` | every own check on its bad input in tests/cases, each of which must fail |
