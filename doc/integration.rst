@@ -483,9 +483,9 @@ Open items
 ----------
 
 The views come from run n1, ``make signoff`` at cc577f0 on a database built
-from an empty build folder, which is signed off (SIGNOFF PASS); its layout
-is that of runs m1 and k3, from which release 1.1 was made, and its timing
-models add the arcs of ``mbist_en`` (see the README). No sign-off item is
+from an empty build folder, which is signed off (SIGNOFF PASS); its flow
+ran on the inputs of runs m1 and k3, from which release 1.1 was made, and
+its timing models add the arcs of ``mbist_en`` (see the README). No sign-off item is
 open. The bound on the assertion of ``rst_n`` is measured by the project's
 own check, not by the sign-off (Port timing): on n1 the latest reset pin
 falls 3.767 ns after ``rst_n`` at the slow corner, against 4.6 ns.

@@ -20,7 +20,9 @@ FLOW_CORES=8``: every stage's input stamps were unchanged, so it rebuilt
 nothing of the flow and ran the sign-off, the shift workload's power and IR
 and every own step. The changes of this record touch no input of the
 flow's stages (constraints/flow.sdc and constraints/pixel_ports.tcl are
-unchanged), so n1's layout is the one that m1 built:
+unchanged), so n1's flow ran on m1's inputs. m1's files were not on this
+machine, so the two databases were compared by their records, not byte for
+byte:
 
 - The ECO rounds (eco_rounds.txt) equal m1's and k3's: setup -1.141,
   -1.141, -0.447, -0.257 and +0.083 ns; round 4 chosen.

@@ -43,9 +43,11 @@ in the same clone at cc577f0, `make signoff FLOW_CORES=8`, which found every
 flow stage's inputs unchanged and ran the sign-off, the shift workload and
 every own step. From 6c95488 to cc577f0 the sign-off's constraints and
 configuration, the bench's power windows, the model comparison and a new
-own check changed, and none of the flow's inputs, so n1's layout is the
-one that runs m1 (897f588) and k3 built: its ECO rounds and its setup and
-hold equal theirs. Against m1, sign-off now averages each workload's
+own check changed, and none of the flow's inputs, which are those of runs
+m1 (897f588) and k3. n1's ECO rounds, setup and hold, cell count, areas,
+wire length, chain table and clock report equal m1's; m1's files were not
+on the machine, so n1's database was not compared with m1's byte for
+byte. Against m1, sign-off now averages each workload's
 power over its own window (the peak's stripes that leave as doses; 256
 shifts of each group with every chain full of random data), times
 `mbist_en` in the functional mode, and the timing models carry its arcs.
