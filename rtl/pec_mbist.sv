@@ -43,6 +43,7 @@ module pec_mbist (
   state_t state;        // clk_group[3]
   state_t next_state;
   logic mbist_en_pin;   // clk_group[3]
+  logic hold_before;    // clk_group[3]
   logic launch;
   logic busy;
   logic [3:0] bank_clk;
@@ -76,11 +77,23 @@ module pec_mbist (
     end
   end
 
+  // pipeline_idle describes the cycle before the current one, and counts a
+  // low s_axis_tready as idle. The last edge may still have loaded
+  // s_axis_tready high, unless bist_hold was high before that edge, that is,
+  // unless the state was already DRAIN in that cycle. DRAIN leaves only then.
+  always_ff @(posedge clk_group[3] or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_before <= 1'b0;
+    end else begin
+      hold_before <= bist_hold;
+    end
+  end
+
   always_comb begin
     next_state = state;
     unique case (state)
       IDLE: if (mbist_en_pin) next_state = DRAIN;
-      DRAIN: if (pipeline_idle) next_state = OPEN;
+      DRAIN: if (pipeline_idle && hold_before) next_state = OPEN;
       OPEN: next_state = SELECT;
       SELECT: next_state = RUN;
       RUN: if (!busy) next_state = DONE;
