@@ -432,7 +432,10 @@ macros at once, at ``clk_pix``:
 4. Take ``mbist_en`` low. ``mbist_done`` falls at the second ``clk_pix``
    edge after it, and the block returns to the functional mode, waiting for
    a frame start with no valid stripe. ``mbist_en`` must stay low until
-   ``mbist_done`` has fallen.
+   ``mbist_done`` has fallen. A new run can then be requested at once: the
+   beats taken at that request are carried out before its test, as in
+   step 1, and with the pipeline empty it ends at the 11,274th edge, as in
+   step 2.
 5. Read the results with configuration reads on the input stream. Each
    response arrives on the dose stream with ``m_axis_tuser = 01``, the
    address in ``m_axis_tdata[27:16]`` and the data in ``m_axis_tdata[15:0]``.

@@ -181,8 +181,11 @@ Verilator 5.046, one thread.
        write next to the lane that reads it, a STATUS write next to a sync
        fault, beats dropped while waiting for a frame start, a blanker stall
        at a stripe boundary, BIST entry during a transfer, registers across
-       BIST, reset during BIST and during configuration reads; ALPHA at 0,
-       each dose worked out from the input order
+       BIST, reset during BIST and during configuration reads, a second BIST
+       request right after a run (``mbist_en`` low for two edges, then for
+       one) with a frame start held on the input and with nothing offered,
+       and the run's length with the pipeline empty; ALPHA at 0, each dose
+       worked out from the input order
      - DR-1, DR-7, DR-8
      - 28,451
      - 1.2
@@ -279,10 +282,12 @@ Not covered
   fails on ``tests/cases/bist_guard_no_exit_guard.patch``, which drops the
   guard edge at BIST exit, while the bench itself still passes. It runs
   from a zero start only, and no run resets the block during BIST.
-- The bench checks the output stream, not the cycle on which
-  ``s_axis_tready`` falls, apart from the stripe period and turnaround
-  figures. A block that stalls the input more often than the interface note
-  allows still passes, provided it meets those figures.
+- The bench checks the output stream, and the cycles on which
+  ``s_axis_tready`` is high only around memory BIST (at entry during a
+  transfer, and at a second request right after a run) and through the
+  stripe period and turnaround figures. A block that stalls the input more
+  often than the interface note allows still passes, provided it meets
+  those figures.
 - Macro faults: the SRAM models are fault free, so only the all-pass result
   of BIST is checked here, and the failing branch of the BIST checker is
   never reached. The netlist BIST simulation (``tests/mbist_netlist``)
@@ -353,7 +358,7 @@ CI, ``make test-bad-inputs-final`` after the GDS).
    * - ``tests/interface_cases.sh``
      - each check of the bench's concurrency run fails on an RTL copy that
        breaks its outcome (``make test-interface-cases``, about 20 minutes)
-     - ``interface_*.patch``, 11 cases
+     - ``interface_*.patch``, 12 cases
    * - ``tests/xprop``
      - no control output unknown after reset in func, capture and shift,
        four-state (Icarus), on the RTL and on the final netlist

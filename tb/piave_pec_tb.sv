@@ -629,6 +629,9 @@ module piave_pec_tb;
   localparam int BIST_ENTRY_EDGES = 3;
   localparam int BOUNDARY_STALL = 40;
   localparam int FRAME_STRIPE = 1;
+  // Edges from mbist_en's rise to mbist_done's with the pipeline empty
+  // (Interface note, Memory BIST)
+  localparam int BIST_RUN_EDGES = 11274;
 
   string check_name = "setup";
   logic [50:0] owed [$];
@@ -1076,6 +1079,122 @@ module piave_pec_tb;
     drain_owed();
   endtask
 
+  // Holds mbist_en high with the source idle until mbist_done rises. start is
+  // the cycle in which mbist_en was set high; edges counts from the first edge
+  // that sees it high to the edge at which mbist_done rose.
+  task automatic wait_bist_done(int start, output int edges);
+    bit taken;
+    bit done;
+    done = 1'b0;
+    while (!done) begin
+      concurrency_cycle();
+      s_axis_tvalid = 1'b0;
+      progress = 0;
+      if (mbist_fail) check_fail("mbist_fail high with fault-free macros");
+      if (mbist_done) begin
+        done = 1'b1;
+        edges = cycle - start;
+        if (owed.size() != 0 || held_valid)
+          check_fail($sformatf("%0d beats taken before the run had not left when mbist_done rose", owed.size()));
+        shadow_bist();
+      end
+      if (cycle - start > BIST_RUN_EDGES + BIST_SLACK) check_fail("mbist_done did not rise");
+      concurrency_book(taken);
+    end
+  endtask
+
+  // A second request right after a run. Edge 0 is the edge before mbist_en
+  // falls; mbist_en is low at edges 1 to low_edges and high from then on.
+  // mbist_done falls at edge 2. s_axis_tready is high for edge 5 and, while
+  // the block waits for mbist_en in IDLE, for each edge up to low_edges + 3.
+  // With present set, a frame start waits on the input from edge 1 and must
+  // be taken at edge 5. start returns the cycle in which mbist_en was set high.
+  task automatic bist_quick_request(int low_edges, bit present, output int start);
+    bit taken;
+    bit waiting;
+    int last_open;
+    waiting = present;
+    start = -1;
+    last_open = (low_edges + 3 > 5) ? low_edges + 3 : 5;
+    for (int edge_index = 1; edge_index <= last_open + 3; edge_index++) begin
+      concurrency_cycle();
+      progress = 0;
+      mbist_en = (edge_index > low_edges);
+      if (mbist_en && start < 0) start = cycle;
+      if (edge_index <= 2 && !mbist_done) check_fail($sformatf("mbist_done low at edge %0d", edge_index - 1));
+      if (edge_index > 2 && mbist_done) check_fail($sformatf("mbist_done high at edge %0d", edge_index - 1));
+      if (s_axis_tready != (edge_index >= 5 && edge_index <= last_open))
+        check_fail($sformatf("s_axis_tready %b for edge %0d", s_axis_tready, edge_index));
+      s_axis_tvalid = waiting;
+      s_axis_tdata = pixel_data(FRAME_STRIPE, 0);
+      s_axis_tuser = 2'b10;
+      s_axis_tlast = 1'b0;
+      concurrency_book(taken);
+      if (taken) waiting = 1'b0;
+    end
+    if (waiting) check_fail("the frame start was not taken");
+  endtask
+
+  // Memory BIST requested again right after a run, with mbist_en low for
+  // low_edges edges between the runs. A frame start taken at that request is
+  // carried out before the test: after the run the block waits for a frame
+  // start, so STATUS reads 0x0002 and pixel beats without one are dropped.
+  // A request with nothing offered takes BIST_RUN_EDGES edges after two low
+  // edges or more, and one more after a single low edge.
+  task automatic check_bist_repeat(int low_edges);
+    int start;
+    int edges;
+    int want;
+    bit taken;
+    check_name = $sformatf("BIST run with the pipeline empty");
+    drain_owed();
+    concurrency_cycle();
+    s_axis_tvalid = 1'b0;
+    mbist_en = 1'b1;
+    start = cycle;
+    concurrency_book(taken);
+    wait_bist_done(start, edges);
+    if (edges != BIST_RUN_EDGES)
+      check_fail($sformatf("mbist_done rose at edge %0d after mbist_en, not %0d", edges, BIST_RUN_EDGES));
+
+    check_name = $sformatf("frame start at a second BIST request after %0d low edges", low_edges);
+    bist_quick_request(low_edges, 1'b1, start);
+    wait_bist_done(start, edges);
+    for (int count = 0; count < 10; count++) idle_cycles(1);
+    concurrency_cycle();
+    s_axis_tvalid = 1'b0;
+    mbist_en = 1'b0;
+    concurrency_book(taken);
+    for (int count = 0; count < 8 && !s_axis_tready; count++) idle_cycles(1);
+    if (!s_axis_tready) check_fail("s_axis_tready low eight cycles after mbist_en fell");
+    send_read(ADDRESS_STATUS);
+    for (int beat = 1; beat < 4; beat++) send(pixel_data(FRAME_STRIPE, beat), 2'b00, 1'b0);
+    send_read(ADDRESS_STATUS);
+    drain_owed();
+
+    check_name = $sformatf("BIST run at a second request after %0d low edges", low_edges);
+    concurrency_cycle();
+    s_axis_tvalid = 1'b0;
+    mbist_en = 1'b1;
+    start = cycle;
+    concurrency_book(taken);
+    wait_bist_done(start, edges);
+    bist_quick_request(low_edges, 1'b0, start);
+    wait_bist_done(start, edges);
+    want = (low_edges == 1) ? BIST_RUN_EDGES + 1 : BIST_RUN_EDGES;
+    if (edges != want) check_fail($sformatf("mbist_done rose at edge %0d after mbist_en, not %0d", edges, want));
+    for (int count = 0; count < 10; count++) idle_cycles(1);
+    concurrency_cycle();
+    s_axis_tvalid = 1'b0;
+    mbist_en = 1'b0;
+    concurrency_book(taken);
+    for (int count = 0; count < 8 && !s_axis_tready; count++) idle_cycles(1);
+    send_read(ADDRESS_STATUS);
+    drain_owed();
+    $display("piave_pec_tb: second BIST request after %0d low edges: a run of %0d edges with the pipeline empty",
+             low_edges, edges);
+  endtask
+
   task automatic run_concurrency();
     shadow_reset();
     check_register_order();
@@ -1109,6 +1228,8 @@ module piave_pec_tb;
     send_read(ADDRESS_STATUS);
     check_bist_reset();
     check_read_reset();
+    check_bist_repeat(2);
+    check_bist_repeat(1);
 
     check_name = "end";
     drain_owed();
