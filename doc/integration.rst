@@ -485,6 +485,13 @@ first beat of the stripe that should use them.
 Open items
 ----------
 
+The RTL changed after these views were written: memory BIST now carries
+out a beat taken at a second request right after a run before its test
+(section Memory BIST, step 4). That RTL is not yet laid out and signed
+off, so the views, the generated tables and the figures in these notes
+are of the RTL before the change, whose memory BIST lets such a beat meet
+the run when ``mbist_en`` is low for only one or two edges between runs.
+
 The views come from run n1, ``make signoff`` at cc577f0 on a database built
 from an empty build folder, which is signed off (SIGNOFF PASS); its flow
 ran on the inputs of runs m1 and k3, from which release 1.1 was made, and

@@ -187,11 +187,12 @@ Verilator 5.046, one thread.
        and the run's length with the pipeline empty; ALPHA at 0, each dose
        worked out from the input order
      - DR-1, DR-7, DR-8
-     - 28,451
-     - 1.2
+     - 118,824
+     - 4.5
 
-All nine runs together simulate 264,000 cycles in 4.6 to 6.2 seconds on
-the RTL, as sign-off measured them under varying machine load. They reach
+All ten runs together simulate 383,000 cycles in 16.1 seconds on the RTL
+(the sign-off's bench at b1a6efa, ``--only lock,design,bench,coverage,mutants``,
+with a layout run taking 8 of the machine's 15 cores). They reach
 99.6% of the RTL's lines and 99.7% of its branches. The lines not reached
 are the fail branch of ``pec_mbist_check``, which needs a faulty macro. The
 workload gives a stripe period of 8,220 cycles against 8,228 allowed and a

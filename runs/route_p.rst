@@ -1,0 +1,109 @@
+Run p1: memory BIST at a quick second request
+=============================================
+
+A beat that the block took as memory BIST was requested again right after
+a run was not carried out before the test started: with ``mbist_en`` low
+for one or two edges between the runs, a frame start taken at the request
+survived the run, and the run came one or two edges early. This record
+holds the mend's checks on the RTL and the new run that lays the mended RTL
+out and signs it off (run p1), with the figures before (run n1, README at
+409a85b) and after.
+
+The fault and the mend
+----------------------
+
+After a run, the state goes from DONE to DESELECT at the second edge after
+``mbist_en`` falls and from DESELECT to IDLE at the third, whatever
+``mbist_en`` holds. With ``mbist_en`` high again by then, IDLE goes to DRAIN
+at the fourth edge, and at that same edge the ``s_axis_tready`` register
+loads 1, since ``bist_hold`` is low in IDLE. ``pipeline_idle`` is a
+register loaded at each edge from the input's idle signal, which counts a
+low ``s_axis_tready`` as idle, so at the fourth edge it was loaded from a
+cycle in which ``s_axis_tready`` was still low and reads 1: DRAIN left at
+the fifth edge, the edge that takes the beat.
+
+fc1165f adds one register to pec_mbist, ``hold_before``, which holds
+``bist_hold`` of the previous edge; DRAIN leaves only when
+``pipeline_idle`` and ``hold_before`` are both high. In DRAIN,
+``hold_before`` is high only when the state was already DRAIN in the
+cycle before, so ``s_axis_tready`` was loaded low at the last edge and
+``pipeline_idle`` counts the last beat that the input could take. On an
+entry from the functional mode with ``s_axis_tready`` high before it,
+``pipeline_idle`` reads 0 in the first two DRAIN cycles anyway, and
+``hold_before`` is high from the second, so the run length there is
+unchanged (11,274 edges with the pipeline empty, first run of each
+``check_bist_repeat``).
+
+Checks on the RTL
+-----------------
+
+Verilator 5.046, the bench's concurrency run with ``check_bist_repeat``
+(b1a6efa), on the mended RTL and on the RTL before the mend:
+
+::
+
+    mended:  second BIST request after 2 low edges: a run of 11274 edges with the pipeline empty
+    mended:  second BIST request after 1 low edges: a run of 11275 edges with the pipeline empty
+    mended:  16554 input beats, 8306 output beats checked in 118824 cycles
+    mended:  BENCH PASS
+    before:  expected read response address 0x808 data 0x0002 (tdata 0x000008080002)
+    before:  got      read response address 0x808 data 0x0000 (tdata 0x000008080000)
+    before:  frame start at a second BIST request after 2 low edges: output beat 8300 is not the one owed in stream order
+    before:  BENCH FAIL
+
+Two more runs of the RTL before the mend, on copies of the bench outside
+the repository: without the STATUS read right after the run, the STATUS
+read after three pixel beats without a frame start fails the same way
+(0x0000 for 0x0002); without the frame start part, the run-length check
+fails ("mbist_done rose at edge 11272 after mbist_en, not 11274"). On the
+mended RTL, a copy of the bench with ``mbist_en`` low for 3, 4, 5 and 6
+edges passes, with runs of 11,274 edges each and the frame start carried
+out.
+
+make test-interface-cases: the RTL passes and each of the 12 bad inputs
+fails at its check, tests/cases/interface_bist_quick_request.patch (DRAIN
+on ``pipeline_idle`` alone) among them. make test-bist-guard passes, and
+fails on its bad input (tests/cases/bist_guard_no_exit_guard.patch, run by
+hand). make test-xprop-rtl passes and catches its bad input. ``signoff run
+signoff/piave_pec.toml --only lock,design,bench,coverage,mutants`` on the
+mended RTL: all five pass, with the same four surviving mutants as before
+(8, 18, 90 and 111; 90's line in pec_mbist.sv moved to 189).
+
+Run p1
+------
+
+``make final FLOW_CORES=8`` in a clean clone of fc1165f with an empty
+build folder (a link to a new folder under /var/cache), from 19:44 UTC.
+Of the flow's inputs only rtl/pec_mbist.sv differs from n1's, so every
+stage was built again. Figures from the flow's logs (slow corner for
+setup, both corners for hold):
+
+- Synthesis to the tree: the chain table has 16 chains (the register
+  ``u_mbist/hold_before`` is scan-stitched like every other flop). After
+  the tree stage, setup +0.625 ns and hold +0.041 ns on the placement
+  estimate (k1: +0.663 and +0.033 ns).
+- Global route (20:06): no overflow on any layer (GRT-0096: 0 / 0 / 0,
+  19.81% usage), no GRT-0115 in the log. The repair at global route took
+  setup from -0.456 to -0.110 ns and hold to +0.050 ns; after it, the
+  channel rule moved 2, 3, 0 and 1 cells that join two channels to the
+  column's west side and 9, 0, 4 and 1 BIST cells out of the channel
+  mouths, and the stage's report then reads -0.713 ns at one endpoint,
+  the enable of ``u_axis_out/g_entry[13].u_entry_gate``, and -0.126 ns at
+  the next (``u_grid_builder/v_value[11]``); hold +0.041 ns. On the
+  placement estimate the same enable path has +1.815 ns: its last gate, a
+  nor2_1, drives 0.107 pF (slew 1.365 ns), which the global route's wires
+  make slower. k1 read -0.106 ns at global route.
+- Detailed routing (20:08 to 22:44): 0 violations after 19 iterations;
+  the antenna rounds found 41, 4 and 1 antenna nets and routed again to
+  0 violations each time.
+- The routed database on its own extraction (eco_rounds.txt, row 0):
+
+::
+
+    round      wns       tns     hold  slew   cap   cells   nets    drc antenna
+    0       -0.969    -6.393   -0.135    18     2       -      -      0      1
+
+  n1's row 0 read -1.141, -3.719, -0.112, 13, 4, 0 and 0.
+- ECO round 1 changed 78 cells and routed 1,270 nets again; its detailed
+  routing reached 0 violations at 23:42 and its antenna check found 4
+  antenna nets, which the round's antenna repair then routes again.

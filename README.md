@@ -19,8 +19,16 @@ south edge.
 
 ## Status
 
-The block is **signed off**: run n1, `make signoff` at cc577f0 on a
-database built from an empty build folder, gives
+The RTL at this head is **not signed off**. It changed after release 1.2,
+at fc1165f: memory BIST now carries out a beat that it takes at a second
+request right after a run before the test starts (interface note, Memory
+BIST; the fault, the mend and its tests are in runs/route_p.rst). Run p1
+lays the mended RTL out from an empty build folder; its state when these
+records were written is in runs/route_p.rst, and its sign-off, views and
+integration tables are still to come (see Open).
+
+The last signed-off database is run n1's, of the RTL before fc1165f: `make
+signoff` at cc577f0 on a database built from an empty build folder gave
 
     SIGNOFF PASS piave_pec-peak: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS piave_pec-peak: 30 passed; not applicable: frozen, rebuilt, levels, faults
@@ -30,14 +38,16 @@ first line) and in `signoff run signoff/piave_pec.toml --release` on the
 same database, in its own output folder (the second), and the shift
 workload's power and IR pass (29.73 mW, VSS 0.489%). Release 1.2 is made
 from n1's database (section Releases). The
-RTL was frozen at 1912ba4 and changed once after the freeze, at 808d5fc,
+RTL was frozen at 1912ba4 and changed twice after the freeze: at 808d5fc,
 for the reason named in that commit (the sign-off's setup misses of runs
-c3 and d1 on the stripe buffer's column registers). A second change after
-the freeze (column selects per pair, 544a087) was tried in runs f1, f2 and
+c3 and d1 on the stripe buffer's column registers), and at fc1165f, for
+the memory BIST fault above. A change after the freeze
+(column selects per pair, 544a087) was tried in runs f1, f2 and
 xr, congested the first global route, and is not on main (branch
 `rtl-pairs`, runs/route_f.rst).
 
-The figures below come from run n1 (runs/route_n.rst): `make final
+The figures below come from run n1 (runs/route_n.rst), of the RTL before
+fc1165f: `make final
 FLOW_CORES=8` in a clean clone of 6c95488 with an empty build folder, then,
 in the same clone at cc577f0, `make signoff FLOW_CORES=8`, which found every
 flow stage's inputs unchanged and ran the sign-off, the shift workload and
@@ -163,8 +173,10 @@ comparison.
 ## What is closed and what is open
 
 Closed: the specification, model, bench (with the interface note's
-concurrent requests), coverage and mutants; the RTL, with the one change
-after the freeze named above; the whole sign-off (SIGNOFF PASS, also with
+concurrent requests and a second BIST request right after a run),
+coverage and mutants on the RTL at this head; the RTL, with the two
+changes after the freeze named above. On run n1's database, of the RTL
+before fc1165f: the whole sign-off (SIGNOFF PASS, also with
 the release bars): setup and hold in every mode at every corner; slew and
 capacitance; clock slew; port skew; antennas; DRC and LVS; power and IR
 drop for both workloads, each over its own window; `mbist_en` timed in the
@@ -180,6 +192,13 @@ converging stage, on by default.
 
 Open:
 
+- The mended RTL (fc1165f) is not yet laid out and signed off. Run p1
+  (runs/route_p.rst) had not reached its final database when these
+  records were written; until its sign-off passes, the sign-off figures,
+  the hand-off views of release 1.2 and the integration notes' generated
+  tables are n1's, of the RTL before the mend, whose memory BIST lets a
+  beat taken at a second request right after a run (`mbist_en` low for
+  one or two edges) meet the run.
 - The ECO's record: a round with nothing to change does not run the
   router and writes zero router and antenna violations instead of
   measuring them. On k3 and m1 the choice took such a round, round 4, whose
