@@ -425,15 +425,15 @@ failed, and BIST_FAIL and BIST_ADDRESS hold the flag and the first failing
 address of each macro. ``mbist_done`` stays high until ``mbist_en`` falls.
 ``mbist_done`` falls at the second ``clk_pix`` edge after ``mbist_en`` falls,
 and ``s_axis_tready`` rises at the fourth. ``mbist_en`` must stay low until
-``mbist_done`` has fallen. A new run can be requested at once after that,
-and the block carries out every beat taken at that request before its test
-starts, as above; after a shorter low time (one edge) it can also take a
-beat at the fourth edge with ``mbist_en`` high, and carries it out like the
-others. With the pipeline empty, the new run's ``mbist_done`` rises at the
-11,274th ``clk_pix`` edge after ``mbist_en`` rises for any low time of two
-edges or more, and at the 11,275th after a low time of one edge. The block
-then returns to the functional mode, waits for a frame start with no valid
-stripe, and needs its dose tables written again. ALPHA, BETA,
+``mbist_done`` has fallen. The block then returns to the functional mode,
+waits for a frame start with no valid stripe, and needs its dose tables
+written again. A new run can be requested at once, and the block carries
+out every beat taken at that request before its test starts, as above;
+after a shorter low time (one edge) it can also take a beat at the fourth
+edge with ``mbist_en`` high, and carries it out like the others. With the
+pipeline empty, the new run's ``mbist_done`` rises at the 11,274th
+``clk_pix`` edge after ``mbist_en`` rises for any low time of two edges or
+more, and at the 11,275th after a low time of one edge. ALPHA, BETA,
 DENSITY_GAIN, RESIDUAL_GAIN, DOSE_SHIFT and SYNC_ERROR keep their values
 across a run. The BIST results stay readable until the next run or reset.
 ``mbist_en`` must stay high until ``mbist_done`` rises. Note that a stripe

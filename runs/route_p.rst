@@ -107,3 +107,23 @@ setup, both corners for hold):
 - ECO round 1 changed 78 cells and routed 1,270 nets again; its detailed
   routing reached 0 violations at 23:42 and its antenna check found 4
   antenna nets, which the round's antenna repair then routes again.
+
+A macro clocked after its read registers
+----------------------------------------
+
+The ECO's first two rounds report ``u_stripe_buffer/u_sram7`` clocked
+after its earliest read register on the routed wires (FLW-0986, slow
+corner): lead -0.119 ns at round 1 and -0.117 ns at round 2 (clock 4.577
+ns). n1's u_sram7 led by 0.311 ns on its routed wires before the ECO's
+delay buffers. The tree stage's balance (flow/clock_balance.tcl) had left
+its gate where it was (FLW-0964: latency 4.787 ns, earliest read 4.891
+ns, so the lead of 0.104 ns on the placement estimate met the 0.10 ns
+asked, and the gate was moved up by 0.000 ns; n1: moved up by 0.303 ns).
+The routed wires made the macro's clock 0.22 ns later against its read
+registers than the estimate, more than the shifts of -0.095 to +0.155 ns
+seen on j1. The ECO's macro repair (``early``) only puts delay buffers
+ahead of a macro clocked too early, so nothing mends this one. If the
+final database keeps it, the project's clock report fails its macro order
+check on p1; a margin on the estimate that covers this shift, or a repair
+that moves a late macro's gate up the tree on the routed database, is the
+change that the layout then needs.
