@@ -104,18 +104,33 @@ setup, both corners for hold):
     0       -0.969    -6.393   -0.135    18     2       -      -      0      1
 
   n1's row 0 read -1.141, -3.719, -0.112, 13, 4, 0 and 0.
-- ECO round 1 changed 78 cells and routed 1,270 nets again; its detailed
-  routing reached 0 violations at 23:42 and its antenna check found 4
-  antenna nets, which the round's antenna repair then routes again.
+- The ECO's rounds (eco_rounds.txt; each row holds the figures of the
+  round's input on its own extraction, then what the round changed and
+  the router and antenna violations that it left):
+
+::
+
+    round      wns       tns     hold  slew   cap   cells   nets    drc antenna
+    0       -0.969    -6.393   -0.135    18     2       -      -      0      1
+    1       -0.969    -6.393   -0.135    18     2      78   1270      0      0
+    2       -0.168    -0.572    0.048     1     0       8     35      0      0
+
+  Round 1's detailed routing reached 0 violations at 23:42, found 4
+  antenna nets and routed them again (0 left, 23:57). Round 2 read the
+  stripe buffer's column registers of group 3 at -0.168 ns (the same
+  class as n1's -1.141 ns) and routed clean at 00:36. Round 3 reads round
+  2's output at setup +0.063 ns, TNS 0, hold +0.049 ns, no slew or
+  capacitance miss ("FLW-0934 ECO round 3, on the extracted wires: ...
+  0.063 0.000 0.049 0 0") and changes 2 cells on 13 nets.
 
 A macro clocked after its read registers
 ----------------------------------------
 
-The ECO's first two rounds report ``u_stripe_buffer/u_sram7`` clocked
-after its earliest read register on the routed wires (FLW-0986, slow
-corner): lead -0.119 ns at round 1 and -0.117 ns at round 2 (clock 4.577
-ns). n1's u_sram7 led by 0.311 ns on its routed wires before the ECO's
-delay buffers. The tree stage's balance (flow/clock_balance.tcl) had left
+The ECO's rounds report ``u_stripe_buffer/u_sram7`` clocked after its
+earliest read register on the routed wires (FLW-0986, slow corner): lead
+-0.119 ns at round 1, -0.117 ns at round 2 and -0.116 ns at round 3
+(clock 4.576 ns). n1's u_sram7 led by 0.311 ns on its routed wires before
+the ECO's delay buffers. The tree stage's balance (flow/clock_balance.tcl) had left
 its gate where it was (FLW-0964: latency 4.787 ns, earliest read 4.891
 ns, so the lead of 0.104 ns on the placement estimate met the 0.10 ns
 asked, and the gate was moved up by 0.000 ns; n1: moved up by 0.303 ns).
