@@ -142,3 +142,30 @@ final database keeps it, the project's clock report fails its macro order
 check on p1; a margin on the estimate that covers this shift, or a repair
 that moves a late macro's gate up the tree on the routed database, is the
 change that the layout then needs.
+
+The project's clock report (scripts/clock_report.tcl, func mode, slow
+corner) on round 2's output, 5_4_eco2.odb with its slow extraction, run
+by hand before the ECO had ended:
+
+::
+
+    CLOCK clk_pix (period 8.695 ns)
+      pins 5491 (5479 registers, 12 macro clock pins)
+      latency min 3.557, mean 3.797, max 4.172 ns, skew 0.615 ns
+      earliest:
+        3.557  u_stripe_buffer/u_sram7/g_read_group[3].g_bit[11].read_bit$_DFF_PN0_/CLK
+      latest:
+        4.172  u_accumulator/g_column[13].density_column_value[15]$_DFF_PN0_/CLK
+      macro                                latency  reads read min read max macro - read min reads before macro
+      u_stripe_buffer/u_sram7/u_macro        3.668     64    3.557    3.823           +0.111 16
+    FAIL: clk_pix skew 0.615 ns exceeds 0.600 ns
+
+(the other 11 macros lead their earliest read register by 0.045 to 0.187
+ns). One read clock, that of u_sram7's group 3 (16 registers), is the
+clock's earliest: it sets both the skew (0.015 ns over the 0.6 ns limit)
+and the macro order (u_sram7 0.111 ns after those 16 registers). The
+4.172 ns end is an accumulator column. So p1 does not pass the project's
+clock report at round 2, while the ECO's timing figures pass; the mend
+that this points to is a later clock for that one read group (about 0.12
+to 0.15 ns, which keeps the latest pin where it is), to be judged on the
+setup of the paths that those registers launch.
