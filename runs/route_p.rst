@@ -6,8 +6,9 @@ a run was not carried out before the test started: with ``mbist_en`` low
 for one or two edges between the runs, a frame start taken at the request
 survived the run, and the run came one or two edges early. This record
 holds the mend's checks on the RTL and the new run that lays the mended RTL
-out and signs it off (run p1), with the figures before (run n1, README at
-409a85b) and after.
+out (run p1), with n1's figures (README at 409a85b) beside p1's. p1 had not
+reached its final database when this record was written (section State),
+so the mended RTL is not signed off.
 
 The fault and the mend
 ----------------------
@@ -169,3 +170,14 @@ clock report at round 2, while the ECO's timing figures pass; the mend
 that this points to is a later clock for that one read group (about 0.12
 to 0.15 ns, which keeps the latest pin where it is), to be judged on the
 setup of the paths that those registers launch.
+
+State
+-----
+
+When this record was written (00:40 UTC), the ECO's round 3 was routing
+its 13 nets; the final stage, the sign-off, the shift workload's power and
+IR, the own steps, the views and the integration tables had not run on
+p1. Still to do for the mended RTL: the ECO's end and its choice, the
+clock report's two misses above (a layout change, then the stages after
+it again), then ``make signoff`` with every own step, the views, the
+tables and the README's figures from that result.
