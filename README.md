@@ -198,7 +198,12 @@ Open:
   the hand-off views of release 1.2 and the integration notes' generated
   tables are n1's, of the RTL before the mend, whose memory BIST lets a
   beat taken at a second request right after a run (`mbist_en` low for
-  one or two edges) meet the run.
+  one or two edges) meet the run. On p1's ECO round 2 output, setup
+  (+0.063 ns) and hold (+0.049 ns) pass on the ECO's extraction, but the
+  project's clock report fails: clk_pix skew 0.615 ns against 0.6, and
+  u_sram7 clocked 0.111 ns after the 16 read registers of its group 3,
+  the clock's earliest pins. The layout has to mend that before p1 (or its
+  successor) can be signed off.
 - The ECO's record: a round with nothing to change does not run the
   router and writes zero router and antenna violations instead of
   measuring them. On k3 and m1 the choice took such a round, round 4, whose
