@@ -115,6 +115,9 @@ setup, both corners for hold):
     0       -0.969    -6.393   -0.135    18     2       -      -      0      1
     1       -0.969    -6.393   -0.135    18     2      78   1270      0      0
     2       -0.168    -0.572    0.048     1     0       8     35      0      0
+    3        0.063     0.000    0.049     0     0       2     13      0      0
+    4        0.062     0.000    0.044     0     0       2     13      0      0
+    last     0.063     0.000    0.050     0     0       -      -      -      -
 
   Round 1's detailed routing reached 0 violations at 23:42, found 4
   antenna nets and routed them again (0 left, 23:57). Round 2 read the
@@ -122,7 +125,11 @@ setup, both corners for hold):
   class as n1's -1.141 ns) and routed clean at 00:36. Round 3 reads round
   2's output at setup +0.063 ns, TNS 0, hold +0.049 ns, no slew or
   capacitance miss ("FLW-0934 ECO round 3, on the extracted wires: ...
-  0.063 0.000 0.049 0 0") and changes 2 cells on 13 nets.
+  0.063 0.000 0.049 0 0") and changes 2 cells on 13 nets; rounds 3 and 4
+  gain nothing (+0.062 and +0.063 ns). eco_choice.txt: "chosen: round 2"
+  (setup +0.063 ns, TNS 0, hold +0.049 ns, no slew, capacitance, router
+  or antenna violation, no failing figure), at 01:00 UTC. n1's ECO ended
+  at +0.083 ns and +0.051 ns.
 
 A macro clocked after its read registers
 ----------------------------------------
@@ -171,13 +178,49 @@ that this points to is a later clock for that one read group (about 0.12
 to 0.15 ns, which keeps the latest pin where it is), to be judged on the
 setup of the paths that those registers launch.
 
+The final database
+------------------
+
+The ECO ended at 01:00 UTC with round 2's output chosen, and the final
+stage wrote 6_final.odb and 6_final.gds at 01:01. Then, in the same clone
+(fc1165f; no stage input changed since), two checks by hand:
+
+- ``signoff run signoff/piave_pec.toml --only
+  slack,clocks,electrical,corners,parasitics --out build/signoff/p1-partial``:
+  all five pass (slack 78 of 78 items, clocks 20 of 20, electrical 37 of
+  37); "figures: period_ns=8.695 setup_slack_ns=0.062627
+  hold_slack_ns=0.049459". This is not a sign-off: the other checks
+  (DRC, LVS, power, IR, equivalence, gate-level bench and the rest) did
+  not run.
+- ``make clock-report`` fails at the slow corner in func, mbist and
+  capture (skew 0.615 ns against 0.6), passes at the typical and fast
+  corners and in shift (build/clock_report/summary.txt):
+
+::
+
+    func     slow   clk_pix       5491    3.557    4.172    0.615 FAIL
+    func     typ    clk_pix       5491    2.241    2.641    0.399 PASS
+    func     fast   clk_pix       5491    1.496    1.793    0.298 PASS
+    capture  slow   scan_clk      5479    4.247    4.862    0.615 FAIL
+    u_stripe_buffer/u_sram7/u_macro        3.668     64    3.557    3.823           +0.111 16
+
+  The skew's early end is u_sram7's group 3 read clock, as on round 2's
+  output above (the final database is that output with fill), and
+  u_sram7 is clocked 0.111 ns after those 16 read registers. The report
+  prints the macro order without failing on it; the README's table holds
+  every macro to "no later than their read registers", which u_sram7
+  misses here.
+
+Pictures: runs/route_p1_layout.png and runs/route_p1_congestion.png, the
+final stage's report pictures, resized.
+
 State
 -----
 
-When this record was written (00:40 UTC), the ECO's round 3 was routing
-its 13 nets; the final stage, the sign-off, the shift workload's power and
-IR, the own steps, the views and the integration tables had not run on
-p1. Still to do for the mended RTL: the ECO's end and its choice, the
-clock report's two misses above (a layout change, then the stages after
-it again), then ``make signoff`` with every own step, the views, the
-tables and the README's figures from that result.
+Not run on p1: the whole sign-off (``make signoff``), the shift
+workload's power and IR, the other own steps, the views and the
+integration tables. Still to do for the mended RTL: a layout change that
+clocks u_sram7's group 3 read registers later (or otherwise mends the two
+clock report misses), the stages after it again, then ``make signoff``
+with every own step, the views, the tables and the README's figures from
+that result.

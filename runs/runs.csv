@@ -103,4 +103,4 @@ k2,"k1's routed database through the ECO at ed5f5f1 (early repair, two rounds), 
 k3,"k1's routed database (stages to detailed routing from an empty build folder at fe957d3) through the ECO and every later step of make signoff in a clean clone at 4e0a166, 8 threads; ECO 4 rounds (-1.141, -0.447, -0.257, +0.083 ns), round 4 chosen; sign-off in the target FAIL on the stale clock slew row alone, then PASS with the row removed (recorded) and PASS with --release; own clock report clk_pix 0.477 ns, every macro ahead",sign-off,0.083,0.000,0.051,0,0,,route_k.rst
 m1,"make signoff from an empty build folder in a clean clone at 897f588, 8 threads, 3 h 39 min: placement, tree and guides equal k1's, ECO rounds and choice equal k3's (-1.141, -0.447, -0.257, +0.083 ns; round 4), final netlist equal k3's; SIGNOFF PASS in the target (recorded), shift power and IR pass, every own step passed",sign-off,0.083,0.000,0.051,0,0,,route_k.rst
 n1,"make final in a clean clone at 6c95488 from an empty build folder, then make signoff at cc577f0 (flow stages unchanged, none rebuilt), 8 threads: ECO rounds equal m1 (-1.141, -1.141, -0.447, -0.257, +0.083 ns; round 4); SIGNOFF PASS in the target (recorded) and with the release bars; power over each workload's window: peak 36.78 mW (VSS 0.719%), shift 29.73 mW (VSS 0.489%); mbist_en timed (hold +0.074 ns fast); reset assertion 3.767 ns (own check); every own step passed",sign-off,0.083,0.000,0.051,0,0,,route_n.rst
-p1,"make final FLOW_CORES=8 in a clean clone at fc1165f (memory BIST mend) from an empty build folder; not finished: the ECO was in round 3 when these records were written; figures of the ECO round 2 output on its extraction (FLW-0934); routed database -0.969 ns, hold -0.135 ns; own clock report on that output fails: clk_pix skew 0.615 ns, u_sram7 0.111 ns after 16 read registers",ECO round 2,0.063,0.000,0.049,0,0,,route_p.rst
+p1,"make final FLOW_CORES=8 in a clean clone at fc1165f (memory BIST mend) from an empty build folder; not signed off: the ECO chose round 2 (rounds 3 and 4 gained nothing); final database: signoff --only slack,clocks,electrical,corners,parasitics pass, setup +0.063 ns, hold +0.049 ns; routed database -0.969 ns, hold -0.135 ns; own clock report fails at the slow corner: skew 0.615 ns, u_sram7 0.111 ns after 16 read registers",final (partial sign-off),0.063,0.000,0.049,0,0,,route_p.rst

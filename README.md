@@ -193,17 +193,18 @@ converging stage, on by default.
 Open:
 
 - The mended RTL (fc1165f) is not yet laid out and signed off. Run p1
-  (runs/route_p.rst) had not reached its final database when these
-  records were written; until its sign-off passes, the sign-off figures,
+  (runs/route_p.rst) is not signed off; until a run of it passes, the sign-off figures,
   the hand-off views of release 1.2 and the integration notes' generated
   tables are n1's, of the RTL before the mend, whose memory BIST lets a
   beat taken at a second request right after a run (`mbist_en` low for
-  one or two edges) meet the run. On p1's ECO round 2 output, setup
-  (+0.063 ns) and hold (+0.049 ns) pass on the ECO's extraction, but the
-  project's clock report fails: clk_pix skew 0.615 ns against 0.6, and
-  u_sram7 clocked 0.111 ns after the 16 read registers of its group 3,
-  the clock's earliest pins. The layout has to mend that before p1 (or its
-  successor) can be signed off.
+  one or two edges) meet the run. p1 reached its final database (ECO
+  round 2 chosen); sign-off's slack, clocks, electrical, corners and
+  parasitics checks pass on it (setup +0.063 ns, hold +0.049 ns; the rest
+  of the sign-off was not run), but the project's clock report fails at
+  the slow corner: skew 0.615 ns against 0.6 in func, mbist and capture,
+  and u_sram7 is clocked 0.111 ns after the 16 read registers of its
+  group 3, the clock's earliest pins. The layout has to mend that before
+  the mended RTL can be signed off.
 - The ECO's record: a round with nothing to change does not run the
   router and writes zero router and antenna violations instead of
   measuring them. On k3 and m1 the choice took such a round, round 4, whose
