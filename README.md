@@ -192,7 +192,7 @@ converging stage, on by default.
 
 Open:
 
-- The mended RTL (fc1165f) is not yet laid out and signed off. Run p1
+- The mended RTL (fc1165f) is laid out but not signed off. Run p1
   (runs/route_p.rst) is not signed off; until a run of it passes, the sign-off figures,
   the hand-off views of release 1.2 and the integration notes' generated
   tables are n1's, of the RTL before the mend, whose memory BIST lets a
