@@ -111,7 +111,11 @@ PEC_ECO_ROUNDS ?= 4
 # alone would set the clock's skew, while its lead stays 0.10 ns or more;
 # flow/eco_macro_clock.tcl): on k1's routed wires u_sram6 and u_sram7 led by
 # 0.389 and 0.296 ns and set clk_pix's skew of 0.719 ns (runs/route_k.rst).
-export PEC_ECO_REPAIRS ?= early drive size hold
+# late (delay buffers ahead of the gates of read registers clocked before their
+# macro; flow/eco_macro_clock.tcl): on p1's final database u_sram7 was clocked
+# 0.111 ns after its group 3 read registers, the earliest pins of clk_pix
+# (runs/route_p.rst).
+export PEC_ECO_REPAIRS ?= early late drive size hold
 export PEC_ECO_DRT_ITERATIONS ?= 20
 ifeq ($(PEC_ECO),1)
 ECO_RECORD = $(FLOW_WORK)/reports/ihp-sg13g2/piave_pec/base/eco_rounds.txt

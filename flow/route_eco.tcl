@@ -206,12 +206,13 @@ if {[info exists ::env(ECO_MEASURE)] && $::env(ECO_MEASURE) eq "1"} {
 # limits (flow/eco_drive.tcl), in place of the design repair, which buffers.
 # PEC_ECO_REPAIRS names the repairs that a round runs, of: clock (long clock
 # leaves, above), macro (macro clock lead), early (macros clocked too early),
-# drive, design, size, setup, hold.
+# late (read registers clocked before their macro), drive, design, size,
+# setup, hold.
 source [file join [file dirname [info script]] eco_drive.tcl]
 source [file join [file dirname [info script]] eco_macro_clock.tcl]
 set repairs $::env(PEC_ECO_REPAIRS)
 foreach repair $repairs {
-  if {$repair ni {clock macro early drive design size setup hold}} { utl::error FLW 936 "unknown ECO repair $repair" }
+  if {$repair ni {clock macro early late drive design size setup hold}} { utl::error FLW 936 "unknown ECO repair $repair" }
 }
 # The macro repair takes delay buffers out ahead of the gates of macros
 # clocked less than 0.01 ns before their read registers
@@ -233,6 +234,13 @@ if {"macro" in $repairs} {
 if {"early" in $repairs} {
   set added [pec_eco_macro_early $round]
   utl::info FLW 991 "ECO round $round: $added delay buffers put in ahead of macro clock gates."
+}
+# The late-macro repair puts delay buffers ahead of the gates of read
+# registers clocked before their macro (flow/eco_macro_clock.tcl), after the
+# early-macro repair, which can make a macro's lead small.
+if {"late" in $repairs} {
+  set added [pec_eco_macro_late $round]
+  utl::info FLW 944 "ECO round $round: $added delay buffers put in ahead of read register clock gates."
 }
 if {"drive" in $repairs} {
   utl::info FLW 976 "ECO round $round: [pec_size_drivers] drivers resized for slew and capacitance."
