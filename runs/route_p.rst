@@ -214,6 +214,68 @@ stage wrote 6_final.odb and 6_final.gds at 01:01. Then, in the same clone
 Pictures: runs/route_p1_layout.png and runs/route_p1_congestion.png, the
 final stage's report pictures, resized.
 
+The mend: clock the early read group later, and the early macros too
+-------------------------------------------------------------------
+
+Readings on p1's final database with the project's clock report
+(scripts/clock_report.tcl, func and capture modes, slow corner, the slow
+extraction), with delay buffers (sg13g2_buf_4, at the gate, the new nets
+on the placement estimate) put in by its CLOCK_EDIT hook:
+
+- One buffer ahead of the gate of u_sram7's group 3 read registers
+  (``u_stripe_buffer/u_sram7/g_read_group[3].u_read_gate``): capture
+  passes (scan_clk 4.309 to 4.862 ns, skew 0.554 ns), but func still
+  fails at 0.608 ns. The clock's early end is then u_lane3's macro clock
+  pin (3.564 ns), with u_sram6, u_sram4, u_sram5, u_lane2 and u_lane1 at
+  3.568 to 3.594 ns: the macros themselves. Two buffers: the same 0.608
+  ns, u_sram7 then leads by 0.044 ns.
+- With one buffer ahead of that read gate and one ahead of the macro
+  gates of u_lane3, u_sram6, u_sram4 and u_sram5: skew 0.589 ns (early end
+  u_lane2, 3.583 ns); adding u_lane2: 0.578 ns (early end u_lane1, 3.594
+  ns, then the grid builder's stage registers at 3.618 ns), but u_lane2 is
+  then clocked 0.006 ns after 3 of its read registers.
+- The setup slack of the paths that those read registers launch is large:
+  3.47 ns at u_sram7's group 3, 1.70 ns at u_lane2's, 1.78 ns at u_lane3's
+  and 3.14 ns at u_sram6's (func mode's constraints with their derates, slow
+  corner).
+- The delay of one buffer ahead of a lane table's gate at the slow corner:
+  u_lane3 +0.101 ns with sg13g2_buf_4 and +0.068 ns with sg13g2_buf_8;
+  u_lane2 +0.121 and +0.089 ns; u_lane1 +0.125 and +0.093 ns.
+
+Why the flow left the macros early: its ``early`` repair stops at a lead
+of 0.10 ns (the tree stage's), and on p1's routed wires u_lane3 led by
+0.132 ns, u_lane2 by 0.117 ns and u_lane1 by 0.087 ns, so one buffer of
+about 0.10 ns would have taken each below it (FLW-0986 in every round of
+p1: 0 delay buffers). u_lane1's and u_lane2's read registers are clocked
+by the stagger group clocks, ungated, with other registers on the same
+leaves, so they cannot be delayed alone.
+
+The change (c1af693), in flow/eco_macro_clock.tcl, flow/route_eco.tcl and
+the default ``PEC_ECO_REPAIRS``:
+
+- ``early`` keeps a lead of 0.02 ns (was 0.10; the flow's and the clock
+  report's extractions differ by about 0.011 ns) and, where
+  sg13g2_buf_4 would take the lead below it, tries sg13g2_buf_8, which
+  delays less, before it gives up.
+- A new repair, ``late``, after ``early``: a macro that leads its
+  earliest read register by less than 0.02 ns gets one delay buffer
+  ahead of each gate of its read registers clocked earlier than the
+  macro plus that lead, and is measured again, up to three times. Only a
+  gate whose every register reads that macro is delayed (the stripe
+  buffer's read groups; the lane tables' read registers have none), and a
+  buffer that would clock one of its registers later than the latest
+  register less 0.05 ns comes out again.
+
+The repair's first half of round 1 on p1's routed database (5_4_eco0.odb
+and its extraction, the round script up to the drive repair, run by hand
+in a clone with p1's build folder, lead 0.03 ns asked of ``late``):
+``early`` put one buffer ahead of u_lane2, u_lane3, u_sram0, u_sram1,
+u_sram4, u_sram5 and u_sram6 (flow's clock 4.466 to 4.538 ns before,
+leads 0.024 to 0.066 ns after), and ``late`` put two buffers ahead of
+u_sram7's read gates, taking its lead from -0.119 to +0.042 ns. u_lane1
+(lead 0.087 ns) kept its clock: sg13g2_buf_8 too would take its lead
+below 0.02 ns.
+
 State
 -----
 
