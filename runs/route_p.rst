@@ -276,13 +276,147 @@ u_sram7's read gates, taking its lead from -0.119 to +0.042 ns. u_lane1
 (lead 0.087 ns) kept its clock: sg13g2_buf_8 too would take its lead
 below 0.02 ns.
 
+Run p2
+------
+
+``make final FLOW_CORES=8`` in a clean clone of c1af693 whose build folder
+was a copy of p1's (under /var/cache). Between fc1165f and c1af693 only
+the bench, documents, records and the ECO's inputs (flow/eco_macro_clock.tcl,
+flow/route_eco.tcl; flow/flow.mk's default ``PEC_ECO_REPAIRS``) changed,
+so every stage's input stamp up to detailed routing was unchanged and
+make rebuilt from the ECO on: p2's stages from synthesis to detailed
+routing are p1's, made from an empty build folder. The ECO ran from 02:15
+to 03:42 UTC, the final stage to 03:45.
+
+The ECO's rounds (eco_rounds.txt):
+
+::
+
+    round      wns       tns     hold  slew   cap   cells   nets    drc antenna
+    0       -0.969    -6.393   -0.135    18     2       -      -      0      1
+    1       -0.969    -6.393   -0.135    18     2     127   1349      0      0
+    2       -0.226    -0.749    0.041     0     0       9    124      0      0
+    3        0.061     0.000    0.050     0     0       0      0      0      0
+    4        0.061     0.000    0.050     0     0       0      0      0      0
+    last     0.061     0.000    0.050     0     0       -      -      -      -
+
+- Round 1, as in the first half tried by hand above: "FLW-0991 ECO round
+  1: 7 delay buffers put in ahead of macro clock gates", "FLW-0944 ECO
+  round 1: 2 delay buffers put in ahead of read register clock gates"
+  (u_sram7: lead -0.119 to +0.042 ns), then 9 drivers resized and 8
+  buffers for slew and capacitance, the size and hold repairs; 127 cells
+  and 1,349 nets; detailed routing to 0 violations, no antenna net.
+- Round 2 read -0.226 ns (TNS -0.749 ns), hold +0.041 ns, and changed 9
+  cells on 124 nets, to 0 router and antenna violations.
+- Rounds 3 and 4: "FLW-0933 ECO round 3: nothing to change; the input
+  database stands." (their router and antenna columns are not measured,
+  as the README's Open says). eco_choice.txt: "chosen: round 2" (setup
+  +0.061 ns, TNS 0, hold +0.050 ns, no slew, capacitance, router or
+  antenna violation). The copied build folder still held p1's
+  eco3_drc.rpt and eco3/eco4 antenna logs, which p2's rounds 3 and 4
+  did not write and the choice does not read.
+- Macro leads on the chosen database (FLW-0943 of round 3, flow's
+  extraction, slow corner): 0.011 (u_lane3) to 0.143 ns (u_sram3);
+  u_sram7 0.041 ns. Rounds 2 and 3 warn that u_lane3 (0.011 ns) and
+  u_lane2 (0.020 ns) lead by less than 0.02 ns and that their read
+  registers share the stagger group gates (FLW-0940, FLW-0942); the
+  ``early`` repair had put one buffer ahead of each at round 1, when their
+  leads read 0.026 and 0.024 ns on the placement estimate of the new nets.
+
+``make clock-report`` on 6_final.odb (build/clock_report/summary.txt):
+every clock passes at every corner.
+
+::
+
+    func     slow   clk_pix       5491    3.594    4.171    0.577 PASS
+    func     typ    clk_pix       5491    2.262    2.640    0.377 PASS
+    func     fast   clk_pix       5491    1.515    1.794    0.279 PASS
+    shift    slow   shift_clk3    1356    4.311    4.834    0.523 PASS
+    capture  slow   scan_clk      5479    4.311    4.862    0.551 PASS
+
+The early end at the slow corner is u_lane1's macro clock pin (3.594 ns),
+then the grid builder's stage registers (3.619 ns); the late end is still
+accumulator column 13 (4.171 ns). p1: 0.615 ns. At the slow and typical
+corners every macro is clocked before its earliest read register (slow:
+u_lane3 by 0.011 ns, u_lane2 by 0.019 ns, u_sram0 by 0.027 ns, the others
+by 0.037 to 0.137 ns). At the fast corner three stripe-buffer macros are
+clocked after some of their read registers:
+
+::
+
+    macro                                latency  reads read min read max macro - read min reads before macro
+    u_stripe_buffer/u_sram6/u_macro        1.570     64    1.565    1.615           +0.006 13
+    u_stripe_buffer/u_sram7/u_macro        1.574     64    1.566    1.661           +0.008 16
+    u_stripe_buffer/u_sram4/u_macro        1.586     64    1.586    1.691           -0.000 0
+    u_stripe_buffer/u_sram5/u_macro        1.587     64    1.583    1.693           +0.003 7
+
+The ECO measures the leads at the slow corner only, and the leads differ
+between corners: u_sram7 leads by 0.039 ns at the slow corner, by 0.008 ns
+at the typical one, and trails by 0.008 ns at the fast one; u_sram6 by
+0.037, 0.009 and -0.006 ns. Why the fast corner moves these macros against
+their read registers was not traced path by path. The report prints
+this without failing on it (its verdict is the skew); the plan's rule
+"the macro clock arrives no later than that register's clock" is a setup
+budget of the stripe-buffer read at the slow corner, where it holds, but
+the README's target holds it at every corner, and there p2 misses it by
+up to 0.008 ns. Measuring the leads at the fast corner too, in both
+macro repairs, is the next change.
+
+Sign-off of p2
+--------------
+
+In the same clone pulled to 379bf87 (records only since c1af693), ``make
+signoff FLOW_CORES=8`` from 04:09 UTC: every stage's input stamp was
+unchanged, so it rebuilt nothing of the flow.
+
+- The target's sign-off run: "SIGNOFF PASS piave_pec-peak: 29 passed; not
+  applicable: frozen, rebuilt, levels, faults, record", with "figures:
+  ... synth_cells=31843 ... cell_area_um2=7.6564e+05
+  wire_length_um=3.1109e+06 power_mw=37.163 period_ns=8.695
+  setup_slack_ns=0.061153 hold_slack_ns=0.050184 timed_endpoints=63992
+  exceptions=19 excepted_endpoints=27709"; runs/signoff.csv is that run's
+  record. Setup +0.061 ns at func and mbist, slow corner
+  (``u_stripe_buffer/g_column_group[0].column_odd`` to its column bit 8);
+  hold +0.050 ns at the fast corner; port skew 0.107 ns at the slow
+  corner; clock slew 118.77 ps (u_mbist/mbist_fail); IR drop VDD 0.638%,
+  VSS 0.719% (7.76 mV) at 37.16 mW; 29,474 cells. ``mbist_en``'s register
+  (timing/func/CORNER/sta.tsv): setup +2.686 ns at the slow corner, hold
+  +0.144 ns at the fast corner.
+- The shift workload (``--only power,ir``): 30.01 mW, VDD 0.431%, VSS
+  0.492% (5.32 mV).
+- ``signoff run signoff/piave_pec.toml --release --out
+  build/signoff_release``, started beside the target's run at 04:09,
+  failed on its record check alone, since runs/signoff.csv then still
+  held n1's figures: "fail excepted_endpoints: 27709, recorded as 27700".
+  Run again after the target's run had written p2's record (04:42):
+  "SIGNOFF PASS piave_pec-peak: 30 passed; not applicable: frozen, rebuilt,
+  levels, faults" (04:42 to 05:04).
+- Every own step of the target passed ("every step passed", 05:48 UTC):
+  the IR maps (worst drop 7.763 mV, 0.719%, VSS, peak workload, at x
+  280.32 um, y 956.34 um), the placement checks, the scan groups per region
+  placed and final (the fullest, region 2,0 of 109 flops, 33.9% in group 0),
+  the chains (339 to 341 flops, spread 0.59%) and clock gate test pins, the
+  clock report (as above), the BIST guard, the scan flush at zero delay and
+  with the slow and fast SDF (16 of 16 chains), memory BIST on the netlist
+  (11,274 cycles; planted faults found in macro 5 at address 300 and macro
+  10 at address 77), the four-state runs on the RTL and the netlist, the
+  12 interface cases (each caught), the bad inputs on the final database,
+  the reset's assertion bound (3.694 ns at the slow corner to the latest of
+  5,479 reset pins, against 4.6 ns), the views (524 access points, no pin
+  without one; each corner's models within 10 ps of the block's STA) and
+  the integration tables (doc/generated, run "p2").
+
+Excerpts: runs/route_p2_paths.txt (scripts/path_excerpt.py on the target's
+sign-off run), runs/route_p2_clock.txt, runs/route_p2_scan.txt,
+runs/route_p2_reset.txt, runs/ir_p2_*.png (make ir-maps, resized),
+runs/route_p2_layout.png and runs/route_p2_congestion.png (the final
+stage's pictures, resized).
+
 State
 -----
 
-Not run on p1: the whole sign-off (``make signoff``), the shift
-workload's power and IR, the other own steps, the views and the
-integration tables. Still to do for the mended RTL: a layout change that
-clocks u_sram7's group 3 read registers later (or otherwise mends the two
-clock report misses), the stages after it again, then ``make signoff``
-with every own step, the views, the tables and the README's figures from
-that result.
+p2 is signed off and every own step passes. Open: the macro clock order
+at the fast corner (u_sram7, u_sram6 and u_sram5 clocked 0.008, 0.006 and
+0.003 ns after some of their read registers), which the ECO's repairs do
+not measure; and a single ``make signoff`` from an empty build folder at
+the head, which p2, built on p1's stages, is not.
