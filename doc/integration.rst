@@ -305,7 +305,7 @@ corner. The chip's own share, from its pads to these pins, comes on top of
 that. Each workload's power is averaged over a window of its bench run: for
 the peak, the second and third stripes of full coverage up to the last
 dose, the stripes that leave as doses; for shift, 256 shifts of each group
-at 100 MHz ``scan_clk`` with every chain full of random data. Run n1
+at 100 MHz ``scan_clk`` with every chain full of random data. Run p2
 measured:
 
 .. list-table::
@@ -316,17 +316,17 @@ measured:
      - VDD drop
      - VSS drop
    * - functional peak (full coverage, every lane clamping)
-     - 36.78
-     - 0.632%
+     - 37.16
+     - 0.638%
      - 0.719%
    * - shift, at the scan simulation's activity
-     - 29.73
-     - 0.433%
-     - 0.489%
+     - 30.01
+     - 0.431%
+     - 0.492%
 
-The drop maps of run n1 are runs/ir_n1_peak_VDD.png, ir_n1_peak_VSS.png,
-ir_n1_shift_VDD.png and ir_n1_shift_VSS.png; the worst drop is 7.76 mV on
-VSS at (360.0, 850.5) um under the peak workload (make ir-maps).
+The drop maps of run p2 are runs/ir_p2_peak_VDD.png, ir_p2_peak_VSS.png,
+ir_p2_shift_VDD.png and ir_p2_shift_VSS.png; the worst drop is 7.76 mV on
+VSS at (280.3, 956.3) um under the peak workload (make ir-maps).
 
 Reset and test
 --------------
@@ -381,9 +381,9 @@ against ``shift_clk0`` alone:
   and 40 ns after each ``shift_clk0`` edge.
 
 These times are counted from ``shift_clk0`` at the registers. Its mean
-latency from the ``scan_clk`` pin was 4.302 ns at the slow corner, 2.657 ns
-at the typical corner and 1.726 ns at the fast corner (``make clock-report``
-on run n1).
+latency from the ``scan_clk`` pin was 4.457 ns at the slow corner, 2.761 ns
+at the typical corner and 1.808 ns at the fast corner (``make clock-report``
+on run p2).
 
 The ring that divides ``scan_clk`` starts at group 0 after reset, so the
 first ``scan_clk`` edge in shift is a ``shift_clk0`` edge, and so is every
@@ -485,26 +485,23 @@ first beat of the stripe that should use them.
 Open items
 ----------
 
-The RTL changed after these views were written: memory BIST now carries
-out a beat taken at a second request right after a run before its test
-(section Memory BIST, step 4). That RTL is not yet laid out and signed
-off, so the views, the generated tables and the figures in these notes
-are of the RTL before the change, whose memory BIST lets such a beat meet
-the run when ``mbist_en`` is low for only one or two edges between runs.
-
-The views come from run n1, ``make signoff`` at cc577f0 on a database built
-from an empty build folder, which is signed off (SIGNOFF PASS); its flow
-ran on the inputs of runs m1 and k3, from which release 1.1 was made, and
-its timing models add the arcs of ``mbist_en`` (see the README). No sign-off item is
-open. The bound on the assertion of ``rst_n`` is measured by the project's
-own check, not by the sign-off (Port timing): on n1 the latest reset pin
-falls 3.767 ns after ``rst_n`` at the slow corner, against 4.6 ns.
-On n1 setup and hold pass in every mode at every corner (worst setup
-+0.083 ns in func and mbist at the slow corner, worst hold +0.051 ns), as
-do slew, capacitance, clock slew (137.18 ps at worst against 150) and the
-antenna rule. The sign-off's port skew passes in every mode (0.122 ns at
-the slow corner, against 0.5). The project's own clock report passes:
-clk_pix 0.477 ns of skew at the slow corner over all registers and macro
-clock pins, and every macro clocked before its earliest read register;
-the closest, u_stripe_buffer/u_sram0, by only 0.003 ns at the slow
-corner.
+The views come from run p2, ``make signoff`` at 379bf87 on a database whose
+stages up to detailed routing were built from an empty build folder (run
+p1, at fc1165f) and whose ECO and final stage were built at c1af693; it is
+signed off (SIGNOFF PASS, also with the release bars; see the README). No
+sign-off item is open. The bound on the assertion of ``rst_n`` is measured
+by the project's own check, not by the sign-off (Port timing): on p2 the
+latest reset pin falls 3.694 ns after ``rst_n`` at the slow corner,
+against 4.6 ns.
+On p2 setup and hold pass in every mode at every corner (worst setup
++0.061 ns in func and mbist at the slow corner, worst hold +0.050 ns), as
+do slew, capacitance, clock slew (118.77 ps at worst against 150) and the
+antenna rule. The sign-off's port skew passes in every mode (0.107 ns at
+the slow corner, against 0.5). The project's own clock report passes on
+skew: clk_pix 0.577 ns at the slow corner over all registers and macro
+clock pins. At the slow and typical corners every macro is clocked before
+its earliest read register, the closest, u_lane3, by only 0.011 ns at the
+slow corner; at the fast corner u_stripe_buffer/u_sram7, u_sram6 and
+u_sram5 are clocked 0.008, 0.006 and 0.003 ns after some of their read
+registers, which the plan's order does not allow and which stays open
+(setup and hold of those paths pass at every corner).

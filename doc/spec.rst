@@ -250,11 +250,11 @@ to the taps. A region where one group holds a share ``s`` draws ``s / 0.25``
 times the current of an even share at that group's edges, and its own part of
 the drop grows by the same factor. The shift workload, measured over 256
 shifts of each group with every chain full of random data, dropped at most
-0.489% of the supply (VSS, run n1, with every region within the bound)
+0.492% of the supply (VSS, run p2, with every region within the bound)
 against the budget of 1.6% per rail. Taking that figure as the even share,
-which overstates it, the budget allows ``s`` up to 0.25 x 1.6 / 0.489 =
-0.82. We hold ``s`` to 0.35, 1.4 times the even share, which keeps the worst
-edge at 0.489 x 1.4 = 0.68% and leaves over half the budget for the group's clock buffers,
+which overstates it, the budget allows ``s`` up to 0.25 x 1.6 / 0.492 =
+0.81. We hold ``s`` to 0.35, 1.4 times the even share, which keeps the worst
+edge at 0.492 x 1.4 = 0.69% and leaves over half the budget for the group's clock buffers,
 which switch with it, and for the difference between the average that the
 analysis takes and a single edge. A group under 15% leaves 85% to the other
 three, 28% each on average, so the lower bound keeps them clear of the upper

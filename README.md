@@ -10,58 +10,53 @@ AXI4-Stream. Each of the four dose lanes reads its factor from its own
 256x16 SRAM table. All 12 macros have March SS memory BIST, and the block has
 16 scan chains shifted by four staggered clocks.
 
-![Routed layout](runs/route_m1_layout.png)
+![Routed layout](runs/route_p2_layout.png)
 
-The picture is the routed run m1: the eight stripe-buffer macros in four
+The picture is the final database of run p2: the eight stripe-buffer macros in four
 facing pairs on the east edge, the four dose tables beside their lanes on
 the west edge, the streams' pins on the west edge and the test pins on the
 south edge.
 
 ## Status
 
-The RTL at this head is **not signed off**. It changed after release 1.2,
-at fc1165f: memory BIST now carries out a beat that it takes at a second
-request right after a run before the test starts (interface note, Memory
-BIST; the fault, the mend and its tests are in runs/route_p.rst). Run p1
-lays the mended RTL out from an empty build folder; its state when these
-records were written is in runs/route_p.rst, and its sign-off, views and
-integration tables are still to come (see Open).
-
-The last signed-off database is run n1's, of the RTL before fc1165f: `make
-signoff` at cc577f0 on a database built from an empty build folder gave
+The RTL at this head is signed off on run p2's database (runs/route_p.rst):
+`make signoff FLOW_CORES=8` at 379bf87 gave
 
     SIGNOFF PASS piave_pec-peak: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS piave_pec-peak: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 in the sign-off run that `make signoff` records in runs/signoff.csv (the
 first line) and in `signoff run signoff/piave_pec.toml --release` on the
-same database, in its own output folder (the second), and the shift
-workload's power and IR pass (29.73 mW, VSS 0.489%). Release 1.2 is made
-from n1's database (section Releases). The
-RTL was frozen at 1912ba4 and changed twice after the freeze: at 808d5fc,
-for the reason named in that commit (the sign-off's setup misses of runs
-c3 and d1 on the stripe buffer's column registers), and at fc1165f, for
-the memory BIST fault above. A change after the freeze
-(column selects per pair, 544a087) was tried in runs f1, f2 and
-xr, congested the first global route, and is not on main (branch
+same database, in its own output folder, after the record was written (the
+second), and the shift workload's power and IR pass (30.01 mW, VSS
+0.492%). Release 1.3 is made from p2's database (section Releases).
+The RTL was frozen at 1912ba4 and changed twice after the freeze: at
+808d5fc, for the reason named in that commit (the sign-off's setup misses
+of runs c3 and d1 on the stripe buffer's column registers), and at
+fc1165f, so that memory BIST carries out a beat that it takes at a second
+request right after a run before the test starts (interface note, Memory
+BIST; the fault, the mend and its tests are in runs/route_p.rst). A change
+after the freeze (column selects per pair, 544a087) was tried in runs f1,
+f2 and xr, congested the first global route, and is not on main (branch
 `rtl-pairs`, runs/route_f.rst).
 
-The figures below come from run n1 (runs/route_n.rst), of the RTL before
-fc1165f: `make final
-FLOW_CORES=8` in a clean clone of 6c95488 with an empty build folder, then,
-in the same clone at cc577f0, `make signoff FLOW_CORES=8`, which found every
-flow stage's inputs unchanged and ran the sign-off, the shift workload and
-every own step. From 6c95488 to cc577f0 the sign-off's constraints and
-configuration, the bench's power windows, the model comparison and a new
-own check changed, and none of the flow's inputs, which are those of runs
-m1 (897f588) and k3. n1's ECO rounds, setup and hold, cell count, areas,
-wire length, chain table and clock report equal m1's; m1's files were not
-on the machine, so n1's database was not compared with m1's byte for
-byte. Against m1, sign-off now averages each workload's
-power over its own window (the peak's stripes that leave as doses; 256
-shifts of each group with every chain full of random data), times
-`mbist_en` in the functional mode, and the timing models carry its arcs.
-The head adds records and documents after cc577f0.
+How p2 was made: run p1 is `make final FLOW_CORES=8` in a clean clone of
+fc1165f with an empty build folder (synthesis to the final database,
+19:44 to 01:01 UTC); its final database failed the project's clock report
+(skew 0.615 ns at the slow corner, u_sram7 clocked 0.111 ns after 16 of
+its read registers). The ECO then got a repair for read registers clocked
+before their macro and a smaller lead limit for macros clocked too early
+(c1af693). Run p2 is `make final FLOW_CORES=8` in a clean clone of c1af693
+whose build folder was a copy of p1's: every stage input up to detailed
+routing was unchanged, so make rebuilt the ECO and the final stage alone
+(02:15 to 03:45 UTC) on p1's routed database; then, in the same clone
+pulled to 379bf87 (records only), `make signoff FLOW_CORES=8`, which found
+every flow stage's inputs unchanged and ran the sign-off, the shift
+workload and every own step. So p2's stages from synthesis to detailed
+routing are p1's; a single `make signoff` from an empty build folder at
+the head was not run (the flow repeats exactly at a fixed thread count,
+which is not shown here for p2). The head adds records and documents after
+379bf87.
 
 Of the target's own steps every one passed: the IR maps, the placement checks, the
 scan groups per region on the placed and final databases, the chains, the
@@ -69,9 +64,25 @@ clock report, the reset's assertion bound, the BIST guard, the scan flush at zer
 slow and fast SDF, memory BIST on the netlist, the four-state runs on the
 RTL and the netlist, the interface cases, the bad inputs (each caught),
 and the views with their checks (make signoff ended with 'every step
-passed').
+passed'). One target of the table below is missed, the macro clock order
+at the fast corner (by up to 0.008 ns; see Open), which the clock report
+prints and does not judge.
 
-Since j1 the flow has changed in these ways (runs/route_k.rst):
+Since n1 the flow has changed in this way (c1af693, runs/route_p.rst):
+
+- **The ECO clocks early read registers later, and early macros down to a
+  lead of 0.02 ns** (repairs `late` and `early`): a macro that leads its
+  earliest read register by less than 0.02 ns gets a delay buffer ahead
+  of the gate of each of its read groups clocked too early, where that
+  gate clocks only its read registers; the `early` repair now keeps a lead
+  of 0.02 ns (was 0.10) and falls back to a faster buffer. On p1's routed
+  database u_sram7 led by -0.119 ns (flow's extraction) and the lane
+  tables and four stripe-buffer macros sat at the early end of clk_pix; in
+  p2's first ECO round `early` put 7 buffers ahead of macro gates and
+  `late` 2 ahead of u_sram7's read gates, and the own clock report's skew
+  at the slow corner went from 0.615 ns (p1) to 0.577 ns.
+
+Between j1 and k1 the flow changed in these ways (runs/route_k.rst):
 
 - **Slow clock nets get buffers for their far sinks** at the clock tree
   stage (fe957d3): a buffer-driven clock net whose register or clock gate
@@ -128,86 +139,83 @@ Between h1 and j1 the flow changed in these ways (runs/route_j.rst):
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clock | clk_pix 8.695 ns, setup slack 0 | +0.083 ns, func/mbist at the slow corner; shift and capture pass | n1, cc577f0 |
-| hold | 0 at every corner | passes in every mode at every corner (worst +0.051 ns) | n1, cc577f0 |
-| mbist_en | 4.0 ns input budget, setup and hold | timed in func: setup +2.956 ns (slow), hold +0.074 ns (fast) | n1, cc577f0 |
-| rst_n assertion | 4.6 ns from the pin to every register | 3.767 ns at the slow corner to the latest of 5,478 reset pins, func and mbist (make check-reset-assertion; sign-off cannot time it, see Open) | n1, cc577f0 |
-| skew | 0.6 ns per clock | sign-off's port skew passes (0.122 ns at the slow corner, against 0.5); the own clock report over all registers and macro clock pins: clk_pix 0.477 ns at the slow corner, 0.373 typical, 0.301 fast; shift clocks within 0.424 ns, capture 0.466 ns (make clock-report) | n1, cc577f0 |
-| macro clocks | no later than their read registers | all 12 macros clocked before their earliest read register at every corner; the closest, u_sram0, by 0.003 ns at the slow corner (make clock-report) | n1, cc577f0 |
-| slew, capacitance | Liberty limits | pass at every corner | n1, cc577f0 |
-| clock slew | 150 ps at the typical corner | 137.18 ps at worst (u_axis_out/m_axis_tvalid), 0 of 5,478 clock pins over | n1, cc577f0 |
-| antennas | none | none | n1, cc577f0 |
-| DRC, LVS | clean | both pass (the kit's decks; the SRAMs are black boxes) | n1, cc577f0 |
-| IR drop, peak workload | 1.6% per rail | VDD 0.632%, VSS 0.719% (7.76 mV), at 36.78 mW over the second and third stripes | n1, cc577f0 |
-| IR drop, shift workload | 1.6% per rail | VDD 0.433%, VSS 0.489% (5.28 mV), at 29.73 mW over 256 shifts of each group, every chain full of random data | n1, cc577f0 |
-| outline | 3,880,000 to 3,960,000 um2 | 3,934,604 um2 (1,583.52 x 2,484.72 um) | n1, cc577f0 |
+| clock | clk_pix 8.695 ns, setup slack 0 | +0.061 ns, func/mbist at the slow corner; shift and capture pass | p2, 379bf87 |
+| hold | 0 at every corner | passes in every mode at every corner (worst +0.050 ns) | p2, 379bf87 |
+| mbist_en | 4.0 ns input budget, setup and hold | timed in func: setup +2.686 ns (slow), hold +0.144 ns (fast) | p2, 379bf87 |
+| rst_n assertion | 4.6 ns from the pin to every register | 3.694 ns at the slow corner to the latest of 5,479 reset pins, func and mbist (make check-reset-assertion; sign-off cannot time it, see Open) | p2, 379bf87 |
+| skew | 0.6 ns per clock | sign-off's port skew passes (0.107 ns at the slow corner, against 0.5); the own clock report over all registers and macro clock pins: clk_pix 0.577 ns at the slow corner, 0.377 typical, 0.279 fast; shift clocks within 0.523 ns, capture 0.551 ns (make clock-report) | p2, 379bf87 |
+| macro clocks | no later than their read registers | **missed at the fast corner**: u_sram7, u_sram6 and u_sram5 are clocked 0.008, 0.006 and 0.003 ns after 16, 13 and 7 of their read registers there (see Open); at the slow and typical corners all 12 macros are clocked before their earliest read register, the closest, u_lane3, by 0.011 ns at the slow corner (make clock-report) | p2, 379bf87 |
+| slew, capacitance | Liberty limits | pass at every corner | p2, 379bf87 |
+| clock slew | 150 ps at the typical corner | 118.77 ps at worst (u_mbist/mbist_fail), 0 of 5,479 clock pins over | p2, 379bf87 |
+| antennas | none | none | p2, 379bf87 |
+| DRC, LVS | clean | both pass (the kit's decks; the SRAMs are black boxes) | p2, 379bf87 |
+| IR drop, peak workload | 1.6% per rail | VDD 0.638%, VSS 0.719% (7.76 mV), at 37.16 mW over the second and third stripes | p2, 379bf87 |
+| IR drop, shift workload | 1.6% per rail | VDD 0.431%, VSS 0.492% (5.32 mV), at 30.01 mW over 256 shifts of each group, every chain full of random data | p2, 379bf87 |
+| outline | 3,880,000 to 3,960,000 um2 | 3,934,604 um2 (1,583.52 x 2,484.72 um) | p2, 379bf87 |
 | stripe period | at most 8,228 cycles (8,192 + 20 + C) | 8,220 | bench workload, 4e0a166 |
 | turnaround | at most 36 cycles (C + 20) | 29 | bench workload, 4e0a166 |
-| size | about 30,000 cells (ceiling 60,000) | 29,467 cells as sign-off counts them (buffers and ties aside) | n1, cc577f0 |
-| global-route overflow | none | none at the first global route, and no congestion at the incremental routes after the repair (no GRT-0115 in the log) | n1, cc577f0 |
-| router DRC | none | 0 markers after detailed routing; the ECO's round 3 report kept one Metal3 short marker to VSS at the east margin that its written wire does not have (see Open); sign-off's DRC and LVS pass | n1, cc577f0 |
-| scan chains | 16, lengths within 2% | 338 to 341 flops, spread 0.89% (make check-scan-chains) | n1, cc577f0 |
-| scan groups per region | 15% to 35% of every region of 100 flops | pass; the fullest, region 2,0 of 117 flops, has 34.2% in group 0; groups 1,355 to 1,363 flops, spread 0.59% (make check-scan-regions-final) | n1, cc577f0 |
-| scan flush | every chain returns its pattern, tester's common pin timing | 16 of 16 chains return their 512-bit patterns at zero delay and with the routed delays (SDF) of the slow and fast corners (make test-scan-flush, test-scan-flush-sdf) | n1, cc577f0 |
-| memory BIST | pass, and the right macro and address on a fault | pass with no fault; a fault planted in macro 5 is flagged at address 300 and one in macro 10 at address 77, each alone (make test-mbist-netlist) | n1, cc577f0 |
-| unknowns after reset | no control output unknown | no control output unknown after reset in func, capture and shift, on the RTL and on the final netlist (make test-xprop-rtl, test-xprop-netlist) | n1, cc577f0 |
-| timing models | the block's own port timing | the abstract loads in a fresh session and places in a dummy top (524 access points, no pin without one); each corner's models within the 10 ps tolerance of the block's own STA, `mbist_en` included (make views) | n1, cc577f0 |
-| gate-level bench, equivalence, RTL match | pass | pass (sign-off gatesim, equiv, rtl) | n1, cc577f0 |
-| coverage, mutants | 90%; 26 of 30, 14 of 20 | pass (sign-off coverage, mutants) | n1, cc577f0 |
+| size | about 30,000 cells (ceiling 60,000) | 29,474 cells as sign-off counts them (buffers and ties aside) | p2, 379bf87 |
+| global-route overflow | none | none at the end of the first global route (p1's, which p2 shares), and no congestion at the incremental routes after the repair or in the ECO (no GRT-0115 in the logs) | p2, 379bf87 |
+| router DRC | none | 0 markers after detailed routing and after each of the ECO's routed rounds (1 and 2; rounds 3 and 4 had nothing to change); sign-off's DRC and LVS pass | p2, 379bf87 |
+| scan chains | 16, lengths within 2% | 339 to 341 flops, spread 0.59% (make check-scan-chains) | p2, 379bf87 |
+| scan groups per region | 15% to 35% of every region of 100 flops | pass; the fullest, region 2,0 of 109 flops, has 33.9% in group 0; groups 1,356 to 1,363 flops, spread 0.52% (make check-scan-regions-final) | p2, 379bf87 |
+| scan flush | every chain returns its pattern, tester's common pin timing | 16 of 16 chains return their 512-bit patterns at zero delay and with the routed delays (SDF) of the slow and fast corners (make test-scan-flush, test-scan-flush-sdf) | p2, 379bf87 |
+| memory BIST | pass, and the right macro and address on a fault | pass with no fault; a fault planted in macro 5 is flagged at address 300 and one in macro 10 at address 77, each alone (make test-mbist-netlist) | p2, 379bf87 |
+| unknowns after reset | no control output unknown | no control output unknown after reset in func, capture and shift, on the RTL and on the final netlist (make test-xprop-rtl, test-xprop-netlist) | p2, 379bf87 |
+| timing models | the block's own port timing | the abstract loads in a fresh session and places in a dummy top (524 access points, no pin without one); each corner's models within the 10 ps tolerance of the block's own STA, `mbist_en` included (make views) | p2, 379bf87 |
+| gate-level bench, equivalence, RTL match | pass | pass (sign-off gatesim, equiv, rtl) | p2, 379bf87 |
+| coverage, mutants | 90%; 26 of 30, 14 of 20 | pass (sign-off coverage, mutants) | p2, 379bf87 |
 
 All figures are sign-off's, recorded in runs/signoff.csv, except those
-marked make (the project's own checks). The reset's assertion path is in
-runs/route_n1_reset.txt and the drop maps in runs/ir_n1_*.png. The worst
-paths per mode and corner (runs/route_m1_paths.txt), the clock report
-(runs/route_m1_clock.txt), the chains and groups per region
-(runs/route_m1_scan.txt), the layout (runs/route_m1_layout.png) and the
-picture of the final database's routing congestion
-(runs/route_m1_congestion.png) are m1's: n1's worst-path excerpt (written
-by scripts/path_excerpt.py from its sign-off run), clock report summary
-and chain table equal them but for their titles; the pending list
-(signoff/pending) is empty. The
-records of runs k3, j1 and h1 (runs/route_k3_*, runs/ir_k3_*,
-runs/route_j1_*, runs/ir_j1_*, runs/route_h1_*, runs/ir_h1_*) stay for
-comparison.
+marked make (the project's own checks). p2's excerpts: the worst paths per
+mode and corner (runs/route_p2_paths.txt, written by
+scripts/path_excerpt.py from the sign-off run in the target), the clock
+report (runs/route_p2_clock.txt), the chains and groups per region
+(runs/route_p2_scan.txt), the reset's assertion path
+(runs/route_p2_reset.txt), the drop maps (runs/ir_p2_*.png), the layout
+(runs/route_p2_layout.png) and the final database's routing congestion
+(runs/route_p2_congestion.png); the pending list (signoff/pending) is
+empty. The records of runs p1, n1, m1, k3, j1 and h1 (runs/route_p1_*,
+runs/route_n1_*, runs/ir_n1_*, runs/route_m1_*, runs/ir_m1_*,
+runs/route_k3_*, runs/ir_k3_*, runs/route_j1_*, runs/ir_j1_*,
+runs/route_h1_*, runs/ir_h1_*) stay for comparison.
 
 ## What is closed and what is open
 
 Closed: the specification, model, bench (with the interface note's
 concurrent requests and a second BIST request right after a run),
 coverage and mutants on the RTL at this head; the RTL, with the two
-changes after the freeze named above. On run n1's database, of the RTL
-before fc1165f: the whole sign-off (SIGNOFF PASS, also with
-the release bars): setup and hold in every mode at every corner; slew and
-capacitance; clock slew; port skew; antennas; DRC and LVS; power and IR
-drop for both workloads, each over its own window; `mbist_en` timed in the
-functional mode; the outline; the shift mode's false paths to the
-scan flops' D pins and to the functional clock gates' enables, each
-proved. Of the project's own checks: the clock skew over all registers and
-macro clock pins and the macro clock order (make clock-report), the
-reset's assertion bound (make check-reset-assertion),
-global-route overflow, the scan groups per region, the 16 chains and their
-flush, memory BIST on the netlist, no unknown after reset, the hand-off
-views and their checks, the integration notes; the ECO after routing as a
-converging stage, on by default.
+changes after the freeze named above. On run p2's database, of the RTL at
+this head: the whole sign-off (SIGNOFF PASS, also with the release bars):
+setup and hold in every mode at every corner; slew and capacitance; clock
+slew; port skew; antennas; DRC and LVS; power and IR drop for both
+workloads, each over its own window; `mbist_en` timed in the functional
+mode; the outline; the shift mode's false paths to the scan flops' D pins
+and to the functional clock gates' enables, each proved. Of the project's
+own checks: the clock skew over all registers and macro clock pins (make
+clock-report), the reset's assertion bound (make check-reset-assertion),
+global-route overflow, the scan groups per region, the 16 chains and
+their flush, memory BIST on the netlist, no unknown after reset, the
+hand-off views and their checks, the integration notes; the ECO after
+routing as a converging stage, on by default.
 
 Open:
 
-- The mended RTL (fc1165f) is laid out but not signed off. Run p1
-  (runs/route_p.rst) is not signed off; until a run of it passes, the sign-off figures,
-  the hand-off views of release 1.2 and the integration notes' generated
-  tables are n1's, of the RTL before the mend, whose memory BIST lets a
-  beat taken at a second request right after a run (`mbist_en` low for
-  one or two edges) meet the run. p1 reached its final database (ECO
-  round 2 chosen); sign-off's slack, clocks, electrical, corners and
-  parasitics checks pass on it (setup +0.063 ns, hold +0.049 ns; the rest
-  of the sign-off was not run), but the project's clock report fails at
-  the slow corner: skew 0.615 ns against 0.6 in func, mbist and capture,
-  and u_sram7 is clocked 0.111 ns after the 16 read registers of its
-  group 3, the clock's earliest pins. The layout has to mend that before
-  the mended RTL can be signed off.
+- The macro clock order at the fast corner: on p2 u_sram7, u_sram6 and
+  u_sram5 are clocked 0.008, 0.006 and 0.003 ns after 16, 13 and 7 of
+  their read registers at the fast corner (make clock-report, which
+  prints the order and judges the skew alone). At the slow and typical
+  corners every macro leads. The plan asks for the macro clock no later
+  than the read register's as part of the stripe-buffer read's setup
+  budget at the slow corner, where it holds; setup and hold of those
+  paths pass in sign-off at every corner. The ECO's macro repairs measure
+  the leads at the slow corner only; measuring them at the fast corner
+  too is the next change.
 - The ECO's record: a round with nothing to change does not run the
   router and writes zero router and antenna violations instead of
-  measuring them. On k3 and m1 the choice took such a round, round 4, whose
+  measuring them. p2's choice, round 2, ran the router (0 violations, no
+  antenna net); rounds 3 and 4 had nothing to change. On k3, m1 and n1 the
+  choice took such a round, round 4, whose
   input, round 3's output, came with one Metal3 short marker in the
   router's report between u_stripe_buffer/g_write_group[2].g_bit[10].high_bit
   and VSS at the east margin (x 1553.66 to 1553.86 um, y 1931.5 um).
@@ -220,8 +228,8 @@ Open:
   the choice fall back to the routed database (setup -1.141 ns), so it was
   reverted (f212bed); a round that measures its database's violations is
   the next change.
-- Margins: u_sram0 is clocked 0.003 ns before its earliest read register
-  at the slow corner; setup +0.083 ns and hold +0.051 ns.
+- Margins: u_lane3 is clocked 0.011 ns before its earliest read register
+  at the slow corner; setup +0.061 ns and hold +0.050 ns.
 - The reset's assertion bound (4.6 ns from `rst_n` to every register,
   integration notes, Port timing) is not timed by sign-off. tool: the
   sign-off's timer, OpenSTA, ends a path at a pin with Liberty checks only
@@ -230,8 +238,8 @@ Open:
   clear arcs enabled and the bound set with -fall_to those pins (tried on
   n1, runs/route_n.rst). Sign-off bounds the fall only up to the
   synchronizer. The project's own check, make check-reset-assertion
-  (scripts/reset_assertion.tcl), stands in: 3.767 ns at the slow corner on
-  n1. No pending row can hold the item, since no sign-off check fails
+  (scripts/reset_assertion.tcl), stands in: 3.694 ns at the slow corner on
+  p2. No pending row can hold the item, since no sign-off check fails
   under it.
 
 The project's own checks are no substitute for sign-off and are not
@@ -240,9 +248,17 @@ check (above).
 
 ## Releases
 
-Release 1.2 is tag v1.2, with run n1's database: the hand-off views (make
-views) are n1's, whose timing models add the setup and hold arcs of
-`mbist_en`, and doc/integration.rst describes them. `signoff run
+Release 1.3 is tag v1.3, with run p2's database, of the RTL at this head:
+the hand-off views (make views) are p2's, and doc/integration.rst
+describes them. `signoff run signoff/piave_pec.toml --release` on p2's
+database gave SIGNOFF PASS piave_pec-peak (30 passed). Against release
+1.2, memory BIST carries out every beat taken at a second request right
+after a run (interface note, Memory BIST).
+
+Release 1.2 was tag v1.2, with run n1's database, of the RTL before
+fc1165f, whose memory BIST let a beat taken at a second request right
+after a run (`mbist_en` low for one or two edges) meet the run; its timing
+models add the setup and hold arcs of `mbist_en`. `signoff run
 signoff/piave_pec.toml --release` on n1's database gave SIGNOFF PASS
 piave_pec-peak (30 passed).
 
