@@ -140,6 +140,18 @@ check-reset-assertion: $(CLOCK_DESIGN)
 
 .PHONY: check-reset-assertion
 
+# ANTENNAS ON THE GDS
+# The antenna rule on the final GDS, inside the macros too, with each driver and
+# diode counted only from the layer on which it joins the net (scripts/antenna_gds.py).
+ANTENNA_GDS = build/antenna_gds
+
+check-antenna-gds: $(FLOW_RESULTS)/6_final.gds
+	mkdir -p build
+	python3 scripts/antenna_gds.py --gds $(FLOW_RESULTS)/6_final.gds --top piave_pec --work $(ANTENNA_GDS) \
+	  --threads $(FLOW_CORES) > $(ANTENNA_GDS).txt 2>&1; status=$$?; cat $(ANTENNA_GDS).txt; exit $$status
+
+.PHONY: check-antenna-gds
+
 early: $(FLOW_RESULTS)/3_place.odb
 	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_place.odb
 
@@ -167,7 +179,7 @@ SHIFT_VARIANT = -D variant=shift -D power_mode=shift -D workload=test=shift
 # runs/signoff.csv (--record).
 SIGNOFF_STEPS = ir-maps checks check-scan-regions check-scan-regions-final check-scan-chains clock-report test-bist-guard \
 	test-scan-flush test-scan-flush-sdf-slow test-scan-flush-sdf-fast test-mbist-netlist test-xprop-rtl \
-	test-xprop-netlist test-interface-cases test-bad-inputs-final check-reset-assertion views integration-tables
+	test-xprop-netlist test-interface-cases test-bad-inputs-final check-reset-assertion check-antenna-gds views integration-tables
 
 signoff: $(FLOW_RESULTS)/6_final.gds
 	failed=""; \

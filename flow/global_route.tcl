@@ -94,8 +94,26 @@ if {[info commands pec_stock_repair_antennas] eq ""} {
     if {"-ratio_margin" ni $args} {
       lappend args -ratio_margin 20
     }
+    pec_macro_diodes_at_global_route
     pec_stock_repair_antennas {*}$args
   }
+}
+
+# DIODES AT THE MACROS (flow/macro_diodes.tcl)
+# They go in once, after the repairs at global route, which can still move or
+# buffer the macros' nets, and before the antenna repair, which then counts them.
+# Legalization takes them to free sites beside their pins, and the incremental
+# route lays their nets' global routes again.
+source [file join [file dirname [info script]] macro_diodes.tcl]
+proc pec_macro_diodes_at_global_route {} {
+  if {[info exists ::pec_macro_diodes_placed]} return
+  set ::pec_macro_diodes_placed 1
+  global_route -start_incremental
+  pec_put_macro_diodes "global route"
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_macro_diodes.rpt
+  check_placement -verbose
+  pec_check_macro_diodes "global route" $::env(REPORTS_DIR)/macro_diodes_grt.txt
 }
 
 # After global routing: timing on its parasitics, reported before detailed routing.

@@ -288,11 +288,17 @@ foreach inst [$block getInsts] {
   }
 }
 pec_clear_channels "ECO round $round"
+# Diodes at the macros (flow/macro_diodes.tcl) for the pins that the repairs
+# left without one: the input of a buffer put in after a macro output, or a
+# macro input whose net a buffer split.
+source [file join [file dirname [info script]] macro_diodes.tcl]
+pec_put_macro_diodes "ECO round $round"
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+pec_check_macro_diodes "ECO round $round" $::env(REPORTS_DIR)/macro_diodes_eco$round.txt
 
 # CHANGED NETS
 # Every signal net on a new, moved or reconnected cell loses its wires and is

@@ -46,6 +46,20 @@ placed)
   expect_failure ir_map python3 scripts/ir_map.py --voltage "$work/ir_voltage_bad" --supply 1.08 --out "$work/ir_map"
   expect_failure congestion_summary python3 scripts/congestion_summary.py $cases/congestion_unread.rpt
   expect_failure route_resources python3 scripts/route_resources.py $cases/route_resources_wrapped.log
+  python3 $cases/antenna_gds_cases.py "$work/antenna_gds_cases" > "$work/antenna_gds_cases.log" 2>&1 \
+    || { echo "FAIL: cannot write the antenna layouts"; exit 1; }
+  for layout in long_wire late_driver; do
+    expect_failure antenna_gds_$layout python3 scripts/antenna_gds.py --gds "$work/antenna_gds_cases/$layout.gds" \
+      --top antenna_case --work "$work/antenna_gds_$layout" --threads 1
+  done
+  # The same check must pass a layout whose driver joins the gate's wire on its own layer.
+  if python3 scripts/antenna_gds.py --gds "$work/antenna_gds_cases/early_driver.gds" --top antenna_case \
+    --work "$work/antenna_gds_early_driver" --threads 1 > "$work/antenna_gds_early_driver.log" 2>&1; then
+    echo "passed: antenna_gds on early_driver.gds, which breaks no rule"
+  else
+    echo "FAIL: antenna_gds marks early_driver.gds, which breaks no rule (log $work/antenna_gds_early_driver.log)"
+    exit 1
+  fi
   ;;
 final)
   for file in $results/6_final.odb $results/6_final.v $results/5_6_routed.spef $table; do
