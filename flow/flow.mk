@@ -14,7 +14,7 @@ FLOORPLAN_INPUTS = flow/config.mk flow/corner_scale.tcl flow/layer_rc.tcl flow/f
 PLACE_INPUTS = flow/column_channels.tcl flow/global_place_done.tcl flow/scan_stitch.tcl flow/repair_place.tcl
 CTS_INPUTS = flow/clock_balance.tcl flow/column_channels.tcl flow/clock_leaf_span.tcl flow/clock_tree_done.tcl $(SDC_INPUTS)
 ROUTE_INPUTS = flow/column_channels.tcl flow/macro_diodes.tcl flow/route_layers.tcl flow/global_route.tcl flow/global_route_done.tcl flow/detail_route.tcl $(SDC_INPUTS)
-ECO_INPUTS = flow/corner_scale.tcl flow/macro_diodes.tcl flow/route_eco.tcl flow/eco_select.tcl flow/eco_drive.tcl flow/eco_macro_clock.tcl flow/column_channels.tcl flow/extract.tcl flow/eco_report.tcl $(SDC_INPUTS)
+ECO_INPUTS = flow/corner_scale.tcl flow/macro_diodes.tcl flow/eco_diodes.tcl flow/route_eco.tcl flow/eco_select.tcl flow/eco_drive.tcl flow/eco_macro_clock.tcl flow/column_channels.tcl flow/extract.tcl flow/eco_report.tcl $(SDC_INPUTS)
 
 .PHONY: synth floorplan place cts route eco final check-scan-groups check-floorplan FORCE
 

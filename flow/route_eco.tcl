@@ -288,11 +288,20 @@ foreach inst [$block getInsts] {
   }
 }
 pec_clear_channels "ECO round $round"
-# Diodes at the macros (flow/macro_diodes.tcl) for the pins that the repairs
-# left without one: the input of a buffer put in after a macro output, or a
-# macro input whose net a buffer split.
-source [file join [file dirname [info script]] macro_diodes.tcl]
-pec_put_macro_diodes "ECO round $round"
+# Diodes at the macros (flow/eco_diodes.tcl) for the pins on the nets of the
+# cells that the repairs put in.
+source [file join [file dirname [info script]] eco_diodes.tcl]
+set new_cell_nets [dict create]
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set new_cell_nets [$net getName] 1
+    }
+  }
+}
+pec_eco_macro_diodes "ECO round $round" $new_cell_nets
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
