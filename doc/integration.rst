@@ -496,7 +496,17 @@ against 4.6 ns.
 On p2 setup and hold pass in every mode at every corner (worst setup
 +0.061 ns in func and mbist at the slow corner, worst hold +0.050 ns), as
 do slew, capacitance, clock slew (118.77 ps at worst against 150) and the
-antenna rule. The sign-off's port skew passes in every mode (0.107 ns at
+antenna rule as the sign-off checks it (check_antennas, which sees a macro
+only through its LEF figures). p2's GDS breaks the antenna rule when each
+driver counts only from the layer on which its metal joins the net: three
+macro input nets inside the block are over Ant.b's limit of 200
+(u_stripe_buffer/u_sram4 A_BIST_ADDR[7] 252 on Metal4, u_lane3/u_table
+A_BIST_ADDR[7] 242 on Metal3, u_stripe_buffer/u_sram4 A_ADDR[0] 228 on
+Metal3). These nets lie wholly inside the block; a check of the chip's
+merged GDS that counts each driver by layer marks them. The flow at the head puts a
+diode beside every macro input and every cell input that a macro drives;
+its layout (run q1, README) is not yet signed off and has no views here.
+The sign-off's port skew passes in every mode (0.107 ns at
 the slow corner, against 0.5). The project's own clock report passes on
 skew: clk_pix 0.577 ns at the slow corner over all registers and macro
 clock pins. At the slow and typical corners every macro is clocked before

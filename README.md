@@ -19,7 +19,42 @@ south edge.
 
 ## Status
 
-The RTL at this head is signed off on run p2's database (runs/route_p.rst):
+The flow at this head is not signed off. Release 1.3 (run p2's database)
+breaks the technology's antenna rule in its GDS: counted with each driver
+only from the layer on which its metal joins the net, three macro input
+nets are over Ant.b's limit of 200 (u_stripe_buffer/u_sram4 A_BIST_ADDR[7]
+252 on Metal4, u_lane3/u_table A_BIST_ADDR[7] 242 on Metal3,
+u_stripe_buffer/u_sram4 A_ADDR[0] 228 on Metal3; figures as reported
+against 64ac448; p2's GDS was not on this machine to measure them again).
+Sign-off's antenna check sees a macro only through its LEF figures, and
+the kit's deck counts a driver that joins only on a higher layer, so
+neither shows them. Since 2d831b2 and 5034d94 the flow puts a diode
+beside every macro input and every cell input that a macro output drives
+(flow/macro_diodes.tcl at global route, flow/eco_diodes.tcl in the ECO),
+and `make check-antenna-gds` (scripts/antenna_gds.py, a step of `make
+signoff`) checks the rule on the GDS, inside the macros, with each driver
+and diode counted only from its own layer.
+
+Run q1 (runs/route_q.rst) lays the head out and did not finish in this
+session: a clean clone of 2d831b2 with an empty build folder, `make cts
+FLOW_CORES=8`, then `make final FLOW_CORES=12` (the ECO again from the
+routed database under 5034d94). Global route: no overflow, 2,953 diodes
+at the macros for 3,208 pins; detailed routing to 0 violations after the
+flow's antenna rounds (37 nets, then 4, then none); the routed database
+reads setup -0.830 ns, hold -0.030 ns on its own extraction (p1: -0.969,
+-0.135), the ECO's input. On the routed GDS, scripts/antenna_gds.py finds
+no marker; with the 2,953 diodes deleted from the same routed database it
+marks three macro input gates (ratios 340.7, 324.1 and 233.9 on Metal3,
+up to 438.6 from Metal4). The ECO's first round (10 clock delay
+buffers, 17 resized cells, 49 hold buffers; no new cell on a macro's
+net, so no diode added) was still routing when the session ended. The ECO's result, the final database, sign-off
+and every own step of make signoff were not reached; the head is not
+signed off.
+
+Everything below in this section, and the table but for its antenna row,
+is run p2's, of the same RTL without the diodes at the macros.
+
+The RTL at this head was signed off on run p2's database (runs/route_p.rst):
 `make signoff FLOW_CORES=8` at 379bf87 gave
 
     SIGNOFF PASS piave_pec-peak: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
@@ -147,7 +182,7 @@ Between h1 and j1 the flow changed in these ways (runs/route_j.rst):
 | macro clocks | no later than their read registers | **missed at the fast corner**: u_sram7, u_sram6 and u_sram5 are clocked 0.008, 0.006 and 0.003 ns after 16, 13 and 7 of their read registers there (see Open); at the slow and typical corners all 12 macros are clocked before their earliest read register, the closest, u_lane3, by 0.011 ns at the slow corner (make clock-report) | p2, 379bf87 |
 | slew, capacitance | Liberty limits | pass at every corner | p2, 379bf87 |
 | clock slew | 150 ps at the typical corner | 118.77 ps at worst (u_mbist/mbist_fail), 0 of 5,479 clock pins over | p2, 379bf87 |
-| antennas | none | none | p2, 379bf87 |
+| antennas | none | sign-off's check (check_antennas): none on p2. **Missed on p2's GDS**: with each driver counted only from its own layer, three macro input nets at 252, 242 and 228 against 200 (see Status). On q1's routed GDS, with the diodes at the macros: 0 markers (scripts/antenna_gds.py); the same database with those diodes deleted: 3 gates over, up to 438.6 | p2, 379bf87; q1 routed, 5034d94 |
 | DRC, LVS | clean | both pass (the kit's decks; the SRAMs are black boxes) | p2, 379bf87 |
 | IR drop, peak workload | 1.6% per rail | VDD 0.638%, VSS 0.719% (7.76 mV), at 37.16 mW over the second and third stripes | p2, 379bf87 |
 | IR drop, shift workload | 1.6% per rail | VDD 0.431%, VSS 0.492% (5.32 mV), at 30.01 mW over 256 shifts of each group, every chain full of random data | p2, 379bf87 |
@@ -188,7 +223,7 @@ coverage and mutants on the RTL at this head; the RTL, with the two
 changes after the freeze named above. On run p2's database, of the RTL at
 this head: the whole sign-off (SIGNOFF PASS, also with the release bars):
 setup and hold in every mode at every corner; slew and capacitance; clock
-slew; port skew; antennas; DRC and LVS; power and IR drop for both
+slew; port skew; antennas as sign-off checks them (check_antennas); DRC and LVS; power and IR drop for both
 workloads, each over its own window; `mbist_en` timed in the functional
 mode; the outline; the shift mode's false paths to the scan flops' D pins
 and to the functional clock gates' enables, each proved. Of the project's
@@ -201,6 +236,22 @@ routing as a converging stage, on by default.
 
 Open:
 
+- The antenna rule on the GDS, with each driver and diode counted only
+  from the layer on which it joins the net: missed on release 1.3 (p2's
+  GDS, three macro input nets at 252, 242 and 228 against 200; see
+  Status). The head's flow puts diodes at the macros; q1's routed GDS has
+  0 markers; q1's final GDS was not reached. tool: sign-off's antenna check
+  (check_antennas) sees a macro only through its LEF figures and
+  passes such nets; the project's own check, make check-antenna-gds,
+  stands in. No pending row can hold the item while no sign-off check
+  fails under it. Weakness: on q1 111 of the 3,208 pins that get a diode
+  have it 20 to 50 um away (the legalization found no free site nearer;
+  reports/macro_diodes_grt.txt in the flow's build folder), against the
+  20 um that the flow aims at; the check on the GDS passes them.
+- The head's layout is not signed off: q1's ECO, final database, sign-off
+  run and own steps were not reached in the session that made its routed
+  database (runs/route_q.rst); a make signoff at the head is the next
+  step, with its ECO from the routed database.
 - The macro clock order at the fast corner: on p2 u_sram7, u_sram6 and
   u_sram5 are clocked 0.008, 0.006 and 0.003 ns after 16, 13 and 7 of
   their read registers at the fast corner (make clock-report, which
@@ -243,14 +294,15 @@ Open:
   under it.
 
 The project's own checks are no substitute for sign-off and are not
-counted as such; one item, the reset's assertion bound, has only an own
-check (above).
+counted as such; two items, the reset's assertion bound and the antenna
+rule counted by layer inside the macros, have only an own check (above).
 
 ## Releases
 
 Release 1.3 is tag v1.3, with run p2's database, of the RTL at this head:
 the hand-off views (make views) are p2's, and doc/integration.rst
-describes them. `signoff run signoff/piave_pec.toml --release` on p2's
+describes them. Its GDS breaks the antenna rule counted by layer on three
+macro input nets (Status); no release carries the diodes at the macros yet. `signoff run signoff/piave_pec.toml --release` on p2's
 database gave SIGNOFF PASS piave_pec-peak (30 passed). Against release
 1.2, memory BIST carries out every beat taken at a second request right
 after a run (interface note, Memory BIST).
@@ -279,6 +331,7 @@ failed by 5 ps of skew).
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final` | the flow stages into build/flow, each restarted when the content of its inputs changes; by default (`PEC_ECO=1`) `eco` runs `PEC_ECO_ROUNDS` (4) rounds of repair on the routed wires (`PEC_ECO_REPAIRS`, default `early late drive size hold`) and keeps the best of the routed database and the rounds' outputs (eco_choice.txt in the reports folder), and with `PEC_ECO=0` it takes the routed database as it is |
 | `make checks`, `make check-scan-regions`, `make check-scan-regions-final`, `make check-scan-chains` | the own floorplan, scan-group, chain and shift-proof checks, the groups per region placed and final, and the chains and clock-gate test pins of the final database |
 | `make clock-report`, `make ir-maps`, `make check-reset-assertion` | latency and skew per clock, mode and corner; drop maps from the sign-off runs; the latest fall of every register's reset pin after `rst_n`, against 4.6 ns |
+| `make check-antenna-gds` | the antenna rule on the final GDS, inside the macros, with each driver and diode counted only from the layer on which it joins the net (the kit's deck, rewritten at run time; about 15 minutes) |
 | `make test-bist-guard`, `make test-interface-cases`, `make test-xprop-rtl` | the DR-7 guard test, the interface cases and the four-state run, on the RTL |
 | `make test-scan-flush`, `make test-scan-flush-sdf CORNER=slow\|fast`, `make test-mbist-netlist`, `make test-xprop-netlist` | the scan flush with the tester's pin timing (zero delay, and with the routed delays in Icarus), memory BIST and the four-state run, on the final netlist |
 | `make test-bad-inputs-placed`, `make test-bad-inputs-final` | every own check on its bad input in tests/cases, each of which must fail |
