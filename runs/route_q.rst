@@ -153,7 +153,12 @@ second diode on 111 macro pins (section The change); it was stopped at
 
 Its detailed routing of those nets went from 4,895 violations to 59 after
 8 passes (00:16 UTC), the later passes taking about 10 minutes each and
-using about one thread.
+using about one thread, and reached 0 violations at about 00:28 UTC. The
+round's antenna step then found 5 nets (check_antennas), put in 21
+diodes and routed again; that routing stood at 281 violations after its
+first pass when the run was stopped at 00:32 UTC, at the end of the
+session's time for runs. Round 1 wrote no database, so the ECO has no
+result and q1 no final database.
 
 State
 -----

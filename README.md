@@ -47,7 +47,9 @@ no marker; with the 2,953 diodes deleted from the same routed database it
 marks three macro input gates (ratios 340.7, 324.1 and 233.9 on Metal3,
 up to 438.6 from Metal4). The ECO's first round (10 clock delay
 buffers, 17 resized cells, 49 hold buffers; no new cell on a macro's
-net, so no diode added) was still routing when the session ended. The ECO's result, the final database, sign-off
+net, so no diode added) routed to 0 violations, put in 21 diodes for 5
+antenna nets, and was routing those again when the run was stopped
+(00:32 UTC) at the end of the session's time for runs. The ECO's result, the final database, sign-off
 and every own step of make signoff were not reached; the head is not
 signed off.
 
