@@ -91,11 +91,15 @@ route: $(FLOW_RESULTS)/5_route.odb
 # ns and the antenna nets from 1 to 0 (experiment e3); the first round alone
 # read hold -0.161 ns, which the choice among the rounds guards against.
 PEC_ECO ?= 1
-# Four rounds: on run k1 each round still gained (setup -1.141, -0.511,
-# -0.177 ns after two rounds, with the one failing endpoint left), and the
-# choice among the rounds keeps the best, so a round that gains nothing costs
-# only its time (10 to 20 minutes at 8 threads).
-PEC_ECO_ROUNDS ?= 4
+# Two rounds. On runs p1 and p2 the choice among the rounds took round 2
+# (p1: setup -0.168, +0.063, +0.062, +0.063 ns after rounds 1 to 4), and
+# rounds 3 and 4 gained nothing. On run q1, the first with the diodes at the
+# macros, a round's routing took over an hour at 12 threads (67 minutes to 0
+# violations in its first round, then its antenna rounds), against 10 to 20
+# minutes on earlier runs, so two more rounds that gain nothing would cost two
+# hours or more. Run k1 still gained in its later rounds (setup -1.141, -0.511, -0.177 ns
+# after rounds 1 to 3); PEC_ECO_ROUNDS=4 on the command line gives them back.
+PEC_ECO_ROUNDS ?= 2
 # The repairs that each round runs, of: clock (a second buffer on clock leaves
 # longer than 600 um), macro (delay buffers taken out ahead of the gate of a
 # macro that is clocked less than 0.01 ns before its earliest read register),

@@ -330,7 +330,7 @@ failed by 5 ps of skew).
 | command | what it does |
 |---|---|
 | `make ci` | the test command: `signoff` function checks on the RTL, synthesis through placement, the goals on the placed database, the DR-7 guard test, the four-state run of the RTL, the own checks and their bad inputs, and `signoff run --early` on the placed database |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final` | the flow stages into build/flow, each restarted when the content of its inputs changes; by default (`PEC_ECO=1`) `eco` runs `PEC_ECO_ROUNDS` (4) rounds of repair on the routed wires (`PEC_ECO_REPAIRS`, default `early late drive size hold`) and keeps the best of the routed database and the rounds' outputs (eco_choice.txt in the reports folder), and with `PEC_ECO=0` it takes the routed database as it is |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final` | the flow stages into build/flow, each restarted when the content of its inputs changes; by default (`PEC_ECO=1`) `eco` runs `PEC_ECO_ROUNDS` (2) rounds of repair on the routed wires (`PEC_ECO_REPAIRS`, default `early late drive size hold`) and keeps the best of the routed database and the rounds' outputs (eco_choice.txt in the reports folder), and with `PEC_ECO=0` it takes the routed database as it is |
 | `make checks`, `make check-scan-regions`, `make check-scan-regions-final`, `make check-scan-chains` | the own floorplan, scan-group, chain and shift-proof checks, the groups per region placed and final, and the chains and clock-gate test pins of the final database |
 | `make clock-report`, `make ir-maps`, `make check-reset-assertion` | latency and skew per clock, mode and corner; drop maps from the sign-off runs; the latest fall of every register's reset pin after `rst_n`, against 4.6 ns |
 | `make check-antenna-gds` | the antenna rule on the final GDS, inside the macros, with each driver and diode counted only from the layer on which it joins the net (the kit's deck, rewritten at run time; about 15 minutes) |
