@@ -122,9 +122,10 @@ PEC_ECO_ROUNDS ?= 2
 export PEC_ECO_REPAIRS ?= early late drive size hold
 export PEC_ECO_DRT_ITERATIONS ?= 20
 ifeq ($(PEC_ECO),1)
-ECO_RECORD = $(FLOW_WORK)/reports/ihp-sg13g2/piave_pec/base/eco_rounds.txt
-ECO_CHOICE = $(FLOW_WORK)/reports/ihp-sg13g2/piave_pec/base/eco_choice.txt
-$(FLOW_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/eco.sha256
+FLOW_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/piave_pec/base
+ECO_RECORD = $(FLOW_REPORTS)/eco_rounds.txt
+ECO_CHOICE = $(FLOW_REPORTS)/eco_choice.txt
+$(FLOW_RESULTS)/5_5_eco.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/eco.sha256
 	rm -f $(ECO_RECORD) $(ECO_CHOICE)
 	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_4_eco0.odb
 	rounds=0; \
@@ -151,6 +152,45 @@ $(FLOW_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/eco.sha
 	tclsh flow/eco_select.tcl $(ECO_RECORD) > $(ECO_CHOICE)
 	cat $(ECO_CHOICE)
 	cp $(FLOW_RESULTS)/5_4_eco$$(tail -n 1 $(ECO_CHOICE)).odb $@
+
+# LAST SLEW AND CAPACITANCE PINS
+# The rounds' choice can leave a database with a few pins over their slew or
+# capacitance limit: on run q1 the choice, round 1 (round 2 broke hold),
+# kept u_stripe_buffer/u_sram4's A_DIN[31] over its slew limit at every corner
+# (0.6034 against 0.5952 ns at the slow corner, sign-off's reading) and one
+# buffer output over its capacitance limit at the slow corner (604.5 against
+# 600 fF). One more round on the chosen database runs the drive repair alone
+# (resizing the drivers, then a buffer at each pin whose driver has no larger
+# size), with its records in a reports folder of its own, eco_fix. Its output
+# stands only where the same choice (flow/eco_select.tcl) takes it over its
+# input, whose row '0' holds the router violations that the ECO left on it.
+ECO_FIX_REPORTS = $(FLOW_REPORTS)/eco_fix
+$(FLOW_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/5_5_eco.odb $(FLOW_STAMPS)/eco_fix.sha256
+	rm -rf $(ECO_FIX_REPORTS)
+	mkdir -p $(ECO_FIX_REPORTS)
+	chosen=$$(tail -n 1 $(ECO_CHOICE)); \
+	if [ "$$chosen" = 0 ]; then report=5_route_drc.rpt; else report=eco$${chosen}_drc.rpt; fi; \
+	cp $(FLOW_REPORTS)/$$report $(ECO_FIX_REPORTS)/5_route_drc.rpt
+	EXTRACT_DB=5_5_eco.odb EXTRACT_SPEF=5_5_eco.spef \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_5_extract_eco
+	if ECO_INPUT=5_5_eco.odb ECO_SPEF=5_5_eco.spef ECO_OUTPUT=5_5_fix.odb ECO_ROUND=1 PEC_ECO_REPAIRS=drive \
+	  $(ORFS) REPORTS_DIR=$(ECO_FIX_REPORTS) run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_5_fix; then \
+	  EXTRACT_DB=5_5_fix.odb EXTRACT_SPEF=5_5_fix.spef \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_5_extract_fix || exit 1; \
+	  ECO_MEASURE=1 ECO_INPUT=5_5_fix.odb ECO_SPEF=5_5_fix.spef ECO_OUTPUT=5_5_fix_unused.odb ECO_ROUND=2 \
+	    $(ORFS) REPORTS_DIR=$(ECO_FIX_REPORTS) run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_5_fix_measure || exit 1; \
+	else \
+	  echo "1 failed" >> $(ECO_FIX_REPORTS)/eco_rounds.txt; \
+	  echo "The last round on the chosen database failed (log 5_5_fix.log); the chosen database stands."; \
+	fi
+	cat $(ECO_FIX_REPORTS)/eco_rounds.txt
+	tclsh flow/eco_select.tcl $(ECO_FIX_REPORTS)/eco_rounds.txt > $(ECO_FIX_REPORTS)/eco_choice.txt
+	cat $(ECO_FIX_REPORTS)/eco_choice.txt
+	if [ "$$(tail -n 1 $(ECO_FIX_REPORTS)/eco_choice.txt)" = 1 ]; then \
+	  cp $(FLOW_RESULTS)/5_5_fix.odb $@; \
+	else \
+	  cp $(FLOW_RESULTS)/5_5_eco.odb $@; \
+	fi
 	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/6_1_fill.sdc
 	EXTRACT_DB=6_1_fill.odb EXTRACT_SPEF=5_6_routed.spef \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_6_extract
@@ -197,3 +237,4 @@ $(eval $(call input_stamp,place,$(PLACE_INPUTS)))
 $(eval $(call input_stamp,cts,$(CTS_INPUTS)))
 $(eval $(call input_stamp,route,$(ROUTE_INPUTS)))
 $(eval $(call input_stamp,eco,$(ECO_INPUTS)))
+$(eval $(call input_stamp,eco_fix,$(ECO_INPUTS)))

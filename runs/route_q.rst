@@ -137,39 +137,55 @@ The ECO
 The ECO started at 22:44 UTC under 2d831b2, whose first round put a
 second diode on 111 macro pins (section The change); it was stopped at
 23:04 and started again under 5034d94 on the same routed database
-(23:04 UTC). Round 1 (flow's log 5_5_eco1.log):
+(23:04 UTC), whose first round routed to 0 violations, put in 21 diodes
+for 5 antenna nets and was stopped at 00:32 UTC while routing them, at
+the end of that session's time for runs; it wrote no database.
 
-- its input on its own extraction: setup -0.830 ns, TNS -5.636 ns, hold
-  -0.030 ns, 5 slew and 3 capacitance pins (FLW-0934);
-- early: 8 delay buffers ahead of macro clock gates (FLW-0991); late: 2
-  ahead of u_sram7's read register gates, whose lead goes from -0.114 to
-  +0.057 ns (FLW-0943); 6 drivers resized (FLW-0976); no buffer for a
-  driver without a larger size; the size repair resized 11 cells and the
-  hold repair put in 49 hold buffers;
-- FLW-0907: no new cell on a macro's net, so no diode put in; FLW-0904:
-  114 of 3,208 pins without a diode within 20 um after the round's
-  legalization;
-- FLW-0930: 383 new, resized or moved cells, 434 nets on them.
+In the next session, in a clean clone of 7c599b3 (the ECO's default of
+two rounds) whose build folder was q1's, ``make final FLOW_CORES=12``
+found every stage input up to detailed routing unchanged and ran the ECO
+and the final stage alone (01:09 to 03:24 UTC). The ECO's inputs are
+those of 5034d94. Figures from the flow's logs and its reports
+eco_rounds.txt and eco_choice.txt:
 
-Its detailed routing of those nets went from 4,895 violations to 59 after
-8 passes (00:16 UTC), the later passes taking about 10 minutes each and
-using about one thread, and reached 0 violations at about 00:28 UTC. The
-round's antenna step then found 5 nets (check_antennas), put in 21
-diodes and routed again; that routing stood at 281 violations after its
-first pass when the run was stopped at 00:32 UTC, at the end of the
-session's time for runs. Round 1 wrote no database, so the ECO has no
-result and q1 no final database.
+- Round 1 (01:09 to 02:44 UTC, log 5_5_eco1.log), on the routed
+  database's extraction: setup -0.830 ns, TNS -5.636 ns, hold -0.030 ns,
+  5 slew and 3 capacitance pins (FLW-0934). early: 8 delay buffers ahead
+  of macro clock gates (FLW-0991); late: 2 ahead of u_sram7's read
+  register gates, whose lead goes from -0.114 to +0.057 ns (FLW-0943); 6
+  drivers resized (FLW-0976); the size repair resized 11 cells and the
+  hold repair put in 49 hold buffers. FLW-0907: no new cell on a macro's
+  net, so no diode put in; FLW-0904: 114 of 3,208 pins without a diode
+  within 20 um after the round's legalization. FLW-0930: 383 new, resized
+  or moved cells, 434 nets on them. Its detailed routing went from 4,895
+  violations after the first pass to 0 after 14 passes (67 minutes; the
+  late passes used about one thread); the antenna check found 5 nets, the
+  repair put in 21 diodes, and the routing after it went from 281
+  violations to 0 in 6 passes; then 0 antenna nets (FLW-0935: 0 router
+  and 0 antenna violations left).
+- Round 2 (02:44 to 03:17 UTC), on round 1's extraction: setup +0.056
+  ns, TNS 0, hold +0.034 ns, 1 slew and 1 capacitance pin. late: 4 delay
+  buffers ahead of u_sram3's read register gates (lead -0.029 to +0.101
+  ns); 2 drivers resized; 9 hold buffers; 28 cells, 64 nets; routed to 0
+  violations in 7 passes, no antenna net.
+- Round 2's output, on its own extraction (5_5_eco_last.log): setup
+  +0.053 ns, TNS 0, hold -0.076 ns, 1 slew pin.
+- The choice (flow/eco_select.tcl): round 1, with 2 failing figures (as
+  round 2, whose hold is failing) and the better setup of the two:
 
-State
------
+::
 
-q1 is not finished and not signed off: its ECO rounds, final database,
-sign-off run and the own steps of ``make signoff`` (among them ``make
-check-antenna-gds`` on the final GDS) were not reached in the session
-that made its routed database. The rule on the GDS holds on q1's routed
-database with the diodes at the macros and is broken without them. Open:
-111 of the 3,208 pins have their diode 20 to 50 um away at global route
-(114 on the ECO's first round's legalization), against the 20 um that the
-flow aims at; the check on the routed GDS passes them. Next: ``make
-signoff`` at the head, whose ECO starts from q1's routed database where
-the build folder survives, then the release.
+    round 0: setup -0.830 ns, TNS -5.636 ns, hold -0.030 ns, slew 5, capacitance 3, router 0, antenna 0, failing figures 4
+    round 1: setup 0.056 ns, TNS 0.000 ns, hold 0.034 ns, slew 1, capacitance 1, router 0, antenna 0, failing figures 2
+    round 2: setup 0.053 ns, TNS 0.000 ns, hold -0.076 ns, slew 1, capacitance 0, router 0, antenna 0, failing figures 2
+    chosen: round 1
+
+The final report on the chosen database (5_7_eco_report.log, flow's
+extraction, slow and fast corners): setup +0.056 ns, hold +0.034 ns, TNS
+0; one slew pin, u_stripe_buffer/u_sram4/u_macro/A_DIN[31] at 0.40 ns
+against its limit of 0.38 ns, and one capacitance pin,
+u_stripe_buffer/place11454/X at 0.60 pF against 0.60 (slack -0.00). The
+final stage wrote the GDS at 03:23 UTC.
+
+Pictures of the final database (the final stage's, resized):
+runs/route_q1_layout.png and runs/route_q1_congestion.png.
