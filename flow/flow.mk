@@ -159,11 +159,13 @@ $(FLOW_RESULTS)/5_5_eco.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/eco.sha2
 # kept u_stripe_buffer/u_sram4's A_DIN[31] over its slew limit at every corner
 # (0.6034 against 0.5952 ns at the slow corner, sign-off's reading) and one
 # buffer output over its capacitance limit at the slow corner (604.5 against
-# 600 fF). One more round on the chosen database runs the drive repair alone
-# (resizing the drivers, then a buffer at each pin whose driver has no larger
-# size), with its records in a reports folder of its own, eco_fix. Its output
-# stands only where the same choice (flow/eco_select.tcl) takes it over its
-# input, whose row '0' holds the router violations that the ECO left on it.
+# 600 fF). One more round on the chosen database, flow/eco_fix.tcl, runs the
+# drive repair alone and gives each pin over its limit a buffer of its own,
+# resizing no driver (resizing had moved that macro input's driver in round 2
+# and its net came back from routing at twice its length), with its records in
+# a reports folder of its own, eco_fix. Its output stands only where the same
+# choice (flow/eco_select.tcl) takes it over its input, whose row '0' holds the
+# router violations that the ECO left on it.
 ECO_FIX_REPORTS = $(FLOW_REPORTS)/eco_fix
 $(FLOW_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/5_5_eco.odb $(FLOW_STAMPS)/eco_fix.sha256
 	rm -rf $(ECO_FIX_REPORTS)
@@ -174,7 +176,7 @@ $(FLOW_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/5_5_eco.odb $(FLOW_STAMPS)/eco_fix
 	EXTRACT_DB=5_5_eco.odb EXTRACT_SPEF=5_5_eco.spef \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_5_extract_eco
 	if ECO_INPUT=5_5_eco.odb ECO_SPEF=5_5_eco.spef ECO_OUTPUT=5_5_fix.odb ECO_ROUND=1 PEC_ECO_REPAIRS=drive \
-	  $(ORFS) REPORTS_DIR=$(ECO_FIX_REPORTS) run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_5_fix; then \
+	  $(ORFS) REPORTS_DIR=$(ECO_FIX_REPORTS) run RUN_SCRIPT=$(CURDIR)/flow/eco_fix.tcl RUN_LOG_NAME_STEM=5_5_fix; then \
 	  EXTRACT_DB=5_5_fix.odb EXTRACT_SPEF=5_5_fix.spef \
 	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_5_extract_fix || exit 1; \
 	  ECO_MEASURE=1 ECO_INPUT=5_5_fix.odb ECO_SPEF=5_5_fix.spef ECO_OUTPUT=5_5_fix_unused.odb ECO_ROUND=2 \
@@ -237,4 +239,4 @@ $(eval $(call input_stamp,place,$(PLACE_INPUTS)))
 $(eval $(call input_stamp,cts,$(CTS_INPUTS)))
 $(eval $(call input_stamp,route,$(ROUTE_INPUTS)))
 $(eval $(call input_stamp,eco,$(ECO_INPUTS)))
-$(eval $(call input_stamp,eco_fix,$(ECO_INPUTS)))
+$(eval $(call input_stamp,eco_fix,$(ECO_INPUTS) flow/eco_fix.tcl))
