@@ -503,9 +503,13 @@ macro input nets inside the block are over Ant.b's limit of 200
 (u_stripe_buffer/u_sram4 A_BIST_ADDR[7] 252 on Metal4, u_lane3/u_table
 A_BIST_ADDR[7] 242 on Metal3, u_stripe_buffer/u_sram4 A_ADDR[0] 228 on
 Metal3). These nets lie wholly inside the block; a check of the chip's
-merged GDS that counts each driver by layer marks them. The flow at the head puts a
-diode beside every macro input and every cell input that a macro drives;
-its layout (run q1, README) is not yet signed off and has no views here.
+merged GDS that counts each driver by layer marks them. The head's
+layout, run q1 (README), has a diode beside every macro input and every
+cell input that a macro drives; its final GDS passes the rule counted by
+layer (0 markers) and its sign-off run passes, but it has had no release
+run, so it is not a release, and its own clock report misses clk_pix's
+skew by 1 ps (0.601 ns against 0.6 at the slow corner). Its views are not
+the ones that these notes and their tables describe.
 The sign-off's port skew passes in every mode (0.107 ns at
 the slow corner, against 0.5). The project's own clock report passes on
 skew: clk_pix 0.577 ns at the slow corner over all registers and macro

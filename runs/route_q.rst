@@ -183,9 +183,172 @@ eco_rounds.txt and eco_choice.txt:
 The final report on the chosen database (5_7_eco_report.log, flow's
 extraction, slow and fast corners): setup +0.056 ns, hold +0.034 ns, TNS
 0; one slew pin, u_stripe_buffer/u_sram4/u_macro/A_DIN[31] at 0.40 ns
-against its limit of 0.38 ns, and one capacitance pin,
+against its limit of 0.38 ns (fast corner), and one capacitance pin,
 u_stripe_buffer/place11454/X at 0.60 pF against 0.60 (slack -0.00). The
 final stage wrote the GDS at 03:23 UTC.
 
+Sign-off of the ECO's choice
+----------------------------
+
+On that final database (flow at 7c599b3), the steps of ``make signoff``,
+each the target's own command, run in four parallel streams (a script
+outside the repository; each make step with its own copy of the stamp
+folder, since make rewrites the stamps at every start), from 03:28 UTC:
+
+- ``signoff run signoff/piave_pec.toml --record``: "SIGNOFF FAIL
+  piave_pec-peak (not signed off): 28 passed; failed: electrical". The
+  failures, in every mode: slew at u_stripe_buffer/u_sram4/u_macro/A_DIN[31],
+  0.6034 ns against 0.5952 at the slow corner, 0.4838 against 0.476 typical,
+  0.3979 against 0.38 fast; capacitance at u_stripe_buffer/place11454/X,
+  604.5 fF against 600 at the slow corner. Its figures: setup +0.056 ns,
+  hold +0.034 ns, 37.18 mW. DRC, LVS, antenna (check_antennas), IR drop and
+  the rest passed.
+- ``make check-antenna-gds`` (4 threads, 03:28 to 03:48 UTC) on that final
+  GDS: "SUMMARY antenna_gds PASS markers 0".
+- ``make clock-report``: passes, clk_pix skew 0.599 ns at the slow corner
+  (0.402 typical, 0.292 fast). The macro order is missed: u_sram3 is
+  clocked 0.028 ns after 48 of its read registers at the slow corner
+  (0.034 ns at the fast corner, where u_sram7, u_sram6 and u_sram5 also
+  follow 9, 16 and 10 of theirs by 0.003, 0.014 and 0.004 ns).
+- The other own steps that ran on it passed (views, integration tables,
+  the BIST guard, the scan flush at zero delay and with both SDFs, memory
+  BIST on the netlist, the four-state runs, the chains, the groups per
+  region, the reset's assertion bound), and ``make test-interface-cases``,
+  on the RTL alone, passed (12 cases caught; 03:47 to 04:36 UTC). The
+  shift workload's run and the bad inputs on the final database were not
+  run on it (stopped once the electrical failure was known).
+
+Why the slew pin stayed: the net runs from u_stripe_buffer/wire16246 (a
+buf_8 at x 849, y 1469 um) to the macro pin at x 1111, y 1043 um, with 276
+fF of wire. Round 2 had resized that driver to buf_16; the legalization
+moved the larger cell, the net was routed again, and came back at 576 fF
+with 1.089 ns of slew at the pin (round 2's output, read at the slow
+corner). Round 2 was not chosen, since its hold failed.
+
+The last round on the chosen database
+-------------------------------------
+
+8d6f2dd puts one more round on the ECO's chosen database (now kept as
+5_5_eco.odb), with the drive repair alone, in a reports folder of its own
+(eco_fix), and keeps its output only where the same choice takes it. In
+q1's build folder the chosen database was copied to 5_5_eco.odb by hand
+(equal to 5_4_eco1.odb, the file that the ECO's recipe copies there), so
+that make ran the new stage alone. That round (04:04 to 04:33 UTC)
+resized the two drivers again, both moved in the legalization, and its
+output read setup +0.057 ns, hold +0.036 ns, 1 slew pin, 0 capacitance
+pins (eco_fix/eco_rounds.txt); it was chosen, but the slew pin remained,
+so the run was stopped before the final stage.
+
+fc9a7b1 gives the last round its own script, flow/eco_fix.tcl: the round
+of flow/route_eco.tcl with no driver resized, so that each pin over its
+limit gets a buffer of its own (a buffer at a load pin that drives it
+alone, a buffer beside a driver that takes its loads). It ran in a clean
+clone of fc9a7b1 whose build folder was a copy of q1's (without the
+stopped round's files), with ``make final FLOW_CORES=12`` from 04:36 to
+05:17 UTC (an earlier start of the same stage in that clone, at 04:22, was
+stopped by mistake and started again).
+
+- The round's input, the ECO's choice, on its extraction: setup +0.056
+  ns, TNS 0, hold +0.034 ns, 1 slew and 1 capacitance pin (FLW-0934).
+- FLW-0984: u_stripe_buffer/place11454/X (sg13g2_buf_2) over its limit:
+  eco_drive_buffer_0 beside it takes its 3 loads;
+  u_stripe_buffer/u_sram4/u_macro/A_DIN[31], driven by
+  u_stripe_buffer/wire16246 (sg13g2_buf_8): eco_drive_buffer_1 at the pin
+  drives it alone. FLW-0907: one diode beside that macro input on the new
+  net. The legalization moved 6 cells, by 21.8 um at most.
+- FLW-0930: 7 new, resized or moved cells and 301 nets on them. The round
+  marks every net of a cell whose pin nets changed, and a macro is such a
+  cell once one of its pins joins a new net, so all of u_sram4's signal
+  nets were routed again (a weakness of the round's bookkeeping, listed
+  in the README's Open items; the result below holds with it).
+- Detailed routing: 1,377 violations after the first pass, 0 after 7
+  passes (29 minutes); no antenna net (FLW-0935: 0 and 0).
+- Its output on its own extraction (eco_fix/eco_rounds.txt, row last):
+  setup +0.056 ns, TNS 0, hold +0.035 ns, 0 slew and 0 capacitance pins;
+  the choice took it:
+
+::
+
+    round 0: setup 0.056 ns, TNS 0.000 ns, hold 0.034 ns, slew 1, capacitance 1, router 0, antenna 0, failing figures 2
+    round 1: setup 0.056 ns, TNS 0.000 ns, hold 0.035 ns, slew 0, capacitance 0, router 0, antenna 0, failing figures 0
+    chosen: round 1
+
+- The final report on it (5_7_eco_report.log): setup +0.056 ns, hold
+  +0.035 ns, TNS 0, no slew or capacitance pin over its limit. The final
+  stage wrote the GDS at 05:17 UTC.
+
 Pictures of the final database (the final stage's, resized):
 runs/route_q1_layout.png and runs/route_q1_congestion.png.
+
+Sign-off of q1
+--------------
+
+In that clone at fc9a7b1, the steps of ``make signoff``, each the
+target's own command, in four parallel streams as before (each make step
+with its own copy of the stamp folder), from 05:17 UTC. ``make
+test-interface-cases``, ``test-bist-guard`` and ``test-xprop-rtl``, which
+read the RTL alone, were not run again: they passed on the same RTL and
+bench in the first pass above.
+
+- ``signoff run signoff/piave_pec.toml --record`` (05:17 to 06:14 UTC):
+  "SIGNOFF PASS piave_pec-peak: 29 passed; not applicable: frozen,
+  rebuilt, levels, faults, record"; runs/signoff.csv is its record. Setup
+  +0.056 ns in func and mbist at the slow corner
+  (``u_stripe_buffer/g_column_group[0].column_odd`` to its column bit 8),
+  hold +0.035 ns at the fast corner (a write-group register to u_sram3's
+  A_DIN[4]); port skew 0.106 ns at the slow corner; clock slew 112.26 ps;
+  no slew or capacitance pin over its limit (closest u_sram0's A_BIST_WEN,
+  0.585 ns against 0.595); IR drop VDD 0.639%, VSS 0.720% (7.77 mV) at
+  37.17 mW; 29,474 cells; ``mbist_en``'s register: setup +2.629 ns at the
+  slow corner, hold +0.165 ns at the fast corner.
+- The shift workload (``--only power,ir --record``): 30.03 mW, VDD 0.431%, VSS 0.493% (5.32 mV);
+  passes.
+- ``signoff run signoff/piave_pec.toml --release``: not run (about 50
+  minutes, which did not fit the session's time for runs).
+- ``make check-antenna-gds`` (4 threads, 05:17 to 05:39 UTC): "SUMMARY
+  antenna_gds PASS markers 0".
+- ``make clock-report``: **fails** at the slow corner in func and mbist:
+  clk_pix skew 0.601 ns against 0.600 (3.585 ns at u_lane1/u_table's
+  macro clock pin to 4.186 ns); 0.404 ns typical, 0.293 ns fast; shift
+  clocks within 0.526 ns, capture 0.572 ns. Before the last round it read
+  0.599 ns (3.588 to 4.187 ns). The macro order: u_sram3 is clocked 0.025
+  ns after 46 of its read registers at the slow corner, 0.028 ns after 38
+  typical, 0.033 ns after 48 fast; at the fast corner u_sram6, u_sram5 and
+  u_sram7 follow 16, 5 and 7 of theirs by 0.013, 0.003 and 0.002 ns, and
+  u_sram6 4 of its by 0.001 ns typical. Every other macro leads.
+- ``make check-reset-assertion``: 3.672 ns at the slow corner to the latest
+  of 5,479 reset pins (u_stripe_buffer/p1_access[0]), func and mbist,
+  against 4.6 ns.
+- Passed: the placement checks, the scan groups per region placed and
+  final (the fullest, region 2,0 of 110 flops, 33.6% in group 0; groups
+  1,356 to 1,363 flops, spread 0.52%), the chains (339 to 341 flops,
+  spread 0.59%) and clock gate test pins, the scan flush at zero delay and
+  with the slow and fast SDF (16 of 16 chains), memory BIST on the netlist
+  (11,274 cycles; planted faults found in macro 5 at address 300 and macro
+  10 at address 77), the four-state run on the netlist, the bad inputs on
+  the final database (10 caught), the views (524 access points, no pin
+  without one; each corner's models within 10 ps of the block's STA) and
+  the integration tables (written in the clone as run "q1"; the tables in
+  doc/generated stay p2's, the views of release 1.3, since q1 has no
+  release); the IR maps (worst drop 7.772 mV, 0.720%, VSS,
+  peak workload; runs/ir_q1_*.png, resized).
+
+Excerpts: runs/route_q1_paths.txt (scripts/path_excerpt.py on the
+recorded sign-off run), runs/route_q1_clock.txt, runs/route_q1_scan.txt,
+runs/route_q1_reset.txt, runs/ir_q1_*.png.
+
+State
+-----
+
+q1 is the head's layout. Its sign-off run passes (recorded in
+runs/signoff.csv), and the antenna rule counted by layer holds on its
+final GDS, inside the macros (0 markers), where the same routed database
+without the diodes at the macros breaks it on three macro input gates.
+Open: the own clock report fails by 1 ps (clk_pix 0.601 ns at the slow
+corner, 0.599 ns before the last round) and the macro clock order is
+missed (u_sram3 at every corner); the release run was not run, so no
+release carries q1's layout; 114 of the 3,208 pins have their diode 20 to
+50 um away, against the flow's aim of 20 um; the last round routes again
+every net of a macro one of whose pins it reconnects; and a single ``make
+signoff`` from an empty build folder at the head was not run (q1's stages
+were built at three commits and two thread counts).

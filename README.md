@@ -10,63 +10,78 @@ AXI4-Stream. Each of the four dose lanes reads its factor from its own
 256x16 SRAM table. All 12 macros have March SS memory BIST, and the block has
 16 scan chains shifted by four staggered clocks.
 
-![Routed layout](runs/route_p2_layout.png)
+![Routed layout](runs/route_q1_layout.png)
 
-The picture is the final database of run p2: the eight stripe-buffer macros in four
+The picture is the final database of run q1: the eight stripe-buffer macros in four
 facing pairs on the east edge, the four dose tables beside their lanes on
 the west edge, the streams' pins on the west edge and the test pins on the
 south edge.
 
 ## Status
 
-The flow at this head is not signed off. Release 1.3 (run p2's database)
-breaks the technology's antenna rule in its GDS: counted with each driver
-only from the layer on which its metal joins the net, three macro input
-nets are over Ant.b's limit of 200 (u_stripe_buffer/u_sram4 A_BIST_ADDR[7]
-252 on Metal4, u_lane3/u_table A_BIST_ADDR[7] 242 on Metal3,
-u_stripe_buffer/u_sram4 A_ADDR[0] 228 on Metal3; figures as reported
-against 64ac448; p2's GDS was not on this machine to measure them again).
-Sign-off's antenna check sees a macro only through its LEF figures, and
-the kit's deck counts a driver that joins only on a higher layer, so
-neither shows them. Since 2d831b2 and 5034d94 the flow puts a diode
-beside every macro input and every cell input that a macro output drives
-(flow/macro_diodes.tcl at global route, flow/eco_diodes.tcl in the ECO),
-and `make check-antenna-gds` (scripts/antenna_gds.py, a step of `make
-signoff`) checks the rule on the GDS, inside the macros, with each driver
-and diode counted only from its own layer.
-
-Run q1 (runs/route_q.rst) lays the head out and did not finish in this
-session: a clean clone of 2d831b2 with an empty build folder, `make cts
-FLOW_CORES=8`, then `make final FLOW_CORES=12` (the ECO again from the
-routed database under 5034d94). Global route: no overflow, 2,953 diodes
-at the macros for 3,208 pins; detailed routing to 0 violations after the
-flow's antenna rounds (37 nets, then 4, then none); the routed database
-reads setup -0.830 ns, hold -0.030 ns on its own extraction (p1: -0.969,
--0.135), the ECO's input. On the routed GDS, scripts/antenna_gds.py finds
-no marker; with the 2,953 diodes deleted from the same routed database it
-marks three macro input gates (ratios 340.7, 324.1 and 233.9 on Metal3,
-up to 438.6 from Metal4). The ECO's first round (10 clock delay
-buffers, 17 resized cells, 49 hold buffers; no new cell on a macro's
-net, so no diode added) routed to 0 violations, put in 21 diodes for 5
-antenna nets, and was routing those again when the run was stopped
-(00:32 UTC) at the end of the session's time for runs. The ECO's result, the final database, sign-off
-and every own step of make signoff were not reached; the head is not
-signed off.
-
-Everything below in this section, and the table but for its antenna row,
-is run p2's, of the same RTL without the diodes at the macros.
-
-The RTL at this head was signed off on run p2's database (runs/route_p.rst):
-`make signoff FLOW_CORES=8` at 379bf87 gave
+The head's layout is run q1 (runs/route_q.rst): the head's RTL laid out
+with a diode beside every macro input and every cell input that a macro
+output drives (flow/macro_diodes.tcl at global route, flow/eco_diodes.tcl
+in the ECO). The steps of `make signoff` at fc9a7b1 on its database gave
 
     SIGNOFF PASS piave_pec-peak: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-    SIGNOFF PASS piave_pec-peak: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-in the sign-off run that `make signoff` records in runs/signoff.csv (the
-first line) and in `signoff run signoff/piave_pec.toml --release` on the
-same database, in its own output folder, after the record was written (the
-second), and the shift workload's power and IR pass (30.01 mW, VSS
-0.492%). Release 1.3 is made from p2's database (section Releases).
+in the sign-off run that `make signoff` records in runs/signoff.csv; the
+shift workload's power and IR pass (30.03 mW, VSS 0.493%); and the
+antenna rule on the final GDS, inside the macros, with each driver and
+diode counted only from the layer on which it joins the net (`make
+check-antenna-gds`, scripts/antenna_gds.py, a step of `make signoff`):
+
+    SUMMARY antenna_gds PASS markers 0
+
+One own step fails: the clock report, by 1 ps. clk_pix's skew over all
+registers and macro clock pins at the slow corner is 0.601 ns against the
+specification's 0.6 ns (3.585 ns at u_lane1/u_table's macro clock pin to
+4.186 ns), in func and mbist; it was 0.599 ns before the ECO's last round
+(see Open). Every other own step passed.
+
+Release 1.3 (run p2's database, the same RTL without those diodes) breaks
+the antenna rule counted by layer on three macro input nets:
+u_stripe_buffer/u_sram4 A_BIST_ADDR[7] 252 on Metal4, u_lane3/u_table
+A_BIST_ADDR[7] 242 on Metal3, u_stripe_buffer/u_sram4 A_ADDR[0] 228 on
+Metal3, against Ant.b's limit of 200 (figures as reported against
+64ac448; p2's GDS was not on this machine to measure them again).
+Sign-off's antenna check sees a macro only through its LEF figures, and
+the kit's deck counts a driver that joins only on a higher layer, so
+neither shows them. On q1's routed database with the 2,953 diodes of the
+global-route stage deleted, the own check marks three macro input gates
+(ratios up to 438.6). No release carries the diodes yet: `signoff run
+signoff/piave_pec.toml --release` was not run on q1's database (it takes
+about 50 minutes, which did not fit the session's time for runs), so no
+release was made from it.
+
+How q1 was made (runs/route_q.rst): a clean clone of 2d831b2 with an empty
+build folder, `make cts FLOW_CORES=8`, then `make final FLOW_CORES=12`
+through detailed routing (27 December, 19:27 to 22:44 UTC); its ECO was
+stopped at the end of that session's time. In the next session, in a
+clean clone of 7c599b3 (two ECO rounds by default) on q1's build folder,
+`make final FLOW_CORES=12` found every input up to detailed routing
+unchanged and ran the ECO and the final stage alone. The ECO's choice
+(round 1) failed sign-off's electrical check on one macro input over its
+slew limit (0.6034 against 0.5952 ns) and one buffer output over its
+capacitance limit (604.5 against 600 fF); the other 28 checks passed, as
+did the own check of the antenna rule on that GDS. The flow then got a
+last ECO round on the chosen database that gives each such pin a buffer
+of its own (8d6f2dd, fc9a7b1, flow/eco_fix.tcl), which ran alone with
+`make final FLOW_CORES=12` in a clean clone of fc9a7b1 on a copy of q1's
+build folder (04:36 to 05:17 UTC); the steps of `make signoff` then ran in
+that clone, each the target's own command, in four parallel streams.
+`make test-interface-cases`, `test-bist-guard` and `test-xprop-rtl`, which
+read the RTL alone, passed in the first of those runs, on the same RTL,
+and were not run again. So q1's stages were built at three commits and
+two thread counts, and a single `make signoff` from an empty build folder
+at the head was not run.
+
+Targets of the table below that are missed: the skew of clk_pix by the own
+clock report (0.601 ns, above) and the macro clock order (u_sram3 clocked
+0.025 ns after 46 of its read registers at the slow corner; see Open),
+which the clock report prints and does not judge.
+
 The RTL was frozen at 1912ba4 and changed twice after the freeze: at
 808d5fc, for the reason named in that commit (the sign-off's setup misses
 of runs c3 and d1 on the stripe buffer's column registers), and at
@@ -77,33 +92,19 @@ after the freeze (column selects per pair, 544a087) was tried in runs f1,
 f2 and xr, congested the first global route, and is not on main (branch
 `rtl-pairs`, runs/route_f.rst).
 
-How p2 was made: run p1 is `make final FLOW_CORES=8` in a clean clone of
-fc1165f with an empty build folder (synthesis to the final database,
-19:44 to 01:01 UTC); its final database failed the project's clock report
-(skew 0.615 ns at the slow corner, u_sram7 clocked 0.111 ns after 16 of
-its read registers). The ECO then got a repair for read registers clocked
-before their macro and a smaller lead limit for macros clocked too early
-(c1af693). Run p2 is `make final FLOW_CORES=8` in a clean clone of c1af693
-whose build folder was a copy of p1's: every stage input up to detailed
-routing was unchanged, so make rebuilt the ECO and the final stage alone
-(02:15 to 03:45 UTC) on p1's routed database; then, in the same clone
-pulled to 379bf87 (records only), `make signoff FLOW_CORES=8`, which found
-every flow stage's inputs unchanged and ran the sign-off, the shift
-workload and every own step. So p2's stages from synthesis to detailed
-routing are p1's; a single `make signoff` from an empty build folder at
-the head was not run (the flow repeats exactly at a fixed thread count,
-which is not shown here for p2). The head adds records and documents after
-379bf87.
+Run p2 (release 1.3) is recorded in runs/route_p.rst.
 
-Of the target's own steps every one passed: the IR maps, the placement checks, the
-scan groups per region on the placed and final databases, the chains, the
-clock report, the reset's assertion bound, the BIST guard, the scan flush at zero delay and with the
-slow and fast SDF, memory BIST on the netlist, the four-state runs on the
-RTL and the netlist, the interface cases, the bad inputs (each caught),
-and the views with their checks (make signoff ended with 'every step
-passed'). One target of the table below is missed, the macro clock order
-at the fast corner (by up to 0.008 ns; see Open), which the clock report
-prints and does not judge.
+Since p2 the flow has changed in this way (runs/route_q.rst):
+
+- **Diodes at the macros** (2d831b2, 5034d94): at global route, after the
+  repairs, an sg13g2_antennanp beside each signal input of the 12 macros
+  and beside each cell input that a macro output drives (3,208 pins, 2,953
+  diodes on q1), and in each ECO round for the pins on the nets of the
+  cells that it puts in.
+- **Two ECO rounds by default** (7c599b3), and **a last round on the
+  chosen database** (flow/eco_fix.tcl, fc9a7b1) that gives each pin over
+  its slew or capacitance limit a buffer of its own, kept only where the
+  ECO's choice takes it.
 
 Since n1 the flow has changed in this way (c1af693, runs/route_p.rst):
 
@@ -176,43 +177,46 @@ Between h1 and j1 the flow changed in these ways (runs/route_j.rst):
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clock | clk_pix 8.695 ns, setup slack 0 | +0.061 ns, func/mbist at the slow corner; shift and capture pass | p2, 379bf87 |
-| hold | 0 at every corner | passes in every mode at every corner (worst +0.050 ns) | p2, 379bf87 |
-| mbist_en | 4.0 ns input budget, setup and hold | timed in func: setup +2.686 ns (slow), hold +0.144 ns (fast) | p2, 379bf87 |
-| rst_n assertion | 4.6 ns from the pin to every register | 3.694 ns at the slow corner to the latest of 5,479 reset pins, func and mbist (make check-reset-assertion; sign-off cannot time it, see Open) | p2, 379bf87 |
-| skew | 0.6 ns per clock | sign-off's port skew passes (0.107 ns at the slow corner, against 0.5); the own clock report over all registers and macro clock pins: clk_pix 0.577 ns at the slow corner, 0.377 typical, 0.279 fast; shift clocks within 0.523 ns, capture 0.551 ns (make clock-report) | p2, 379bf87 |
-| macro clocks | no later than their read registers | **missed at the fast corner**: u_sram7, u_sram6 and u_sram5 are clocked 0.008, 0.006 and 0.003 ns after 16, 13 and 7 of their read registers there (see Open); at the slow and typical corners all 12 macros are clocked before their earliest read register, the closest, u_lane3, by 0.011 ns at the slow corner (make clock-report) | p2, 379bf87 |
-| slew, capacitance | Liberty limits | pass at every corner | p2, 379bf87 |
-| clock slew | 150 ps at the typical corner | 118.77 ps at worst (u_mbist/mbist_fail), 0 of 5,479 clock pins over | p2, 379bf87 |
-| antennas | none | sign-off's check (check_antennas): none on p2. **Missed on p2's GDS**: with each driver counted only from its own layer, three macro input nets at 252, 242 and 228 against 200 (see Status). On q1's routed GDS, with the diodes at the macros: 0 markers (scripts/antenna_gds.py); the same database with those diodes deleted: 3 gates over, up to 438.6 | p2, 379bf87; q1 routed, 5034d94 |
-| DRC, LVS | clean | both pass (the kit's decks; the SRAMs are black boxes) | p2, 379bf87 |
-| IR drop, peak workload | 1.6% per rail | VDD 0.638%, VSS 0.719% (7.76 mV), at 37.16 mW over the second and third stripes | p2, 379bf87 |
-| IR drop, shift workload | 1.6% per rail | VDD 0.431%, VSS 0.492% (5.32 mV), at 30.01 mW over 256 shifts of each group, every chain full of random data | p2, 379bf87 |
-| outline | 3,880,000 to 3,960,000 um2 | 3,934,604 um2 (1,583.52 x 2,484.72 um) | p2, 379bf87 |
+| clock | clk_pix 8.695 ns, setup slack 0 | +0.056 ns, func/mbist at the slow corner; shift and capture pass | q1, fc9a7b1 |
+| hold | 0 at every corner | passes in every mode at every corner (worst +0.035 ns) | q1, fc9a7b1 |
+| mbist_en | 4.0 ns input budget, setup and hold | timed in func: setup +2.629 ns (slow), hold +0.165 ns (fast) | q1, fc9a7b1 |
+| rst_n assertion | 4.6 ns from the pin to every register | 3.672 ns at the slow corner to the latest of 5,479 reset pins, func and mbist (make check-reset-assertion; sign-off cannot time it, see Open) | q1, fc9a7b1 |
+| skew | 0.6 ns per clock | sign-off's port skew passes (0.106 ns at the slow corner, against 0.5); **missed by the own clock report** over all registers and macro clock pins: clk_pix 0.601 ns at the slow corner (see Open), 0.404 typical, 0.293 fast; shift clocks within 0.526 ns, capture 0.572 ns (make clock-report) | q1, fc9a7b1 |
+| macro clocks | no later than their read registers | **missed**: u_sram3 is clocked 0.025 ns after 46 of its read registers at the slow corner, 0.028 ns after 38 typical and 0.033 ns after 48 fast; at the fast corner u_sram6, u_sram5 and u_sram7 also follow 16, 5 and 7 of theirs by 0.013, 0.003 and 0.002 ns, and u_sram6 4 of its by 0.001 ns typical (see Open); every other macro leads (make clock-report) | q1, fc9a7b1 |
+| slew, capacitance | Liberty limits | pass at every corner (closest: u_sram0's A_BIST_WEN at 0.585 ns against 0.595 at the slow corner) | q1, fc9a7b1 |
+| clock slew | 150 ps at the typical corner | 112.26 ps at worst (a u_lane0 table read register), 0 of 5,479 clock pins over | q1, fc9a7b1 |
+| antennas | none | sign-off's check (check_antennas): none. With each driver and diode counted only from its own layer, on the final GDS, inside the macros: 0 markers (make check-antenna-gds). Release 1.3 (p2) misses that rule on three macro input nets at 252, 242 and 228 against 200 (see Status); q1's routed database with its macro diodes deleted has 3 gates over, up to 438.6 | q1, fc9a7b1 |
+| DRC, LVS | clean | both pass (the kit's decks; the SRAMs are black boxes) | q1, fc9a7b1 |
+| IR drop, peak workload | 1.6% per rail | VDD 0.639%, VSS 0.720% (7.77 mV), at 37.17 mW over the second and third stripes | q1, fc9a7b1 |
+| IR drop, shift workload | 1.6% per rail | VDD 0.431%, VSS 0.493% (5.32 mV), at 30.03 mW over 256 shifts of each group, every chain full of random data | q1, fc9a7b1 |
+| outline | 3,880,000 to 3,960,000 um2 | 3,934,604 um2 (1,583.52 x 2,484.72 um) | q1, fc9a7b1 |
 | stripe period | at most 8,228 cycles (8,192 + 20 + C) | 8,220 | bench workload, 4e0a166 |
 | turnaround | at most 36 cycles (C + 20) | 29 | bench workload, 4e0a166 |
-| size | about 30,000 cells (ceiling 60,000) | 29,474 cells as sign-off counts them (buffers and ties aside) | p2, 379bf87 |
-| global-route overflow | none | none at the end of the first global route (p1's, which p2 shares), and no congestion at the incremental routes after the repair or in the ECO (no GRT-0115 in the logs) | p2, 379bf87 |
-| router DRC | none | 0 markers after detailed routing and after each of the ECO's routed rounds (1 and 2; rounds 3 and 4 had nothing to change); sign-off's DRC and LVS pass | p2, 379bf87 |
-| scan chains | 16, lengths within 2% | 339 to 341 flops, spread 0.59% (make check-scan-chains) | p2, 379bf87 |
-| scan groups per region | 15% to 35% of every region of 100 flops | pass; the fullest, region 2,0 of 109 flops, has 33.9% in group 0; groups 1,356 to 1,363 flops, spread 0.52% (make check-scan-regions-final) | p2, 379bf87 |
-| scan flush | every chain returns its pattern, tester's common pin timing | 16 of 16 chains return their 512-bit patterns at zero delay and with the routed delays (SDF) of the slow and fast corners (make test-scan-flush, test-scan-flush-sdf) | p2, 379bf87 |
-| memory BIST | pass, and the right macro and address on a fault | pass with no fault; a fault planted in macro 5 is flagged at address 300 and one in macro 10 at address 77, each alone (make test-mbist-netlist) | p2, 379bf87 |
-| unknowns after reset | no control output unknown | no control output unknown after reset in func, capture and shift, on the RTL and on the final netlist (make test-xprop-rtl, test-xprop-netlist) | p2, 379bf87 |
-| timing models | the block's own port timing | the abstract loads in a fresh session and places in a dummy top (524 access points, no pin without one); each corner's models within the 10 ps tolerance of the block's own STA, `mbist_en` included (make views) | p2, 379bf87 |
-| gate-level bench, equivalence, RTL match | pass | pass (sign-off gatesim, equiv, rtl) | p2, 379bf87 |
-| coverage, mutants | 90%; 26 of 30, 14 of 20 | pass (sign-off coverage, mutants) | p2, 379bf87 |
+| size | about 30,000 cells (ceiling 60,000) | 29,474 cells as sign-off counts them (buffers, ties and diodes aside) | q1, fc9a7b1 |
+| global-route overflow | none | none at the end of the first global route (GRT-0096, 0 on every layer); the incremental global routes of ECO round 2 and of the last round reported GRT-0115 (congestion is allowed there; no congestion report was written), and each routed to 0 violations | q1, fc9a7b1 |
+| router DRC | none | 0 markers after detailed routing, after each of the ECO's two rounds and after its last round; sign-off's DRC and LVS pass | q1, fc9a7b1 |
+| scan chains | 16, lengths within 2% | 339 to 341 flops, spread 0.59% (make check-scan-chains) | q1, fc9a7b1 |
+| scan groups per region | 15% to 35% of every region of 100 flops | pass; the fullest, region 2,0 of 110 flops, has 33.6% in group 0; groups 1,356 to 1,363 flops, spread 0.52% (make check-scan-regions-final) | q1, fc9a7b1 |
+| scan flush | every chain returns its pattern, tester's common pin timing | 16 of 16 chains return their 512-bit patterns at zero delay and with the routed delays (SDF) of the slow and fast corners (make test-scan-flush, test-scan-flush-sdf) | q1, fc9a7b1 |
+| memory BIST | pass, and the right macro and address on a fault | pass with no fault; a fault planted in macro 5 is flagged at address 300 and one in macro 10 at address 77, each alone (make test-mbist-netlist) | q1, fc9a7b1 |
+| unknowns after reset | no control output unknown | no control output unknown after reset in func, capture and shift, on the RTL and on the final netlist (make test-xprop-rtl, test-xprop-netlist) | q1, fc9a7b1 |
+| timing models | the block's own port timing | the abstract loads in a fresh session and places in a dummy top (524 access points, no pin without one); each corner's models within the 10 ps tolerance of the block's own STA, `mbist_en` included (make views) | q1, fc9a7b1 |
+| gate-level bench, equivalence, RTL match | pass | pass (sign-off gatesim, equiv, rtl) | q1, fc9a7b1 |
+| coverage, mutants | 90%; 26 of 30, 14 of 20 | pass (sign-off coverage, mutants) | q1, fc9a7b1 |
 
 All figures are sign-off's, recorded in runs/signoff.csv, except those
-marked make (the project's own checks). p2's excerpts: the worst paths per
-mode and corner (runs/route_p2_paths.txt, written by
-scripts/path_excerpt.py from the sign-off run in the target), the clock
-report (runs/route_p2_clock.txt), the chains and groups per region
-(runs/route_p2_scan.txt), the reset's assertion path
-(runs/route_p2_reset.txt), the drop maps (runs/ir_p2_*.png), the layout
-(runs/route_p2_layout.png) and the final database's routing congestion
-(runs/route_p2_congestion.png); the pending list (signoff/pending) is
-empty. The records of runs p1, n1, m1, k3, j1 and h1 (runs/route_p1_*,
+marked make (the project's own checks), and those of rows that name the
+macro diodes' deletion or release 1.3. q1's excerpts: the worst paths per
+mode and corner (runs/route_q1_paths.txt, written by
+scripts/path_excerpt.py from the recorded sign-off run), the clock
+report (runs/route_q1_clock.txt), the chains and groups per region
+(runs/route_q1_scan.txt), the reset's assertion path
+(runs/route_q1_reset.txt), the drop maps (runs/ir_q1_*.png), the layout
+(runs/route_q1_layout.png), the final database's routing congestion
+(runs/route_q1_congestion.png) and the diodes at the macros
+(runs/route_q1_diodes.png, runs/route_q1_diodes_sram4.png); the pending
+list (signoff/pending) is empty. The records of runs p2, p1, n1, m1, k3,
+j1 and h1 (runs/route_p2_*, runs/ir_p2_*, runs/route_p1_*,
 runs/route_n1_*, runs/ir_n1_*, runs/route_m1_*, runs/ir_m1_*,
 runs/route_k3_*, runs/ir_k3_*, runs/route_j1_*, runs/ir_j1_*,
 runs/route_h1_*, runs/ir_h1_*) stay for comparison.
@@ -222,52 +226,66 @@ runs/route_h1_*, runs/ir_h1_*) stay for comparison.
 Closed: the specification, model, bench (with the interface note's
 concurrent requests and a second BIST request right after a run),
 coverage and mutants on the RTL at this head; the RTL, with the two
-changes after the freeze named above. On run p2's database, of the RTL at
-this head: the whole sign-off (SIGNOFF PASS, also with the release bars):
-setup and hold in every mode at every corner; slew and capacitance; clock
-slew; port skew; antennas as sign-off checks them (check_antennas); DRC and LVS; power and IR drop for both
-workloads, each over its own window; `mbist_en` timed in the functional
-mode; the outline; the shift mode's false paths to the scan flops' D pins
-and to the functional clock gates' enables, each proved. Of the project's
-own checks: the clock skew over all registers and macro clock pins (make
-clock-report), the reset's assertion bound (make check-reset-assertion),
-global-route overflow, the scan groups per region, the 16 chains and
-their flush, memory BIST on the netlist, no unknown after reset, the
-hand-off views and their checks, the integration notes; the ECO after
-routing as a converging stage, on by default.
+changes after the freeze named above. On run q1's database, the head's
+layout, of the RTL at this head: the whole sign-off run (SIGNOFF PASS,
+recorded; the release run was not run): setup and hold in every mode at
+every corner; slew and capacitance; clock slew; port skew; antennas as
+sign-off checks them (check_antennas); DRC and LVS; power and IR drop for
+both workloads, each over its own window; `mbist_en` timed in the functional mode;
+the outline; the shift mode's false paths to the scan flops' D pins and to
+the functional clock gates' enables, each proved. Of the project's own
+checks on q1: the antenna rule counted by layer on the GDS, inside the
+macros (make check-antenna-gds), the reset's assertion bound (make
+check-reset-assertion), global-route overflow, the scan groups per region,
+the 16 chains and their flush, memory BIST on the netlist, no unknown
+after reset, the hand-off views and their checks. On run p2's database
+(release 1.3, without the diodes at the macros) the whole sign-off passed
+with the release bars, and every own step, the clock report included,
+passed; the integration notes describe p2's views. The ECO after routing
+is a converging stage, on by default.
 
 Open:
 
 - The antenna rule on the GDS, with each driver and diode counted only
-  from the layer on which it joins the net: missed on release 1.3 (p2's
-  GDS, three macro input nets at 252, 242 and 228 against 200; see
-  Status). The head's flow puts diodes at the macros; q1's routed GDS has
-  0 markers; q1's final GDS was not reached. tool: sign-off's antenna check
-  (check_antennas) sees a macro only through its LEF figures and
-  passes such nets; the project's own check, make check-antenna-gds,
-  stands in. No pending row can hold the item while no sign-off check
-  fails under it. Weakness: on q1 111 of the 3,208 pins that get a diode
-  have it 20 to 50 um away (the legalization found no free site nearer;
-  reports/macro_diodes_grt.txt in the flow's build folder), against the
-  20 um that the flow aims at; the check on the GDS passes them.
-- The head's layout is not signed off: q1's ECO, final database, sign-off
-  run and own steps were not reached in the session that made its routed
-  database (runs/route_q.rst); a make signoff at the head is the next
-  step, with its ECO from the routed database.
-- The macro clock order at the fast corner: on p2 u_sram7, u_sram6 and
-  u_sram5 are clocked 0.008, 0.006 and 0.003 ns after 16, 13 and 7 of
-  their read registers at the fast corner (make clock-report, which
-  prints the order and judges the skew alone). At the slow and typical
-  corners every macro leads. The plan asks for the macro clock no later
-  than the read register's as part of the stripe-buffer read's setup
-  budget at the slow corner, where it holds; setup and hold of those
-  paths pass in sign-off at every corner. The ECO's macro repairs measure
-  the leads at the slow corner only; measuring them at the fast corner
-  too is the next change.
+  from the layer on which it joins the net: passes on q1's final GDS (0
+  markers, make check-antenna-gds); missed on release 1.3 (p2's GDS, three
+  macro input nets at 252, 242 and 228 against 200; see Status). tool:
+  sign-off's antenna check (check_antennas) sees a macro only through its
+  LEF figures and passes such nets; the project's own check stands in. No
+  pending row can hold the item while no sign-off check fails under it.
+  Weakness: on q1 114 of the 3,208 pins that get a diode have it 20 to 50
+  um away (the legalization found no free site nearer;
+  reports/macro_diodes_eco1.txt in the eco_fix reports folder), against
+  the 20 um that the flow aims at; the check on the GDS passes them.
+- The clock skew and the macro clock order on q1 (make clock-report): the
+  skew of clk_pix at the slow corner is 0.601 ns against the
+  specification's 0.6 ns, from u_lane1/u_table's macro clock pin (3.585
+  ns) to u_accumulator's column 13 registers (4.186 ns); before the ECO's
+  last round it was 0.599 ns (3.588 to 4.187 ns), and that round routed
+  all of u_sram4's nets again (below). u_stripe_buffer/u_sram3 is clocked
+  0.025 ns after 46 of its read registers at the slow corner, 0.028 ns
+  after 38 typical and 0.033 ns after 48 fast, where u_sram6, u_sram5
+  and u_sram7 also follow some of theirs by up to 0.013 ns (the clock
+  report prints the order and judges the skew alone). A delay buffer
+  ahead of u_lane1's clock gate (the ECO's `early` repair) would take the
+  early end later, but the last round runs the drive repair alone; not
+  tried. The ECO's second round put delay
+  buffers ahead of u_sram3's read register gates (lead -0.029 to +0.101
+  ns on its estimate), but its output failed hold (-0.076 ns) and the
+  choice kept round 1. The plan asks for the macro clock no later than
+  the read register's as part of the stripe-buffer read's setup budget at
+  the slow corner; setup and hold of those paths pass in sign-off at every
+  corner. The ECO's macro repairs measure the leads at the slow corner
+  only.
+- The ECO's last round (flow/eco_fix.tcl) routes again every net of a
+  cell whose pin nets changed, and a macro is such a cell once one of its
+  pins joins a buffer's new net: on q1 all 301 nets of u_sram4 and the
+  new cells were routed again for two buffers (0 router violations after
+  29 minutes). Routing only the nets that changed is the next change.
 - The ECO's record: a round with nothing to change does not run the
   router and writes zero router and antenna violations instead of
-  measuring them. p2's choice, round 2, ran the router (0 violations, no
-  antenna net); rounds 3 and 4 had nothing to change. On k3, m1 and n1 the
+  measuring them. On q1 both rounds and the last round had changes and
+  ran the router (0 violations and no antenna net left in each). On k3, m1 and n1 the
   choice took such a round, round 4, whose
   input, round 3's output, came with one Metal3 short marker in the
   router's report between u_stripe_buffer/g_write_group[2].g_bit[10].high_bit
@@ -281,8 +299,10 @@ Open:
   the choice fall back to the routed database (setup -1.141 ns), so it was
   reverted (f212bed); a round that measures its database's violations is
   the next change.
-- Margins: u_lane3 is clocked 0.011 ns before its earliest read register
-  at the slow corner; setup +0.061 ns and hold +0.050 ns.
+- Margins on q1: clk_pix's skew at the slow corner is over its limit by
+  1 ps (own clock report, 0.601 ns; above); u_lane2/u_table leads its
+  earliest read register by 0.015 ns at the slow corner; setup and hold
+  as in the table.
 - The reset's assertion bound (4.6 ns from `rst_n` to every register,
   integration notes, Port timing) is not timed by sign-off. tool: the
   sign-off's timer, OpenSTA, ends a path at a pin with Liberty checks only
@@ -291,8 +311,8 @@ Open:
   clear arcs enabled and the bound set with -fall_to those pins (tried on
   n1, runs/route_n.rst). Sign-off bounds the fall only up to the
   synchronizer. The project's own check, make check-reset-assertion
-  (scripts/reset_assertion.tcl), stands in: 3.694 ns at the slow corner on
-  p2. No pending row can hold the item, since no sign-off check fails
+  (scripts/reset_assertion.tcl), stands in: 3.672 ns at the slow corner on
+  q1 (3.694 ns on p2). No pending row can hold the item, since no sign-off check fails
   under it.
 
 The project's own checks are no substitute for sign-off and are not
@@ -304,7 +324,8 @@ rule counted by layer inside the macros, have only an own check (above).
 Release 1.3 is tag v1.3, with run p2's database, of the RTL at this head:
 the hand-off views (make views) are p2's, and doc/integration.rst
 describes them. Its GDS breaks the antenna rule counted by layer on three
-macro input nets (Status); no release carries the diodes at the macros yet. `signoff run signoff/piave_pec.toml --release` on p2's
+macro input nets (Status); no release carries the diodes at the macros
+yet (run q1's database has not had the release run). `signoff run signoff/piave_pec.toml --release` on p2's
 database gave SIGNOFF PASS piave_pec-peak (30 passed). Against release
 1.2, memory BIST carries out every beat taken at a second request right
 after a run (interface note, Memory BIST).
@@ -330,7 +351,7 @@ failed by 5 ps of skew).
 | command | what it does |
 |---|---|
 | `make ci` | the test command: `signoff` function checks on the RTL, synthesis through placement, the goals on the placed database, the DR-7 guard test, the four-state run of the RTL, the own checks and their bad inputs, and `signoff run --early` on the placed database |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final` | the flow stages into build/flow, each restarted when the content of its inputs changes; by default (`PEC_ECO=1`) `eco` runs `PEC_ECO_ROUNDS` (2) rounds of repair on the routed wires (`PEC_ECO_REPAIRS`, default `early late drive size hold`) and keeps the best of the routed database and the rounds' outputs (eco_choice.txt in the reports folder), and with `PEC_ECO=0` it takes the routed database as it is |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final` | the flow stages into build/flow, each restarted when the content of its inputs changes; by default (`PEC_ECO=1`) `eco` runs `PEC_ECO_ROUNDS` (2) rounds of repair on the routed wires (`PEC_ECO_REPAIRS`, default `early late drive size hold`) and keeps the best of the routed database and the rounds' outputs (eco_choice.txt in the reports folder), then one last round on it that gives each pin over its slew or capacitance limit a buffer of its own (flow/eco_fix.tcl, kept only where the same choice takes it; reports in eco_fix), and with `PEC_ECO=0` it takes the routed database as it is |
 | `make checks`, `make check-scan-regions`, `make check-scan-regions-final`, `make check-scan-chains` | the own floorplan, scan-group, chain and shift-proof checks, the groups per region placed and final, and the chains and clock-gate test pins of the final database |
 | `make clock-report`, `make ir-maps`, `make check-reset-assertion` | latency and skew per clock, mode and corner; drop maps from the sign-off runs; the latest fall of every register's reset pin after `rst_n`, against 4.6 ns |
 | `make check-antenna-gds` | the antenna rule on the final GDS, inside the macros, with each driver and diode counted only from the layer on which it joins the net (the kit's deck, rewritten at run time; about 15 minutes) |
