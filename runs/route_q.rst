@@ -303,8 +303,10 @@ bench in the first pass above.
   slow corner, hold +0.165 ns at the fast corner.
 - The shift workload (``--only power,ir --record``): 30.03 mW, VDD 0.431%, VSS 0.493% (5.32 mV);
   passes.
-- ``signoff run signoff/piave_pec.toml --release``: not run (about 50
-  minutes, which did not fit the session's time for runs).
+- ``signoff run signoff/piave_pec.toml --release --out
+  build/signoff_release``: started at 06:20 UTC, after the record was
+  written; it had not finished when this record was written (about 50
+  minutes), so it has no result.
 - ``make check-antenna-gds`` (4 threads, 05:17 to 05:39 UTC): "SUMMARY
   antenna_gds PASS markers 0".
 - ``make clock-report``: **fails** at the slow corner in func and mbist:
@@ -346,7 +348,7 @@ final GDS, inside the macros (0 markers), where the same routed database
 without the diodes at the macros breaks it on three macro input gates.
 Open: the own clock report fails by 1 ps (clk_pix 0.601 ns at the slow
 corner, 0.599 ns before the last round) and the macro clock order is
-missed (u_sram3 at every corner); the release run was not run, so no
+missed (u_sram3 at every corner); the release run has no result, so no
 release carries q1's layout; 114 of the 3,208 pins have their diode 20 to
 50 um away, against the flow's aim of 20 um; the last round routes again
 every net of a macro one of whose pins it reconnects; and a single ``make

@@ -51,9 +51,9 @@ the kit's deck counts a driver that joins only on a higher layer, so
 neither shows them. On q1's routed database with the 2,953 diodes of the
 global-route stage deleted, the own check marks three macro input gates
 (ratios up to 438.6). No release carries the diodes yet: `signoff run
-signoff/piave_pec.toml --release` was not run on q1's database (it takes
-about 50 minutes, which did not fit the session's time for runs), so no
-release was made from it.
+signoff/piave_pec.toml --release` on q1's database was started at 06:20
+UTC and had not finished when this was written (it takes about 50
+minutes), so it has no result and no release was made from q1.
 
 How q1 was made (runs/route_q.rst): a clean clone of 2d831b2 with an empty
 build folder, `make cts FLOW_CORES=8`, then `make final FLOW_CORES=12`
@@ -228,7 +228,7 @@ concurrent requests and a second BIST request right after a run),
 coverage and mutants on the RTL at this head; the RTL, with the two
 changes after the freeze named above. On run q1's database, the head's
 layout, of the RTL at this head: the whole sign-off run (SIGNOFF PASS,
-recorded; the release run was not run): setup and hold in every mode at
+recorded; the release run has no result): setup and hold in every mode at
 every corner; slew and capacitance; clock slew; port skew; antennas as
 sign-off checks them (check_antennas); DRC and LVS; power and IR drop for
 both workloads, each over its own window; `mbist_en` timed in the functional mode;
@@ -325,7 +325,7 @@ Release 1.3 is tag v1.3, with run p2's database, of the RTL at this head:
 the hand-off views (make views) are p2's, and doc/integration.rst
 describes them. Its GDS breaks the antenna rule counted by layer on three
 macro input nets (Status); no release carries the diodes at the macros
-yet (run q1's database has not had the release run). `signoff run signoff/piave_pec.toml --release` on p2's
+yet (the release run on q1's database has no result). `signoff run signoff/piave_pec.toml --release` on p2's
 database gave SIGNOFF PASS piave_pec-peak (30 passed). Against release
 1.2, memory BIST carries out every beat taken at a second request right
 after a run (interface note, Memory BIST).
