@@ -105,4 +105,4 @@ m1,"make signoff from an empty build folder in a clean clone at 897f588, 8 threa
 n1,"make final in a clean clone at 6c95488 from an empty build folder, then make signoff at cc577f0 (flow stages unchanged, none rebuilt), 8 threads: ECO rounds equal m1 (-1.141, -1.141, -0.447, -0.257, +0.083 ns; round 4); SIGNOFF PASS in the target (recorded) and with the release bars; power over each workload's window: peak 36.78 mW (VSS 0.719%), shift 29.73 mW (VSS 0.489%); mbist_en timed (hold +0.074 ns fast); reset assertion 3.767 ns (own check); every own step passed",sign-off,0.083,0.000,0.051,0,0,,route_n.rst
 p1,"make final FLOW_CORES=8 in a clean clone at fc1165f (memory BIST mend) from an empty build folder; not signed off: the ECO chose round 2 (rounds 3 and 4 gained nothing); final database: signoff --only slack,clocks,electrical,corners,parasitics pass, setup +0.063 ns, hold +0.049 ns; routed database -0.969 ns, hold -0.135 ns; own clock report fails at the slow corner: skew 0.615 ns, u_sram7 0.111 ns after 16 read registers",final (partial sign-off),0.063,0.000,0.049,0,0,,route_p.rst
 p2,"make final FLOW_CORES=8 in a clean clone at c1af693 (ECO repairs late and early at a 0.02 ns lead) with a copy of p1's build folder: stages to detailed routing p1's (inputs unchanged), ECO and final stage rebuilt; then make signoff FLOW_CORES=8 at 379bf87 (no flow stage rebuilt): SIGNOFF PASS in the target (recorded) and with the release bars; ECO rounds -0.969, -0.226, +0.061, +0.061 ns (round 2 chosen); own clock report clk_pix 0.577 ns at the slow corner (p1 0.615); macro order missed at the fast corner by up to 0.008 ns (u_sram7, u_sram6, u_sram5); shift 30.01 mW (VSS 0.492%); every own step passed",sign-off,0.061,0.000,0.050,0,0,,route_p.rst
-
+q1,"make cts FLOW_CORES=8 then make final FLOW_CORES=12 in a clean clone at 2d831b2 (diodes at the macros) from an empty build folder; ECO (two rounds, 7c599b3) and its last round (flow/eco_fix.tcl, fc9a7b1) with make final FLOW_CORES=12 on that build folder; then make signoff's steps at fc9a7b1 in four parallel streams: SIGNOFF PASS (recorded; release run started, no result); ECO rounds -0.830, +0.056, +0.053 ns (round 1 chosen; round 2 hold -0.076), last round setup +0.056, hold +0.035, slew and capacitance pins 1 and 1 to 0 and 0; GDS antenna check (drivers counted by layer) on the final GDS: 0 markers, and 30 markers on 3 macro input gates on the routed GDS with the macro diodes deleted; own clock report FAILS: clk_pix skew 0.601 ns at the slow corner; macro order missed (u_sram3 +0.025 ns at slow); every other own step passed",sign-off,0.056,0.000,0.035,0,0,,route_q.rst
